@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working
+concrete cases through it: ordinary operation, limits and mode changes,
+and budgets. Each row gives the failing case, its severity, the fix now
+in the specification, and the testbench run (``+test=NAME`` of
+``lanner_pifo_tb``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Full array, ``out_ready`` low: insert 150 pushes 800 from block 0
+       into the boundary register, and the next insert lands in block 1
+       while 800 also enters it, so block 1 takes two entries; with a
+       dequeue instead, 800 is held twice.
+     - serious
+     - The boundary register is a second home of the next block's first
+       place, marked by an open bit; every read of that place takes it
+       while open. The list always has exactly ``DEPTH`` places.
+     - ``full`` (consecutive inserts into blocks 0 and 1 of a full
+       array, insert then dequeue, both together)
+   * - R2
+     - s = 4, 64 entries of rank 100, a rank-100 descriptor spills to
+       bucket 0; later rank-100 descriptors compared against the bucket's
+       upper edge go to the array and pass it.
+     - serious
+     - A descriptor goes to the array only when overflow is empty or its
+       rank is below the lower edge of the lowest non-empty bucket, with
+       spill register, spill queue and refill buffer counted.
+     - ``overflow`` (equal-rank stream after a spill, per-flow order)
+   * - R3
+     - Whether a descriptor needs the insert port is known only in ALU 2,
+       too late for a 2-cycle SRAM read; with every arrival bound for
+       overflow the array drains and the dequeue rate collapses.
+     - serious
+     - A refill buffer beside the insert candidate register, kept filled
+       from the lowest bucket and chosen against the ALU 2 result.
+     - ``workload`` (overflow-bound phase, ``dequeue_rate_pct``)
+   * - R4
+     - 200 flows burst with equal ranks into one bucket of fixed 64 rows;
+       ``in_ready`` falls near 120 queued descriptors with 960 rows empty.
+     - serious
+     - One shared pool of 8-row chunks, each bucket a linked list;
+       admission counts free rows; capacity stated in the interface.
+     - ``full`` (1,000-descriptor equal-rank burst, credit stopped, then
+       drained in order)
+   * - R5
+     - s = 6, buckets 0 and 1 empty, 2 full: a rank-100 write to bucket 1
+       in the cycle a refill moves the pointer to 2 leaves rank 100 at the
+       far end of the calendar.
+     - serious
+     - The refill search counts every bucket with a write in flight as
+       non-empty.
+     - ``overflow`` (overflow-bound descriptor while a refill skips empty
+       buckets)
+   * - R6
+     - base = 0, s = 10, no overflow until ranks near 1,000,000: every
+       later spill clamps into the last bucket, which becomes one FIFO.
+     - serious
+     - A write into an empty overflow, or a pointer move into the clamped
+       last bucket, re-anchors base and the pointer.
+     - ``overflow`` (more than 16 x 2^s rank units without overflow,
+       then a burst)
+   * - R7
+     - A flow idle for a long time returns with a stale finish tag that
+       compares as later than everything; deadline and virtual-time ranks
+       in different units drift 2^31 apart.
+     - serious
+     - Every rank kind is a time in cycles, virtual time stays within a
+       window of the counter, each kind strictly increases within a flow,
+       and a scrub raises stale finish tags.
+     - ``wrap`` (idle flow across the wrap, counter and virtual time
+       preset near it)
+   * - R8
+     - D1 (flow 5), a cost-only write to flow 5, D2 on consecutive
+       cycles: a whole-word bypass picks the write's stale finish tag and
+       D1's charge is lost.
+     - serious
+     - Field-masked writes, field-by-field bypass, and any flow-state
+       access after a descriptor of the same flow held one cycle.
+     - ``config`` (descriptor, parameter write, descriptor, finish-tag
+       read to one flow on consecutive cycles)
+   * - R9
+     - At 187 x 93 um the middle third leaves 31 um outside the array for
+       a row of four banks that needs 49 um; the array becomes the
+       densest region.
+     - serious
+     - Three bands whose widths come from synthesized area, the array
+       band near 40% and the others near 50%; the floorplan check holds
+       each band's density.
+     - Placed trial netlist with band densities (runs/), floorplan check
+       in CI
+   * - R10
+     - At ``DEPTH`` = 96 the planned outline cannot hold the array.
+     - serious
+     - Estimates per ``DEPTH``; the floorplan is computed for the chosen
+       ``DEPTH`` from the synthesized area.
+     - Trial synthesis at each ``DEPTH`` tried (runs/)
+   * - R11
+     - ``out_ready`` feeding the whole array's dequeue in the same cycle
+       either halves the dequeue rate or crosses the array with about
+       80 ps to spare.
+     - moderate
+     - Two-entry output queue, ``out_ready`` registered at its pin,
+       dequeue by registered count.
+     - ``egress`` (``out_ready`` toggling every cycle and held low)
+   * - R12
+     - A registered reset cannot lower ``in_ready`` in the first cycle
+       ``rst_n`` is low (555 + 555 + 33 ps exceed the period).
+     - moderate
+     - Ports defined from the registered reset; a word transferred in
+       that first cycle is accepted and discarded.
+     - ``reset`` (reset alone in mid-traffic with a transfer in that
+       cycle; accesses in the first cycle after reset and after the clear)
+   * - R13
+     - A same-flow descriptor sent back to back is read in cycle 3 and
+       leaves in cycle 9.
+     - moderate
+     - The flow-state read address goes from ``in_data`` in cycle 0;
+       idle latency 6, held 7.
+     - ``latency`` (includes a same-flow pair one cycle apart)
+   * - R14
+     - One feed point per bump reads about 4% of IR drop at 2.4 W/mm2,
+       and without M7 the M6 grid reaches M8 only through three-cut
+       stacks.
+     - moderate
+     - Sparse M7 straps; feed points as pad footprints along every M9
+       strap.
+     - The first full sign-off run's ``ir`` figures

@@ -1,0 +1,334 @@
+Lanner-PIFO interface
+=====================
+
+Lanner-PIFO sits between the buffer manager of one 400G egress port and
+its egress pipe. The buffer manager sends descriptors and configuration
+words on one 64-bit valid/ready input. Each descriptor is given a 32-bit
+rank from its flow's state and waits until an egress credit takes the
+smallest rank out on the 64-bit valid/ready output. Configuration reads
+are answered on the same output.
+
+This document is what a user or a testbench sees at the ports. Every
+figure that verification needs is given here once.
+
+Cycles
+------
+
+All ports are sampled on the rising edge of ``clk``. Cycle *n* is the
+clock period that ends with the *n*-th sampling edge, so a transfer "in
+cycle *n*" is one whose valid and ready are both high at that edge. A
+word on ``in_data`` is *accepted* in the cycle that ``in_valid`` and
+``in_ready`` are both high.
+
+Ports
+-----
+
+============  =====  =====  ======================================================
+Port          Dir    Width  Meaning
+============  =====  =====  ======================================================
+clk           in     1      clock, 900 MHz in functional mode
+rst_n         in     1      reset, active low, synchronous
+in_valid      in     1      ``in_data`` holds a word
+in_ready      out    1      the block takes the word in this cycle
+in_data       in     64     descriptor or configuration word
+out_valid     out    1      ``out_data`` holds a word
+out_ready     in     1      the egress pipe takes the word in this cycle
+out_data      out    64     dequeued descriptor or read reply
+credit        in     1      one dequeue is allowed for each cycle it is high
+scan_en       in     1      scan shift enable, held low in functional mode
+scan_in       in     8      scan chain inputs
+scan_out      out    8      scan chain outputs
+============  =====  =====  ======================================================
+
+``in_ready`` is a register output, so it never depends on ``in_data`` in
+the same cycle. ``out_ready`` and ``credit`` are registered next to their
+pins before they are used. Once ``out_valid`` is high, ``out_valid`` and
+``out_data`` hold until the word is transferred. In the RTL
+``scan_out`` is tied low and ``scan_in`` is unused; the chains exist only
+in the netlist.
+
+Input words
+-----------
+
+Bits [63:62] of ``in_data`` give the kind of word.
+
+=========  ======================  =================================================
+[63:62]    Kind                    Effect
+=========  ======================  =================================================
+00         descriptor              ranked and queued
+01         configuration write     writes a flow field or a register
+10         configuration read      returns a read reply on the output
+11         reserved                consumed, counted in ``RESERVED_WORDS``
+=========  ======================  =================================================
+
+Descriptor:
+
+=======  ======  ==============================================
+Bits     Name    Meaning
+=======  ======  ==============================================
+63:62    kind    00
+61:53    flow    flow number, 0 to 511
+52:30    handle  packet handle, returned unchanged
+29:16    length  packet length in bytes, 0 to 16383
+15:0     --      ignored
+=======  ======  ==============================================
+
+Configuration write:
+
+=======  ======  ==============================================
+Bits     Name    Meaning
+=======  ======  ==============================================
+63:62    kind    01
+61:48    addr    register address
+47:32    --      ignored
+31:0     data    value written
+=======  ======  ==============================================
+
+Configuration read:
+
+=======  ======  ==============================================
+Bits     Name    Meaning
+=======  ======  ==============================================
+63:62    kind    10
+61:48    addr    register address
+47:40    tag     returned unchanged in the reply
+39:0     --      ignored
+=======  ======  ==============================================
+
+A reserved word changes nothing but ``RESERVED_WORDS``.
+
+Output words
+------------
+
+Bits [63:62] of ``out_data`` give the kind of word: 00 for a descriptor,
+10 for a read reply. No other value is sent.
+
+Descriptor:
+
+=======  ======  ==============================================
+Bits     Name    Meaning
+=======  ======  ==============================================
+63:62    kind    00
+61:53    flow    as accepted
+52:30    handle  as accepted
+29:0     rank    bits [29:0] of the descriptor's rank
+=======  ======  ==============================================
+
+Read reply:
+
+=======  ======  ==============================================
+Bits     Name    Meaning
+=======  ======  ==============================================
+63:62    kind    10
+61:48    addr    as in the read
+47:40    tag     as in the read
+39:32    --      zero
+31:0     data    value read
+=======  ======  ==============================================
+
+Registers
+---------
+
+Addresses are 14 bits. Reads of an unmapped address return zero, and
+writes to an unmapped or read-only address are ignored. Counters are 32
+bits, wrap, and start at zero after reset.
+
+==============  ============  ====  ============  ================================================
+Address         Name          Acc.  Reset         Meaning
+==============  ============  ====  ============  ================================================
+0x0000+f        FLOW_PARAM    RW    0             parameters of flow f (0 to 511), below
+0x0200+f        FLOW_FINISH   RW    0             finish tag of flow f
+0x1000          CYCLE         RW    0             cycle counter T
+0x1001          VTIME         RW    0             virtual time V
+0x1002          VT_WINDOW     RW    0x01000000    window W, bits [29:0]; bits [31:30] read zero
+0x1003          BUCKET_SHIFT  RW    8             bucket width 2^s, s in bits [4:0]
+0x1010          ACCEPTED      R     0             descriptors accepted
+0x1011          DEPARTED      R     0             descriptors transferred on the output
+0x1012          RESERVED_WORDS R    0             reserved words accepted
+0x1013          CREDITS_LOST  R     0             credit cycles lost at a full credit counter
+0x1014          SPILLS        R     0             entries displaced from the array into overflow
+0x1015          STATUS        R     --            [7:0] credit counter, [23:8] descriptors waiting
+==============  ============  ====  ============  ================================================
+
+FLOW_PARAM holds three fields:
+
+=======  ======  ====================================================
+Bits     Name    Meaning
+=======  ======  ====================================================
+31:30    kind    0 fair queuing, 1 deadline, 2 strict priority,
+                 3 acts as 0
+29:14    cost    cycles per byte, unsigned, 4 integer and 12
+                 fraction bits
+13:0     param   deadline offset or priority, in cycles
+=======  ======  ====================================================
+
+"Descriptors waiting" in STATUS counts descriptors accepted and not yet
+transferred on the output. Every flow field and the finish tags are zero
+after the flow-state clear that follows reset (kind 0, cost 0).
+
+Ranks
+-----
+
+Every rank is a time in cycles, 32 bits, compared by serial-number order:
+*b* is later than *a* when (*b* - *a*) mod 2^32 lies in 1 to 2^31 - 1.
+later(*a*, *b*) is *b* when *b* is later than *a*, otherwise *a*. All
+sums below are mod 2^32.
+
+The cycle counter T is zero in the second cycle with ``rst_n`` high after
+a reset, and adds one every cycle. A descriptor of flow *f*, accepted in
+cycle *a*, with length *L*, is ranked from the flow's fields as they
+stand after every word accepted before it:
+
+============  ==========================
+kind          base
+============  ==========================
+0, 3          V(*x*)
+1             T(*a*) + param
+2             V(*x*) + param
+============  ==========================
+
+::
+
+    rank      = later(base, finish)
+    increment = max(1, floor(L * cost / 4096))
+    finish'   = rank + increment
+
+V(*x*) is the virtual time in cycle *x* = *a* + 2, or *a* + 3 for a
+descriptor that the ingress holds (see Flow control). The flow's finish
+tag becomes finish'. A flow's descriptors therefore get strictly
+increasing ranks whatever its fields, so they never leave out of order.
+
+Virtual time moves forward only. It is updated every cycle:
+
+::
+
+    V(n+1) = later(later(V(n), R), T(n) - W)
+
+where *R* is the rank of a descriptor of a fair-queuing flow (kind 0 or
+3) that was transferred on the output in cycle *n* - 1, and is V(n)
+when there is none. The kind is the flow's kind when the descriptor is
+transferred; a FLOW_PARAM write accepted in the four cycles before the
+transfer may or may not count. ``T(n) - W`` keeps virtual time within W
+of the counter after a quiet spell. W must stay below 2^30.
+
+A write to CYCLE or VTIME sets the counter or virtual time in the fourth
+cycle after the write is accepted (cycle *w* + 4). A descriptor accepted
+from cycle *w* to *w* + 4 may be ranked with the old or the new value.
+
+Ranks held in the block must stay within 2^30 of each other. With the
+reset window and fields below 2^14 cycles this holds unless CYCLE or
+VTIME is written far from the other while descriptors wait.
+
+Finish-tag scrub
+~~~~~~~~~~~~~~~~
+
+A background scrub uses idle flow-state cycles to raise stale finish
+tags, so that an idle flow's tag never falls more than 2^31 behind. It
+raises a deadline flow's tag to the counter, and any other flow's to
+virtual time, when the tag is earlier. This never changes a rank, since
+every base is at least as late. A read of FLOW_FINISH can therefore
+return the later of the value written by the last descriptor or write
+and a scrub value no later than the current T or V.
+
+Ordering
+--------
+
+The block keeps one list of descriptors sorted by rank and sends the
+smallest first.
+
+- While every descriptor accepted since the block was last empty has
+  stayed in the array (at most ``DEPTH`` waiting), descriptors leave in
+  rank order, and equal ranks leave in the order they were accepted.
+- Once the array is full, the larger ranks wait in an overflow calendar
+  of 16 buckets, each 2^s rank units wide. A descriptor can leave ahead
+  of one with a smaller rank only when both waited in overflow and their
+  ranks lie in the same bucket, or both lay beyond the calendar's reach
+  (15 x 2^s above its lowest bucket) when they were written. Equal ranks
+  of different flows that pass through overflow leave in any order.
+- A flow's descriptors always leave in the order they were accepted.
+- Every accepted descriptor leaves exactly once, after reset aside.
+
+Changing BUCKET_SHIFT while overflow holds descriptors is allowed; their
+order is then free until overflow is empty, while per-flow order and
+conservation still hold.
+
+Configuration accesses
+----------------------
+
+Flow-state accesses take effect in the order in which they are accepted,
+as if each finished before the next was accepted. A FLOW_PARAM write
+affects descriptors of that flow accepted after it, and a FLOW_FINISH
+write sets the tag that the next descriptor of the flow starts from. A
+read returns the value after every word accepted before it, and no
+later word. The scrub exception above applies to FLOW_FINISH.
+
+A register read returns, for CYCLE and VTIME, the value in some cycle
+from its acceptance to its reply; for counters and STATUS, the value in
+some cycle in the same span. A read of a counter when the block has been
+quiet for eight cycles returns the exact count.
+
+Read replies leave in the order the reads were accepted.
+
+Flow control
+------------
+
+``in_ready`` is low:
+
+- in every cycle after the first cycle with ``rst_n`` low, until the
+  flow-state clear after reset ends;
+- in the cycle after a word is accepted that must be held: a
+  descriptor, or a read or write of that flow's FLOW_PARAM or
+  FLOW_FINISH, accepted in the cycle right after a descriptor of the
+  same flow. The held word enters the pipeline one cycle late. A single
+  flow offered in every cycle is accepted in every second cycle;
+- while the descriptors waiting could exceed the room left (below);
+- while four read replies are waiting or in flight;
+- for one cycle when one flow-state bank (flow bits [1:0]) has been read
+  in each of the last 512 cycles, so that the scrub gets a slot.
+
+Distinct flows offered in every cycle, with the output able to keep up,
+are accepted in every cycle.
+
+Room: at least ``DEPTH`` + 736 descriptors can wait (accepted, not yet
+transferred on the output) before ``in_ready`` falls for lack of room;
+with every waiting descriptor in one rank bucket, at least ``DEPTH`` +
+960. No descriptor is ever dropped.
+
+Egress
+------
+
+Each cycle with ``credit`` high adds one to an 8-bit credit counter. In a
+cycle when the counter is at 255 the credit is lost and CREDITS_LOST
+counts it. A dequeue takes the array's head into a two-entry output
+queue when the counter is non-zero, the head is valid and the queue has
+room; it uses one credit. Read replies wait in their own queue of four.
+When the output word is loaded, a waiting read reply goes ahead of a
+waiting descriptor. Replies use no credit.
+
+Latency: when the block holds no descriptor and no reply, the credit
+counter is non-zero and ``out_ready`` is high, a descriptor accepted in
+cycle *a* is on ``out_data`` with ``out_valid`` high in cycle *a* + 6,
+or *a* + 7 when it was held. A read reply in the same conditions is on
+the output by cycle *a* + 7.
+
+Throughput: one descriptor accepted and one transferred in every cycle
+are sustained, with overflow in use or not.
+
+Reset
+-----
+
+``rst_n`` is sampled and registered before it fans out. Let *r* be the
+first cycle in which ``rst_n`` is low.
+
+- A word accepted in cycle *r* is discarded with everything else.
+- From cycle *r* + 1 until reset ends, ``in_ready`` and ``out_valid`` are
+  low and ``credit`` is ignored.
+- Every descriptor, reply, credit and register returns to its reset
+  value. The flow-state SRAMs are not reset directly.
+
+Let *e* be the first cycle with ``rst_n`` high after reset. T is zero in
+cycle *e* + 1. From cycle *e* + 1 the block clears all 512 flows'
+state, four flows a cycle, and ``in_ready`` stays low until the clear
+ends. ``in_ready`` is high by cycle *e* + 140 and the block then
+behaves as after power-up. ``credit`` counts from cycle *e* + 1.
+The block has one clock and one reset; there is no partial reset.

@@ -1,0 +1,297 @@
+Lanner-PIFO specification
+=========================
+
+Lanner-PIFO is the programmable push-in first-out scheduler of one 400G
+egress port of a data-center switch. The switch has 128 of them. Each
+descriptor that the buffer manager sends is given a rank from its
+flow's state, and the block always sends the descriptor with the
+smallest rank when the egress pipe grants a credit. Configuration writes
+and reads share the descriptor input, and read replies share the output.
+
+The block is one flat level in ASAP7 at 900 MHz (1.111 ns), with about
+50,000 standard cells and twelve 128x64 1R1W SRAMs (``fakeregfile_128x64``).
+What is seen at the ports and registers is specified in
+:doc:`interface`. This document is the plan behind it: how the block
+works, its pipeline, floorplan, clocking and power, and where its main
+numbers come from.
+
+The sorted array with overflow follows the priority queue of the CODA-r
+processor ("The Architecture of a Real-Time Parallel Processor CODA-r",
+section 4.3): a bidirectional shift register of ranks with one comparator
+per place, where a new rank opens a gap by shifting the larger ranks one
+place, and the displaced lowest-priority entry goes to an overflow
+memory. We keep that structure and pipeline the shift across blocks of
+eight places so that it fits one 1.111 ns cycle.
+
+Rates and sizes
+---------------
+
+A 400G port carries at most 400e9 / ((64 + 20) x 8) = 595 million
+minimum-size Ethernet frames a second, counting preamble and the
+inter-frame gap. At 900 MHz the block takes one descriptor and sends one
+in every cycle, 900 million a second, so it has 1.5 times the line
+rate. A single flow is accepted in every second cycle (450 million a
+second), because a flow's next rank needs the previous finish tag.
+
+============================  =========================================
+Quantity                      Value
+============================  =========================================
+Flows                         512, state in four 128x64 SRAM banks
+Sorted array                  ``DEPTH`` places of 64 bits, blocks of 8
+Overflow                      1,024 entries in eight 128x64 SRAM banks
+Overflow buckets              16, each 2^s rank units wide
+Rank                          32 bits, serial-number order
+Descriptor latency            6 cycles idle, 7 when held
+Credit counter                8 bits, saturating at 255
+============================  =========================================
+
+``DEPTH`` is a parameter of the top (48 to 96 in steps of 8). It is set
+from the first synthesis so that the block comes nearest its planned
+50,000 cells; runs/ records the counts at each value tried.
+
+Units
+-----
+
+=====================  ===========================================================
+Module                 Job
+=====================  ===========================================================
+``lanner_pifo``        top level, reset register, wiring
+``pifo_ingress``       input register, word decode, same-flow hold, flow-state
+                       clear after reset, admission (``in_ready``)
+``pifo_flow_state``    four flow-state banks, masked write-back, bypass of writes
+                       in flight, finish-tag scrub
+``pifo_rank``          rank and finish-tag ALUs, virtual time, cycle counter
+``pifo_insert``        one array insert per cycle (new descriptor or refill),
+                       array-or-overflow decision, refill buffer
+``pifo_array``         ``DEPTH/8`` blocks, boundary registers, head, spill
+``pifo_array_block``   eight places with their comparators and shift muxes
+``pifo_overflow``      16-bucket calendar in eight SRAM banks
+``pifo_egress``        credit counter, dequeue, output and reply queues
+``pifo_config``        registers, status counters, read replies
+``pifo_sram_128x64``   wrapper of ``fakeregfile_128x64``
+``pifo_clock_gate``    wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+=====================  ===========================================================
+
+Pipeline
+--------
+
+A descriptor accepted in cycle 0 moves through these stages.
+
+=====  ========  ===================================================================
+Cycle  Stage     Work
+=====  ========  ===================================================================
+0      accept    ``in_data`` loads the ingress register; the flow-state read
+                 address goes from ``in_data`` straight to its bank
+1      state     decode; SRAM data through the bypass into the state register
+2      ALU 1     base by kind (virtual time, counter + offset, virtual time +
+                 priority); length x cost
+3      ALU 2     rank = later(base, finish); finish tag written back; the insert
+                 unit picks array or overflow and loads the insert candidate
+4      insert    broadcast, compare in every place, shift
+5      dequeue   the head is taken into the output queue on a credit
+6      out       ``out_valid`` high
+=====  ========  ===================================================================
+
+The second descriptor of a flow, accepted in the cycle right after the
+first, is held one cycle in the ingress register, because its ALU 1 needs
+the first descriptor's finish tag from the ALU 2 output. ``in_ready`` is
+a register, so the block cannot refuse that word on its content; it takes
+it, holds it, and lowers ``in_ready`` for the next cycle. That one held
+cycle is the spare cycle of the 7-cycle cut-through bound.
+
+Flow state is one 64-bit word per flow: finish tag (32 bits), kind (2),
+cost (16, 4.12 fixed point in cycles per byte) and a parameter (14).
+Writes use the SRAM's bit mask, so a descriptor writes only the finish
+tag and a parameter write only the other fields, and no write needs the
+old word. The bypass in the state stage works field by field, newest
+first within each field, and covers every write still in flight when a
+read returns, including the SRAM write that lands at the end of ALU 2.
+
+Every rank kind is a time in cycles, so fair-queuing tags, deadlines and
+priorities sort in one list. Ranks compare by the sign of their 32-bit
+difference, so the counter and virtual time may wrap. At 900 MHz, 2^31
+cycles is 2.4 s, and the virtual-time window (2^24 cycles, 18.6 ms after
+reset) keeps every rank in the block far inside that range. A background
+scrub uses flow-state cycles without an access to raise finish tags that
+fell behind, so an idle flow never returns with a tag that compares the
+wrong way.
+
+Sorted array
+------------
+
+The array holds ``DEPTH`` places in blocks of eight. Logically it is one
+list sorted by rank, head first. On an insert every place compares the
+new rank with its own in parallel. Place *i* with c[i] = (rank[i] later
+than new) and c[i-1] = 0 takes the new entry, and places with c[i] = 1
+shift one place toward the tail. On a dequeue every place takes its
+tail-side neighbour. Each of the 64 x ``DEPTH`` entry bits therefore
+selects among four sources: hold, new, head-side neighbour and tail-side
+neighbour. An insert and a dequeue in the same cycle combine, and the
+dequeue takes the head as it stood at the start of the cycle.
+
+A block's tail displaced by an insert goes into the boundary register
+behind the block, which is a second home of the next block's first
+place. When the insert shifts the next block, that block's first
+register is left open and the boundary register holds the first place's
+entry; every read of the first place (its comparator, the neighbour
+shift, a dequeue) takes the boundary register while the open bit is set.
+In the next cycle that does not move the first place, the entry drops
+into the first register. The list therefore always has exactly
+``DEPTH`` places, and no entry is held twice. The last block's displaced
+tail goes to the spill register and then to overflow.
+
+The insert is the critical path: the insert candidate register drives 32
+rank bits to ``DEPTH`` comparators, then a 32-bit compare, the position
+select and the 64-bit shift mux. The candidate register sits at the
+middle of the array so that the broadcast reaches both ends in about
+60 um.
+
+Overflow calendar
+-----------------
+
+Overflow holds 1,024 entries in eight SRAM banks of 128 rows. The rows
+form one pool of 128 chunks of eight rows, each chunk in one bank. Each
+of the 16 buckets is a linked list of chunks, with its pointers and the
+free list in flip-flops, because the 64-bit entry fills the SRAM word. A
+bucket is a FIFO, except that a spill is written at its front: a spill
+is the largest entry the array held, so every entry already in its bucket
+arrived after it or has a rank at least as large.
+
+Each bucket is 2^s rank units wide (``BUCKET_SHIFT``). A current-bucket
+pointer marks the lowest ranks and ``base`` is the rank at its lower
+edge. An entry of rank r goes to bucket
+(current + min(15, max(0, (r - base) >> s))) mod 16. A write into an
+empty overflow, or a pointer move into the clamped last bucket,
+re-anchors ``base``, so the calendar never degrades into one FIFO after
+a quiet spell. A refill reads the first non-empty bucket at or after the
+current one, counting every bucket with a write in flight as non-empty.
+
+The array gets one insert per cycle, shared between new descriptors and
+refills. A descriptor goes to the array only when overflow is empty or
+its rank lies below the lower edge of the lowest non-empty bucket, where
+the spill register, spill queue and refill buffer count as overflow.
+Otherwise it goes to its bucket, and the insert port is free for a
+refill. A small refill buffer beside the insert candidate register is
+kept filled from the lowest bucket, so a refill is ready in the very
+cycle that ALU 2 frees the port. One insert and one dequeue per cycle are
+then sustained whether overflow is in use or not.
+
+Capacity: at most two partly used chunks per bucket strand up to
+2 x 16 x 7 = 224 rows, and admission keeps 8 chunks (64 rows) in reserve
+for words already in the pipeline, so at least 1,024 - 224 - 64 = 736
+overflow entries are always usable, and ``DEPTH`` + 736 descriptors can
+wait before ``in_ready`` falls for room.
+
+Egress
+------
+
+Each cycle with ``credit`` high adds one to an 8-bit credit counter. The
+output is a two-entry queue whose ``out_ready`` is registered at its
+pin, so nothing in the array depends on ``out_ready`` in the same cycle.
+A dequeue happens when credit is non-zero, the head is valid and the
+output queue has a free entry by its registered count. Read replies wait
+in a four-entry queue and take the output ahead of descriptors.
+
+Reset and clear
+---------------
+
+``rst_n`` is synchronous and registered at entry before it fans out, so
+the block enters reset at the edge after the one that first samples
+``rst_n`` low. ``in_ready`` is a register whose next state also takes
+the raw ``rst_n``, so it is low from the cycle after ``rst_n`` is first
+low. A registered reset cannot lower it sooner: the input budget (555 ps
+outside), the output budget (555 ps) and the uncertainty (33 ps) add to
+more than the period. A word transferred in that first cycle is accepted
+and then discarded. After reset releases, the flow-state clear writes
+all 512 flows, four at a time, in 128 cycles, and ``in_ready`` stays low
+until it ends. The SRAMs are never read before they are written.
+
+Clocking and scan
+-----------------
+
+There is one clock, ``clk``, and no crossing. The SRAMs' read and write
+clocks are the same net. Every flip-flop is a scan flip-flop (``SDFH``,
+swapped in after floorplanning), in eight chains of balanced length
+stitched by placement after global placement, with ``scan_in`` on the
+west half of the south edge and ``scan_out`` on the east half. Functional
+mode (``func``) holds ``scan_en`` low by case analysis at 1.111 ns;
+shift mode (``shift``) holds it high at 10 ns.
+
+Clock gates sit on each array block (enabled on insert, dequeue or
+boundary activity, never on a compare result), the pipeline registers,
+the overflow registers and the configuration registers, all through
+``pifo_clock_gate`` with the test enable on ``scan_en``.
+
+The clock enters at the middle of the south edge. The tree is balanced
+for skew at the port registers and the array, and the SRAM clock pins
+join the register tree. We aim at 300 ps insertion and 30 ps skew at SS.
+
+Timing budgets
+--------------
+
+Port budgets count from the clock's mean arrival at the registers.
+
+=======================  ========  ========  ===========================
+Ports                    Outside   Inside    Note
+=======================  ========  ========  ===========================
+``in_valid``, ``in_data``  445 ps   666 ps   adjacent buffer manager
+``credit``, ``out_ready``  500 ps   611 ps   registered at the pin
+every output             555 ps    556 ps    distant egress pipe
+``rst_n``, scan ports    555 ps    556 ps    half the period
+=======================  ========  ========  ===========================
+
+Every port is registered next to its pins, except the flow-state read
+address, which goes from ``in_data`` to its bank in the same cycle. That
+path has 666 - 50 (SRAM setup) - 33 (uncertainty) = 583 ps, so the
+flow-state banks sit right beside the west pins.
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV and 33 ps of
+uncertainty, hold at SS and FF with 5 ps. The SRAM has only a typical
+timing view, so its arcs are derated by 10% and every SRAM figure is an
+estimate. Data nets keep to 120 ps of transition and clock nets to 90 ps.
+Signals use M1 to M7; M8 and M9 carry power only. SLVT cells stay under
+28% of all cells and hold buffers under 8% of cell area.
+
+Floorplan
+---------
+
+The core is a rectangle near 2:1, wider than tall, at 48% starting
+utilization (synthesized standard-cell area plus macro area over core
+area). The data flows west to east in three bands.
+
+- West: the ingress at the west pins, the four flow-state banks in a
+  column pair with their pin edges facing the rank unit between them.
+- Middle: the eight overflow banks in two rows of four along the north
+  and south edges, pin edges facing the channel that leads to the insert
+  register and the array's tail, with the overflow control and refill
+  buffer between the rows.
+- East: the sorted array alone, a bit-sliced datapath with its tail
+  block at the west end and its head block against the east edge beside
+  ``out_*`` and ``credit``.
+
+The SRAMs are 8.36 x 33.6 um with every pin on one long edge on M4, so
+they stay upright (R0 or MY) and the pin edge always faces logic. Each
+has a halo that leaves room for its input hold buffers. The bands'
+widths come from the synthesized area of what they hold: the array band
+is sized so that its cells stay near 40% at synthesis, and the west and
+middle bands pack near 50%, so the congestion-bound array is the least
+dense region. The floorplan script computes the bands from the netlist.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, M5 and M6 straps, sparse M7 straps so
+that M6 reaches M8 through single cuts, and M8 and M9 straps with the
+block's power pins on M9. M5 straps over each bank join the SRAMs' M4
+power pins. Static IR drop must stay within 3% per rail, with every SRAM
+taken at 2 mW (24 mW for the twelve). Feed points are pad footprints,
+several points along every M9 strap under each pad.
+
+Late change
+-----------
+
+The B0 stepping is a script on A0's routed database. It resizes and adds
+cells for 10 ps of hold uncertainty and 90 ps of data transition, moves
+at most 2% of placed instances, and leaves the clock tree, macros, grid
+and pins as they are. The array's neighbour-shift paths are the short
+hold paths, in the densest region, so A0 keeps whitespace there.

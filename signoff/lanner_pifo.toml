@@ -1,0 +1,29 @@
+include = "signoff/lanner_pifo.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/results/asap7/lanner_pifo/base/1_2_yosys.v"
+odb = "build/results/asap7/lanner_pifo/base/6_final.odb"
+gds = "build/results/asap7/lanner_pifo/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
