@@ -41,8 +41,9 @@ scan_out      out    8      scan chain outputs
 ============  =====  =====  ======================================================
 
 ``in_ready`` is a register output, so it never depends on ``in_data`` in
-the same cycle. ``out_ready`` and ``credit`` are registered next to their
-pins before they are used. Once ``out_valid`` is high, ``out_valid`` and
+the same cycle. ``credit`` is registered at its pin. ``out_ready`` drives
+only the output register next to its pin; the dequeue from the array
+uses the output queue's registered occupancy. Once ``out_valid`` is high, ``out_valid`` and
 ``out_data`` hold until the word is transferred. In the RTL
 ``scan_out`` is tied low and ``scan_in`` is unused; the chains exist only
 in the netlist.
@@ -147,7 +148,7 @@ Address         Name          Acc.  Reset         Meaning
 0x1012          RESERVED_WORDS R    0             reserved words accepted
 0x1013          CREDITS_LOST  R     0             credit cycles lost at a full credit counter
 0x1014          SPILLS        R     0             entries displaced from the array into overflow
-0x1015          STATUS        R     --            [7:0] credit counter, [23:8] descriptors waiting
+0x1015          STATUS        R     --            [7:0] credit counter, [23:8] descriptors waiting (mod 2^16)
 ==============  ============  ====  ============  ================================================
 
 FLOW_PARAM holds three fields:
@@ -196,7 +197,11 @@ kind          base
 V(*x*) is the virtual time in cycle *x* = *a* + 2, or *a* + 3 for a
 descriptor that the ingress holds (see Flow control). The flow's finish
 tag becomes finish'. A flow's descriptors therefore get strictly
-increasing ranks whatever its fields, so they never leave out of order.
+increasing ranks whatever its parameters, so they never leave out of
+order. A FLOW_FINISH write is the one exception: a tag written earlier
+than the flow's last rank lets its next descriptors rank ahead of those
+still waiting, so per-flow order then holds only among descriptors
+accepted after the write.
 
 Virtual time moves forward only. It is updated every cycle:
 
@@ -214,6 +219,7 @@ of the counter after a quiet spell. W must stay below 2^30.
 A write to CYCLE or VTIME sets the counter or virtual time in the fourth
 cycle after the write is accepted (cycle *w* + 4). A descriptor accepted
 from cycle *w* to *w* + 4 may be ranked with the old or the new value.
+Writes to VT_WINDOW and BUCKET_SHIFT land in cycle *w* + 3.
 
 Ranks held in the block must stay within 2^30 of each other. With the
 reset window and fields below 2^14 cycles this holds unless CYCLE or
@@ -226,7 +232,9 @@ A background scrub uses idle flow-state cycles to raise stale finish
 tags, so that an idle flow's tag never falls more than 2^31 behind. It
 raises a deadline flow's tag to the counter, and any other flow's to
 virtual time, when the tag is earlier. This never changes a rank, since
-every base is at least as late. A read of FLOW_FINISH can therefore
+every base is at least as late, as long as the flow keeps its kind.
+When a deadline flow is switched to another kind, its next rank can be
+up to W later than without the scrub. A read of FLOW_FINISH can therefore
 return the later of the value written by the last descriptor or write
 and a scrub value no later than the current T or V.
 
@@ -240,17 +248,19 @@ smallest first.
   stayed in the array (at most ``DEPTH`` waiting), descriptors leave in
   rank order, and equal ranks leave in the order they were accepted.
 - Once the array is full, the larger ranks wait in an overflow calendar
-  of 16 buckets, each 2^s rank units wide. A descriptor can leave ahead
-  of one with a smaller rank only when both waited in overflow and their
-  ranks lie in the same bucket, or both lay beyond the calendar's reach
-  (15 x 2^s above its lowest bucket) when they were written. Equal ranks
-  of different flows that pass through overflow leave in any order.
+  of 16 buckets, each 2^s rank units wide, and come back into the array
+  a bucket at a time. A descriptor can leave ahead of one with a smaller
+  rank only when the smaller one waited in overflow. Within the
+  calendar's reach (15 x 2^s above its lowest bucket) the two were then
+  written into the same bucket; entries written beyond the reach, or
+  below the lowest bucket while it was in use, come back in the order
+  they were written. Equal ranks of different flows that pass through
+  overflow leave in any order.
 - A flow's descriptors always leave in the order they were accepted.
 - Every accepted descriptor leaves exactly once, after reset aside.
 
-Changing BUCKET_SHIFT while overflow holds descriptors is allowed; their
-order is then free until overflow is empty, while per-flow order and
-conservation still hold.
+A BUCKET_SHIFT write takes effect in the calendar the next time overflow
+is empty; reads return the written value at once.
 
 Configuration accesses
 ----------------------
@@ -278,28 +288,32 @@ Flow control
   flow-state clear after reset ends;
 - in the cycle after a word is accepted that must be held: a
   descriptor, or a read or write of that flow's FLOW_PARAM or
-  FLOW_FINISH, accepted in the cycle right after a descriptor of the
-  same flow. The held word enters the pipeline one cycle late. A single
-  flow offered in every cycle is accepted in every second cycle;
+  FLOW_FINISH, that would enter the pipeline in the cycle right after a
+  descriptor of the same flow. The held word enters the pipeline one
+  cycle late (a held word enters in the cycle after its acceptance). A
+  single flow offered in every cycle is therefore accepted in cycles
+  *a*, *a* + 1, *a* + 3, *a* + 5 and so on, every one after the first
+  held;
 - while the descriptors waiting could exceed the room left (below);
-- while four read replies are waiting or in flight;
+- while the read replies waiting or in flight could fill the reply
+  queue (with the output stopped, at most five reads are taken);
 - for one cycle when one flow-state bank (flow bits [1:0]) has been read
   in each of the last 512 cycles, so that the scrub gets a slot.
 
 Distinct flows offered in every cycle, with the output able to keep up,
 are accepted in every cycle.
 
-Room: at least ``DEPTH`` + 736 descriptors can wait (accepted, not yet
+Room: at least ``DEPTH`` + 680 descriptors can wait (accepted, not yet
 transferred on the output) before ``in_ready`` falls for lack of room;
 with every waiting descriptor in one rank bucket, at least ``DEPTH`` +
-960. No descriptor is ever dropped.
+896. No descriptor is ever dropped.
 
 Egress
 ------
 
-Each cycle with ``credit`` high adds one to an 8-bit credit counter. In a
-cycle when the counter is at 255 the credit is lost and CREDITS_LOST
-counts it. A dequeue takes the array's head into a two-entry output
+Each cycle with ``credit`` high adds one to an 8-bit credit counter. A
+credit that arrives while the counter reads 255 is lost, even in a cycle
+with a dequeue, and CREDITS_LOST counts it. A dequeue takes the array's head into a two-entry output
 queue when the counter is non-zero, the head is valid and the queue has
 room; it uses one credit. Read replies wait in their own queue of four.
 When the output word is loaded, a waiting read reply goes ahead of a

@@ -176,11 +176,14 @@ kept filled from the lowest bucket, so a refill is ready in the very
 cycle that ALU 2 frees the port. One insert and one dequeue per cycle are
 then sustained whether overflow is in use or not.
 
-Capacity: at most two partly used chunks per bucket strand up to
-2 x 16 x 7 = 224 rows, and admission keeps 8 chunks (64 rows) in reserve
-for words already in the pipeline, so at least 1,024 - 224 - 64 = 736
-overflow entries are always usable, and ``DEPTH`` + 736 descriptors can
-wait before ``in_ready`` falls for room.
+Capacity: the 16 buckets and the low list (entries that arrive below
+``base`` while the buckets above are in use) can each strand a partly
+used chunk at the front and at the back, up to 17 x 2 x 7 = 238 rows,
+and admission keeps up to 13 chunks (104 rows) in reserve for words
+already on their way. So at least 1,024 - 238 - 104 = 682 overflow
+entries are always usable, and ``DEPTH`` + 680 descriptors can wait
+before ``in_ready`` falls for room. With every entry in one bucket only
+14 rows can strand, which gives ``DEPTH`` + 896.
 
 Egress
 ------

@@ -1,0 +1,147 @@
+// Sorted array of DEPTH places in blocks of eight, head in block 0. A block's tail displaced by an
+// insert goes into the boundary register behind it, which is a second home of the next block's first
+// place (its open bit set) until a cycle that leaves that place where it is. The last block's
+// displaced tail goes to the spill register. Each block and its boundary register run on their own
+// gated clock, enabled on an insert, a dequeue, an open boundary or reset.
+module pifo_array #(
+    parameter DEPTH = 64
+) (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
+    input  wire        ins_valid,
+    input  wire [63:0] ins_entry,
+    input  wire        deq,
+    output wire        head_valid,
+    output wire [63:0] head_entry,
+    output wire [7:0]  count,
+    output wire        spill_valid,
+    output wire [63:0] spill_entry
+);
+
+    localparam BLOCKS = DEPTH / 8;
+
+    wire [BLOCKS-1:0]    gated_clk;
+    wire [BLOCKS-1:0]    first_later;
+    wire [BLOCKS-1:0]    last_later;
+    wire [65*BLOCKS-1:0] first_place;
+    wire [65*BLOCKS-1:0] last_place;
+
+    wire insert_only = ins_valid & ~deq;
+
+    // Blocks and boundary registers
+    genvar b;
+    generate
+        for (b = 0; b < BLOCKS; b = b + 1) begin : block
+            wire        boundary_open;
+            wire [64:0] boundary_place;
+            wire        tail_later;
+            wire [64:0] tail_place;
+            wire        enable;
+
+            if (b == 0) begin : head
+                assign boundary_open  = 1'b0;
+                assign boundary_place = 65'd0;
+            end else begin : boundary
+                reg        open_q;
+                reg [64:0] place_q;
+
+                // The register takes the previous block's tail in every clocked cycle. It is read
+                // only while open, and open is set only in the cycle after the tail moved in.
+                always @(posedge gated_clk[b]) begin
+                    if (rst) begin
+                        open_q <= 1'b0;
+                    end else begin
+                        open_q <= insert_only & last_later[b-1];
+                    end
+                end
+
+                always @(posedge gated_clk[b]) begin
+                    place_q <= last_place[65*(b-1) +: 65];
+                end
+
+                assign boundary_open  = open_q;
+                assign boundary_place = place_q;
+            end
+
+            if (b == BLOCKS - 1) begin : tail
+                assign tail_later = 1'b1;
+                assign tail_place = 65'd0;
+            end else begin : inner
+                assign tail_later = first_later[b+1];
+                assign tail_place = first_place[65*(b+1) +: 65];
+            end
+
+            assign enable = rst | ins_valid | deq | boundary_open;
+
+            pifo_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (enable),
+                .test_enable (scan_en),
+                .gated_clk   (gated_clk[b])
+            );
+
+            pifo_array_block #(
+                .HEAD (b == 0)
+            ) u_block (
+                .clk            (gated_clk[b]),
+                .rst            (rst),
+                .ins_valid      (ins_valid),
+                .ins_entry      (ins_entry),
+                .deq            (deq),
+                .boundary_open  (boundary_open),
+                .boundary_place (boundary_place),
+                .tail_later     (tail_later),
+                .tail_place     (tail_place),
+                .first_later    (first_later[b]),
+                .first_place    (first_place[65*b +: 65]),
+                .last_later     (last_later[b]),
+                .last_place     (last_place[65*b +: 65])
+            );
+        end
+    endgenerate
+
+    // Spill register
+    wire [64:0] list_tail = last_place[65*(BLOCKS-1) +: 65];
+    wire        full      = list_tail[64];
+
+    reg        spill_valid_q;
+    reg [63:0] spill_entry_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            spill_valid_q <= 1'b0;
+        end else begin
+            spill_valid_q <= insert_only & full;
+        end
+    end
+
+    // The spill data shares the last block's clock, which runs on every insert.
+    always @(posedge gated_clk[BLOCKS-1]) begin
+        if (last_later[BLOCKS-1]) begin
+            spill_entry_q <= list_tail[63:0];
+        end else begin
+            spill_entry_q <= ins_entry;
+        end
+    end
+
+    // Occupancy
+    reg [7:0] count_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            count_q <= 8'd0;
+        end else if (insert_only & ~full) begin
+            count_q <= count_q + 8'd1;
+        end else if (deq & ~ins_valid) begin
+            count_q <= count_q - 8'd1;
+        end
+    end
+
+    assign head_valid  = first_place[64];
+    assign head_entry  = first_place[63:0];
+    assign count       = count_q;
+    assign spill_valid = spill_valid_q;
+    assign spill_entry = spill_entry_q;
+
+endmodule

@@ -1,0 +1,216 @@
+// Chooses the array's one insert per cycle. A ranked descriptor goes to the insert candidate register
+// when overflow is empty or its rank lies below the threshold, a registered lower bound on every
+// rank held in overflow; otherwise it goes to overflow and the port takes the oldest entry of the
+// refill buffer, kept filled from the lowest bucket. The late rank meets only one compare against
+// the threshold (and one against the floor for the threshold's own update) before the muxes.
+module pifo_insert #(
+    parameter DEPTH = 64
+) (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
+    input  wire        desc_accepted,
+    input  wire        desc_valid,
+    input  wire [31:0] desc_rank,
+    input  wire [31:0] desc_payload,
+    input  wire [7:0]  array_count,
+    input  wire        array_deq,
+    input  wire        array_spill_valid,
+    input  wire [63:0] array_spill_entry,
+    output reg         ins_valid,
+    output reg  [63:0] ins_entry,
+    output reg         room,
+    output reg         overflow_write_valid,
+    output reg  [63:0] overflow_write_entry,
+    input  wire        refill_valid,
+    input  wire [63:0] refill_entry,
+    output wire [1:0]  refill_count,
+    output wire        refill_take,
+    output wire [31:0] threshold,
+    input  wire [31:0] overflow_floor,
+    input  wire        overflow_floor_valid,
+    input  wire        overflow_busy,
+    input  wire [7:0]  overflow_free_chunks,
+    input  wire [1:0]  overflow_backlog
+);
+
+    function less;
+        input [31:0] a;
+        input [31:0] b;
+        reg   [31:0] difference;
+        begin
+            difference = a - b;
+            less = difference[31];
+        end
+    endfunction
+
+    reg        pending_q;
+    reg [31:0] threshold_q;
+    reg        busy_q;
+    reg [2:0]  pipeline_q;
+    reg [1:0]  buffer_count_q;
+    reg [63:0] buffer_q [0:2];
+
+    // Array fill after this cycle. An insert of the next cycle can spill only when it is full.
+    wire [8:0] fill = {1'b0, array_count} + {8'd0, ins_valid} - {8'd0, array_deq};
+    wire       array_full = (fill >= DEPTH);
+
+    // Decision in the ALU 2 cycle
+    wire below_threshold = less(desc_rank, threshold_q);
+    wire below_floor = less(desc_rank, overflow_floor);
+    wire to_array = desc_valid & (~busy_q | below_threshold);
+    wire to_overflow = desc_valid & ~to_array;
+    wire take_refill = ~to_array & (buffer_count_q != 2'd0) & ~array_full;
+    wire will_spill = to_array & array_full;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ins_valid <= 1'b0;
+            pending_q <= 1'b0;
+            overflow_write_valid <= 1'b0;
+        end else begin
+            ins_valid <= to_array | take_refill;
+            pending_q <= will_spill;
+            overflow_write_valid <= to_overflow;
+        end
+    end
+
+    // Entry registers and refill buffer run only while a descriptor or refill is about
+    wire entry_clk;
+    wire buffer_clk;
+
+    pifo_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (desc_valid | (buffer_count_q != 2'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+    );
+
+    pifo_clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (refill_valid | (buffer_count_q != 2'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+    );
+
+    always @(posedge entry_clk) begin
+        if (to_array) begin
+            ins_entry <= {desc_rank, desc_payload};
+        end else begin
+            ins_entry <= buffer_q[0];
+        end
+        overflow_write_entry <= {desc_rank, desc_payload};
+    end
+
+    // Refill buffer, oldest at 0
+    wire [1:0] buffer_kept = buffer_count_q - {1'b0, take_refill};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            buffer_count_q <= 2'd0;
+        end else begin
+            buffer_count_q <= buffer_kept + {1'b0, refill_valid};
+        end
+    end
+
+    always @(posedge buffer_clk) begin
+        if (refill_valid && (buffer_kept == 2'd0)) begin
+            buffer_q[0] <= refill_entry;
+        end else if (take_refill) begin
+            buffer_q[0] <= buffer_q[1];
+        end
+        if (refill_valid && (buffer_kept == 2'd1)) begin
+            buffer_q[1] <= refill_entry;
+        end else if (take_refill) begin
+            buffer_q[1] <= buffer_q[2];
+        end
+        if (refill_valid && (buffer_kept == 2'd2)) begin
+            buffer_q[2] <= refill_entry;
+        end
+    end
+
+    // Threshold. The floor covers what overflow has filed into buckets and the refill buffer; the
+    // spill, the descriptor on its way in and a pending spill are added here. A pending spill is
+    // at least as large as the descriptor that caused it, so that descriptor's rank stands in for
+    // it until it arrives.
+    wire [31:0] spill_rank = array_spill_entry[63:32];
+    wire [31:0] write_rank = overflow_write_entry[63:32];
+    wire [31:0] pending_rank = ins_entry[63:32];
+
+    // Minimum of four, with all six compares side by side
+    wire floor_use = overflow_floor_valid;
+    wire spill_use = array_spill_valid;
+    wire write_use = overflow_write_valid;
+    wire pending_use = pending_q;
+    wire spill_below_floor = less(spill_rank, overflow_floor);
+    wire write_below_floor = less(write_rank, overflow_floor);
+    wire pending_below_floor = less(pending_rank, overflow_floor);
+    wire write_below_spill = less(write_rank, spill_rank);
+    wire pending_below_spill = less(pending_rank, spill_rank);
+    wire pending_below_write = less(pending_rank, write_rank);
+
+    wire pick_pending = pending_use & (~floor_use | pending_below_floor) & (~spill_use | pending_below_spill) &
+                        (~write_use | pending_below_write);
+    wire pick_write = write_use & (~floor_use | write_below_floor) & (~spill_use | write_below_spill) &
+                      (~pending_use | ~pending_below_write);
+    wire pick_spill = spill_use & (~floor_use | spill_below_floor) & (~write_use | ~write_below_spill) &
+                      (~pending_use | ~pending_below_spill);
+
+    reg [31:0] bound;
+
+    always @(*) begin
+        if (pick_pending) begin
+            bound = pending_rank;
+        end else if (pick_write) begin
+            bound = write_rank;
+        end else if (pick_spill) begin
+            bound = spill_rank;
+        end else begin
+            bound = overflow_floor;
+        end
+    end
+
+    wire busy_next = overflow_busy | (buffer_count_q != 2'd0) | array_spill_valid | overflow_write_valid | pending_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            busy_q <= 1'b0;
+        end else begin
+            busy_q <= busy_next | will_spill | to_overflow;
+        end
+    end
+
+    // A descriptor sent to the array of a full array lowers the threshold to its own rank, since
+    // the spill it causes is no smaller. A descriptor sent to overflow below the floor keeps the
+    // old threshold for a cycle, until the bound includes it.
+    always @(posedge clk) begin
+        if (will_spill) begin
+            threshold_q <= desc_rank;
+        end else if (to_overflow && (below_floor || !overflow_floor_valid)) begin
+            threshold_q <= threshold_q;
+        end else begin
+            threshold_q <= bound;
+        end
+    end
+
+    // Admission. Every descriptor accepted and not yet filed, every spill on its way and every
+    // queued write may need a chunk of its own, as may the descriptors that room already let in.
+    wire [4:0] reserve = {2'd0, pipeline_q} + {4'd0, desc_accepted} + {4'd0, room} + 5'd1 +
+                         {4'd0, overflow_write_valid} + {4'd0, array_spill_valid} + {4'd0, pending_q} +
+                         {3'd0, overflow_backlog};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pipeline_q <= 3'd0;
+            room <= 1'b0;
+        end else begin
+            pipeline_q <= pipeline_q + {2'd0, desc_accepted} - {2'd0, desc_valid};
+            room <= ({1'b0, overflow_free_chunks} >= {4'd0, reserve});
+        end
+    end
+
+    assign refill_count = buffer_count_q;
+    assign refill_take = take_refill;
+    assign threshold = threshold_q;
+
+endmodule

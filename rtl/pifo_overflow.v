@@ -1,0 +1,769 @@
+// Overflow calendar behind the sorted array. Entries wait in 16 rank buckets, plus a low list for
+// the rare entry below base, each a linked list of eight-row chunks from one pool of 128 chunks in
+// eight SRAM banks (chunk c sits in bank c[2:0]). Descriptors join the back of their list and spills
+// from the array the front. One entry a cycle is written, and one a cycle is read from the front of
+// the lowest list that holds entries into the refill buffer in pifo_insert. We also keep the floor,
+// a lower bound on every rank held here, from which pifo_insert builds its threshold.
+module pifo_overflow (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
+    input  wire [4:0]  bucket_shift,
+    input  wire        spill_valid,
+    input  wire [63:0] spill_entry,
+    input  wire        desc_write_valid,
+    input  wire [63:0] desc_write_entry,
+    input  wire [31:0] threshold_rank,
+    input  wire [1:0]  refill_count,
+    input  wire        refill_take,
+    output wire        refill_valid,
+    output wire [63:0] refill_entry,
+    output wire [31:0] floor_rank,
+    output wire        floor_valid,
+    output wire        busy,
+    output wire [7:0]  free_chunks,
+    output wire [1:0]  write_backlog
+);
+
+    integer i;
+    integer j;
+
+    // Calendar registers
+    reg [3:0]  current_q;
+    reg [31:0] base_q;
+    reg [4:0]  shift_q;
+    reg        low_valid_q;
+    reg [31:0] low_min_q;
+    reg [31:0] floor_q;
+    reg        last_min_valid_q;
+    reg [31:0] last_min_q;
+    reg [15:0] wide_q;
+
+    // Lists 0 to 15 are the buckets; list 16 (LOW) holds entries below base and is read first
+    localparam LOW = 5'd16;
+
+    wire [10:0] count_q [0:16];
+    wire [6:0]  front_chunk_q [0:16];
+    wire [2:0]  front_offset_q [0:16];
+    wire [6:0]  back_chunk_q [0:16];
+    wire [3:0]  back_offset_q [0:16];
+
+    // Chunk links, held in the link generate blocks below, and free list
+    wire [6:0]  next_chunk_q [0:127];
+    reg  [6:0]  free_head_q;
+    reg  [7:0]  free_count_q;
+
+    // Write queue, head at 0
+    reg [2:0]  queue_valid_q;
+    reg [63:0] queue_entry_q [0:2];
+    reg [4:0]  queue_list_q [0:2];
+    reg [2:0]  queue_front_q;
+
+    // Read stage, and the list each refill on its way to the array was read from (read stage
+    // and refill buffer, oldest at 0)
+    reg        read_valid_q;
+    reg [2:0]  read_bank_q;
+    reg [2:0]  tag_valid_q;
+    reg [4:0]  tag_q [0:2];
+
+    function less;
+        input [31:0] a;
+        input [31:0] b;
+        reg   [31:0] difference;
+        begin
+            difference = a - b;
+            less = difference[31];
+        end
+    endfunction
+
+    // Occupied and readable lists. A queued write makes its list occupied.
+    reg [15:0] occupied;
+    reg [15:0] readable;
+    reg        low_occupied;
+
+    always @(*) begin
+        for (j = 0; j < 16; j = j + 1) begin
+            readable[j] = (count_q[j] != 11'd0);
+            occupied[j] = readable[j];
+        end
+        low_occupied = (count_q[LOW] != 11'd0);
+        for (i = 0; i < 3; i = i + 1) begin
+            if (queue_valid_q[i]) begin
+                if (queue_list_q[i] == LOW) begin
+                    low_occupied = 1'b1;
+                end else begin
+                    occupied[queue_list_q[i][3:0]] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Lists with refills on their way
+    reg [16:0] in_pipe;
+
+    always @(*) begin
+        in_pipe = 17'd0;
+        for (i = 0; i < 3; i = i + 1) begin
+            if (tag_valid_q[i]) begin
+                in_pipe[tag_q[i]] = 1'b1;
+            end
+        end
+    end
+
+    // The pointer stays on a bucket until its refills have left the refill buffer, so base never
+    // passes an entry that is still on its way to the array.
+    wire [15:0] held = occupied | in_pipe[15:0];
+    wire        low_readable = (count_q[LOW] != 11'd0);
+    wire [31:0] occupied_twice = {held, held};
+    wire [15:0] occupied_turned = occupied_twice[{1'b0, current_q} +: 16];
+    wire [31:0] wide_twice = {wide_q, wide_q};
+    wire [15:0] wide_turned = wide_twice[{1'b0, current_q} +: 16];
+
+    reg [3:0] plan_offset;
+    reg [4:0] wide_offset;
+    reg [3:0] free_top;
+    reg       free_run;
+
+    always @(*) begin
+        plan_offset = 4'd0;
+        wide_offset = 5'd16;
+        for (j = 15; j >= 0; j = j - 1) begin
+            if (occupied_turned[j]) begin
+                plan_offset = j[3:0];
+            end
+            if (wide_turned[j]) begin
+                wide_offset = j[4:0];
+            end
+        end
+        free_top = 4'd0;
+        free_run = 1'b1;
+        for (j = 15; j >= 1; j = j - 1) begin
+            if (occupied_turned[j]) begin
+                free_run = 1'b0;
+            end
+            if (free_run) begin
+                free_top = free_top + 4'd1;
+            end
+        end
+    end
+
+    wire buckets_empty = ~(|held);
+    wire overflow_empty = buckets_empty & ~low_occupied & (tag_valid_q == 3'd0);
+
+    // Pointer move. The search sees every bucket with a queued write as occupied, so the pointer
+    // never passes an entry that is still on its way in. The move is planned a cycle ahead, with
+    // its new base, and made only if no bucket it passes has been taken in the meantime.
+    reg        move_plan_q;
+    reg [3:0]  move_offset;
+    reg [31:0] base_step;
+    reg [15:0] passed_mask;
+
+    always @(*) begin
+        for (j = 0; j < 16; j = j + 1) begin
+            passed_mask[j] = (j < move_offset);
+        end
+    end
+
+    wire        plan_want = ~held[current_q] & ~buckets_empty;
+    wire        move = move_plan_q & ~buckets_empty & ~(|(occupied_turned & passed_mask));
+    wire [3:0]  moved_current = current_q + move_offset;
+    wire        move_to_last = move & (move_offset == 4'd15);
+    wire [31:0] shift_mask = ~((32'd1 << shift_q) - 32'd1);
+
+    // Stage A: bucket offsets of the new spill and descriptor
+    wire [31:0] spill_rank = spill_entry[63:32];
+    wire [31:0] desc_rank = desc_write_entry[63:32];
+    wire [31:0] spill_distance = spill_rank - base_q;
+    wire [31:0] desc_distance = desc_rank - base_q;
+    wire [31:0] spill_scaled = spill_distance >> shift_q;
+    wire [31:0] desc_scaled = desc_distance >> shift_q;
+    wire        spill_below = spill_valid & spill_distance[31];
+    wire        desc_below = desc_write_valid & desc_distance[31];
+
+    reg [3:0] spill_mapped;
+    reg [3:0] spill_offset;
+    reg [3:0] desc_offset;
+
+    always @(*) begin
+        if (spill_distance[31]) begin
+            spill_mapped = 4'd0;
+        end else if (|spill_scaled[31:4]) begin
+            spill_mapped = 4'd15;
+        end else begin
+            spill_mapped = spill_scaled[3:0];
+        end
+
+        if (desc_distance[31]) begin
+            desc_offset = 4'd0;
+        end else if (|desc_scaled[31:4]) begin
+            desc_offset = 4'd15;
+        end else begin
+            desc_offset = desc_scaled[3:0];
+        end
+    end
+
+    // A bucket that took entries beyond the calendar's reach holds ranks above its own range. A
+    // spill mapped past it goes to its front instead, because a later descriptor of the spill's
+    // flow may already wait there.
+    always @(*) begin
+        if ({1'b0, spill_mapped} > wide_offset) begin
+            spill_offset = wide_offset[3:0];
+        end else begin
+            spill_offset = spill_mapped;
+        end
+    end
+
+    // Rank compares, all between registers
+    wire spill_below_desc = less(spill_rank, desc_rank);
+    wire spill_below_low = less(spill_rank, low_min_q);
+    wire desc_below_low = less(desc_rank, low_min_q);
+    wire spill_below_last = less(spill_rank, last_min_q);
+    wire desc_below_last = less(desc_rank, last_min_q);
+
+    wire        entry_valid = spill_valid | desc_write_valid;
+    wire        spill_lowest = spill_valid & (~desc_write_valid | spill_below_desc);
+    wire [31:0] lowest_rank = spill_lowest ? spill_rank : desc_rank;
+
+    // Entries below base. A spill falls below base when it was refilled before the pointer moved
+    // on, and a descriptor when the threshold has dropped to the rank of a descriptor sent into a
+    // full array. When the top buckets are free and the low list is empty, the pointer and base
+    // step back so that the entry lies in the new current bucket and every other entry keeps its
+    // bucket. Otherwise the entry joins the low list, and the floor follows it down.
+    // The step count is ((base - rank - 1) >> s) + 1, and base - rank - 1 is the inverted distance,
+    // so no second adder follows the first.
+    wire        any_below = spill_below | desc_below;
+    wire        spill_back = spill_below & (~desc_below | spill_below_desc);
+    wire [31:0] back_rank = spill_back ? spill_rank : desc_rank;
+    wire [31:0] back_base = back_rank & shift_mask;
+    wire [31:0] spill_under = (~spill_distance) >> shift_q;
+    wire [31:0] desc_under = (~desc_distance) >> shift_q;
+    wire [31:0] back_scaled = spill_back ? spill_under : desc_under;
+    wire [3:0]  back_steps = back_scaled[3:0] + 4'd1;
+    wire [4:0]  spill_reach = {1'b0, spill_offset} + {1'b0, back_steps};
+    wire [4:0]  desc_reach = {1'b0, desc_offset} + {1'b0, back_steps};
+    wire        back_fits = ~(|back_scaled[31:4]) & (back_scaled[3:0] != 4'd15) & (back_steps <= free_top) &
+                            (~spill_valid | spill_below | ~spill_reach[4]) &
+                            (~desc_write_valid | desc_below | ~desc_reach[4]);
+    wire        move_back = any_below & ~overflow_empty & ~move & ~low_occupied & back_fits;
+    wire [3:0]  back_current = current_q - back_steps;
+
+    // An entry whose bucket the pointer passes in this cycle lies below the new base and joins
+    // the back of the low list, behind entries that were already below the old base.
+    wire spill_passed = spill_valid & move & (spill_offset < move_offset);
+    wire desc_passed = desc_write_valid & move & (desc_offset < move_offset);
+    wire spill_low = ~overflow_empty & (spill_passed | (spill_below & ~move_back));
+    wire desc_low = ~overflow_empty & (desc_passed | (desc_below & ~move_back));
+
+    reg [4:0] spill_list;
+    reg [4:0] desc_list;
+
+    always @(*) begin
+        if (overflow_empty) begin
+            spill_list = {1'b0, current_q};
+        end else if (spill_low) begin
+            spill_list = LOW;
+        end else if (spill_below) begin
+            spill_list = {1'b0, back_current};
+        end else begin
+            spill_list = {1'b0, current_q + spill_offset};
+        end
+
+        if (overflow_empty) begin
+            desc_list = {1'b0, current_q};
+        end else if (desc_low) begin
+            desc_list = LOW;
+        end else if (desc_below) begin
+            desc_list = {1'b0, back_current};
+        end else begin
+            desc_list = {1'b0, current_q + desc_offset};
+        end
+    end
+
+    wire spill_front = ~spill_passed;
+    wire spill_last = spill_valid & ~overflow_empty & ~spill_low & ~spill_below & (spill_offset == 4'd15);
+    wire desc_last = desc_write_valid & ~overflow_empty & ~desc_low & ~desc_below & (desc_offset == 4'd15);
+    wire [3:0] last_bucket = current_q + 4'd15;
+
+    // Running minimum of the last bucket. Re-anchoring into that bucket uses it rather than its
+    // first entry, so no entry there lies below the new base.
+    reg        last_min_next_valid;
+    reg [31:0] last_min_next;
+
+    always @(*) begin
+        last_min_next_valid = last_min_valid_q | spill_last | desc_last;
+        if (spill_last && (!last_min_valid_q || spill_below_last) && (!desc_last || spill_below_desc)) begin
+            last_min_next = spill_rank;
+        end else if (desc_last && (!last_min_valid_q || desc_below_last)) begin
+            last_min_next = desc_rank;
+        end else begin
+            last_min_next = last_min_q;
+        end
+    end
+
+    // Lowest rank in the low list
+    reg        low_valid_next;
+    reg [31:0] low_min_next;
+
+    always @(*) begin
+        low_valid_next = spill_low | desc_low | (low_valid_q & (low_occupied | in_pipe[LOW]));
+        if (spill_low && (!low_valid_q || spill_below_low) && (!desc_low || spill_below_desc)) begin
+            low_min_next = spill_rank;
+        end else if (desc_low && (!low_valid_q || desc_below_low)) begin
+            low_min_next = desc_rank;
+        end else begin
+            low_min_next = low_min_q;
+        end
+    end
+
+    // Base. A write into an empty overflow anchors it at the threshold (every later entry lies at
+    // or above it), and a move into the clamped last bucket at that bucket's running minimum.
+    wire        anchor_empty = overflow_empty & entry_valid;
+    wire        anchor_last = move_to_last & last_min_next_valid;
+    wire        threshold_below_spill = less(threshold_rank, spill_rank);
+    wire        threshold_below_desc = less(threshold_rank, desc_rank);
+    wire        threshold_lowest = spill_lowest ? threshold_below_spill : threshold_below_desc;
+    wire [31:0] anchor_rank = threshold_lowest ? threshold_rank : lowest_rank;
+
+    reg [31:0] base_next;
+    reg [3:0]  current_next;
+
+    always @(*) begin
+        base_next = base_q;
+        current_next = current_q;
+        if (anchor_empty) begin
+            base_next = anchor_rank & shift_mask;
+        end else if (move) begin
+            current_next = moved_current;
+            if (anchor_last) begin
+                base_next = last_min_next & shift_mask;
+            end else begin
+                base_next = base_step;
+            end
+        end else if (move_back) begin
+            current_next = back_current;
+            base_next = back_base;
+        end
+    end
+
+    // Floor: the lowest entry of the low list, else base
+    wire [31:0] floor_next = low_valid_next ? low_min_next : base_next;
+
+    // Wide buckets
+    reg [15:0] wide_next;
+
+    always @(*) begin
+        wide_next = wide_q;
+        if (overflow_empty) begin
+            wide_next = 16'd0;
+            if (spill_valid && desc_write_valid) begin
+                wide_next[current_q] = 1'b1;
+            end
+        end else begin
+            if (spill_last || desc_last) begin
+                wide_next[last_bucket] = 1'b1;
+            end
+            for (j = 0; j < 15; j = j + 1) begin
+                if (move && (j < move_offset)) begin
+                    wide_next[current_q + j[3:0]] = 1'b0;
+                end
+                if (move_back && (j < back_steps)) begin
+                    wide_next[current_q - j[3:0] - 4'd1] = 1'b0;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            move_plan_q <= 1'b0;
+        end else begin
+            move_plan_q <= plan_want & ~move & ~move_back & ~anchor_empty;
+        end
+        move_offset <= plan_offset;
+        base_step <= base_q + ({28'd0, plan_offset} << shift_q);
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            current_q <= 4'd0;
+            base_q <= 32'd0;
+            shift_q <= 5'd8;
+            low_valid_q <= 1'b0;
+            low_min_q <= 32'd0;
+            floor_q <= 32'd0;
+            last_min_valid_q <= 1'b0;
+            last_min_q <= 32'd0;
+            wide_q <= 16'd0;
+        end else begin
+            current_q <= current_next;
+            base_q <= base_next;
+            // The shift is taken from the configuration only while overflow is empty, so a flow's
+            // later entries never map below its earlier ones.
+            if (overflow_empty && !entry_valid) begin
+                shift_q <= bucket_shift;
+            end
+            low_valid_q <= low_valid_next;
+            low_min_q <= low_min_next;
+            floor_q <= floor_next;
+            // After a step back the new last bucket holds only entries within its own range
+            if (move_back) begin
+                last_min_valid_q <= occupied_turned[4'd15 - back_steps];
+                last_min_q <= back_base;
+            end else if (move || overflow_empty) begin
+                last_min_valid_q <= 1'b0;
+            end else begin
+                last_min_valid_q <= last_min_next_valid;
+                last_min_q <= last_min_next;
+            end
+            wide_q <= wide_next;
+        end
+    end
+
+    // Write queue: the head is written this cycle, new entries join behind, spills first
+    wire        second_valid = spill_valid & desc_write_valid;
+    wire [63:0] first_entry = spill_valid ? spill_entry : desc_write_entry;
+    wire [4:0]  first_list = spill_valid ? spill_list : desc_list;
+    wire        first_front = spill_valid & spill_front;
+
+    reg [2:0]  queue_valid_next;
+    reg [63:0] queue_entry_next [0:2];
+    reg [4:0]  queue_list_next [0:2];
+    reg [2:0]  queue_front_next;
+    reg [1:0]  queue_kept;
+
+    always @(*) begin
+        for (i = 0; i < 2; i = i + 1) begin
+            queue_valid_next[i] = queue_valid_q[i+1];
+            queue_entry_next[i] = queue_entry_q[i+1];
+            queue_list_next[i] = queue_list_q[i+1];
+            queue_front_next[i] = queue_front_q[i+1];
+        end
+        queue_valid_next[2] = 1'b0;
+        queue_entry_next[2] = queue_entry_q[2];
+        queue_list_next[2] = queue_list_q[2];
+        queue_front_next[2] = queue_front_q[2];
+        queue_kept = {1'b0, queue_valid_q[1]} + {1'b0, queue_valid_q[2]};
+
+        if (entry_valid) begin
+            queue_valid_next[queue_kept] = 1'b1;
+            queue_entry_next[queue_kept] = first_entry;
+            queue_list_next[queue_kept] = first_list;
+            queue_front_next[queue_kept] = first_front;
+        end
+        if (second_valid) begin
+            queue_valid_next[queue_kept + 2'd1] = 1'b1;
+            queue_entry_next[queue_kept + 2'd1] = desc_write_entry;
+            queue_list_next[queue_kept + 2'd1] = desc_list;
+            queue_front_next[queue_kept + 2'd1] = 1'b0;
+        end
+    end
+
+    // Write queue clock gate
+    wire queue_clk;
+
+    pifo_clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (rst | entry_valid | queue_valid_q[0]),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    always @(posedge queue_clk) begin
+        if (rst) begin
+            queue_valid_q <= 3'd0;
+        end else begin
+            queue_valid_q <= queue_valid_next;
+        end
+    end
+
+    always @(posedge queue_clk) begin
+        for (i = 0; i < 3; i = i + 1) begin
+            queue_entry_q[i] <= queue_entry_next[i];
+            queue_list_q[i] <= queue_list_next[i];
+        end
+        queue_front_q <= queue_front_next;
+    end
+
+    // Stage B: row of the queue head
+    wire        write_go = queue_valid_q[0];
+    wire [4:0]  write_bucket = queue_list_q[0];
+    wire        write_front = queue_front_q[0];
+    wire [10:0] write_count = count_q[write_bucket];
+    wire [6:0]  write_front_chunk = front_chunk_q[write_bucket];
+    wire [2:0]  write_front_offset = front_offset_q[write_bucket];
+    wire [6:0]  write_back_chunk = back_chunk_q[write_bucket];
+    wire [3:0]  write_back_offset = back_offset_q[write_bucket];
+    wire        write_into_empty = (write_count == 11'd0);
+    wire        write_new_front = ~write_into_empty & write_front & (write_front_offset == 3'd0);
+    wire        write_new_back = ~write_into_empty & ~write_front & (write_back_offset == 4'd8);
+    wire        allocate = write_go & (write_into_empty | write_new_front | write_new_back);
+    wire [6:0]  allocated = free_head_q;
+
+    reg [6:0] write_chunk;
+    reg [2:0] write_offset;
+
+    always @(*) begin
+        if (write_into_empty) begin
+            write_chunk = allocated;
+            write_offset = 3'd0;
+        end else if (write_front) begin
+            if (write_new_front) begin
+                write_chunk = allocated;
+                write_offset = 3'd7;
+            end else begin
+                write_chunk = write_front_chunk;
+                write_offset = write_front_offset - 3'd1;
+            end
+        end else begin
+            if (write_new_back) begin
+                write_chunk = allocated;
+                write_offset = 3'd0;
+            end else begin
+                write_chunk = write_back_chunk;
+                write_offset = write_back_offset[2:0];
+            end
+        end
+    end
+
+    // Refill read from the front of the lowest readable bucket. A front write into that bucket in
+    // the same cycle holds the read for a cycle, so a read and a write never meet on one row.
+    reg  [4:0]  read_bucket;
+    wire [10:0] read_count = count_q[read_bucket];
+    wire [6:0]  read_chunk = front_chunk_q[read_bucket];
+    wire [2:0]  read_chunk_offset = front_offset_q[read_bucket];
+    wire [2:0]  pipe_count = {2'd0, read_valid_q} + {1'b0, refill_count};
+    wire        read_credit = (pipe_count < 3'd3);
+    wire        read_blocked = write_go & write_front & (write_bucket == read_bucket);
+    wire        read_ready = (read_bucket == LOW) ? low_readable : readable[read_bucket[3:0]];
+    wire        read_go = read_ready & read_credit & ~read_blocked;
+    wire        read_same_bucket = write_go & (write_bucket == read_bucket);
+    wire        read_chunk_end = (read_chunk_offset == 3'd7);
+    wire        chunk_free = read_go & (read_chunk_end | ((read_count == 11'd1) & ~read_same_bucket));
+    wire [6:0]  freed_chunk = read_chunk;
+    wire [6:0]  read_next_chunk = (read_same_bucket & (read_count == 11'd1)) ? allocated : next_chunk_q[read_chunk];
+
+    // The list to read next is chosen a cycle ahead from the lists readable after this cycle's
+    // read and write. Lists below the pointer are never readable, so the search starts there.
+    wire        read_empties = read_go & (read_count == 11'd1) & ~read_same_bucket;
+    reg  [15:0] readable_after;
+
+    always @(*) begin
+        for (j = 0; j < 16; j = j + 1) begin
+            readable_after[j] = (readable[j] & ~(read_empties & (read_bucket == j))) | (write_go & (write_bucket == j));
+        end
+    end
+
+    wire        low_after = (low_readable & ~(read_empties & (read_bucket == LOW))) | (write_go & (write_bucket == LOW));
+    wire [31:0] readable_twice = {readable_after, readable_after};
+    wire [15:0] readable_turned = readable_twice[{1'b0, current_q} +: 16];
+
+    reg [3:0] read_offset;
+
+    always @(*) begin
+        read_offset = 4'd0;
+        for (j = 15; j >= 0; j = j - 1) begin
+            if (readable_turned[j]) begin
+                read_offset = j[3:0];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_bucket <= 5'd0;
+        end else if (low_after) begin
+            read_bucket <= LOW;
+        end else begin
+            read_bucket <= {1'b0, current_q + read_offset};
+        end
+    end
+
+    // Free list
+    wire [6:0] free_second = next_chunk_q[free_head_q];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            free_head_q <= 7'd0;
+            free_count_q <= 8'd128;
+        end else begin
+            if (chunk_free) begin
+                free_head_q <= freed_chunk;
+            end else if (allocate) begin
+                free_head_q <= free_second;
+            end
+            free_count_q <= free_count_q - {7'd0, allocate} + {7'd0, chunk_free};
+        end
+    end
+
+    // Chunk links in eight gated groups of sixteen. A freed_chunk chunk is pushed on the free list.
+    // When the same chunk was the full back of a one-entry bucket, the push takes its link.
+    wire       link_back = write_new_back & write_go & ~(chunk_free & (write_back_chunk == freed_chunk));
+    wire       link_front = write_new_front & write_go;
+    wire [6:0] free_link = allocate ? free_second : free_head_q;
+
+    genvar g;
+    genvar c;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : link_group
+            wire group_write = (chunk_free & (freed_chunk[6:4] == g)) |
+                               (link_back & (write_back_chunk[6:4] == g)) |
+                               (link_front & (allocated[6:4] == g));
+            wire group_clk;
+
+            pifo_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (rst | group_write),
+                .test_enable (scan_en),
+                .gated_clk   (group_clk)
+            );
+
+            for (c = 16 * g; c < 16 * g + 16; c = c + 1) begin : link
+                localparam [6:0] CHUNK = c;
+                localparam [6:0] FOLLOWING = c + 1;
+                reg [6:0] link_q;
+
+                always @(posedge group_clk) begin
+                    if (rst) begin
+                        link_q <= FOLLOWING;
+                    end else if (chunk_free && (freed_chunk == CHUNK)) begin
+                        link_q <= free_link;
+                    end else if (link_back && (write_back_chunk == CHUNK)) begin
+                        link_q <= allocated;
+                    end else if (link_front && (allocated == CHUNK)) begin
+                        link_q <= write_front_chunk;
+                    end
+                end
+
+                assign next_chunk_q[c] = link_q;
+            end
+        end
+    endgenerate
+
+    // Bucket lists, one gated clock each
+    genvar b;
+    generate
+        for (b = 0; b < 17; b = b + 1) begin : bucket
+            wire read_here = read_go & (read_bucket == b);
+            wire write_here = write_go & (write_bucket == b);
+            wire bucket_clk;
+            reg [10:0] size_q;
+            reg [6:0]  front_q;
+            reg [2:0]  front_row_q;
+            reg [6:0]  back_q;
+            reg [3:0]  back_row_q;
+
+            pifo_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (rst | read_here | write_here),
+                .test_enable (scan_en),
+                .gated_clk   (bucket_clk)
+            );
+
+            always @(posedge bucket_clk) begin
+                if (rst) begin
+                    size_q <= 11'd0;
+                    front_q <= 7'd0;
+                    front_row_q <= 3'd0;
+                    back_q <= 7'd0;
+                    back_row_q <= 4'd0;
+                end else begin
+                    size_q <= size_q + {10'd0, write_here} - {10'd0, read_here};
+                    if (write_here && write_into_empty) begin
+                        front_q <= allocated;
+                        front_row_q <= 3'd0;
+                        back_q <= allocated;
+                        back_row_q <= 4'd1;
+                    end else begin
+                        if (write_here && !write_front) begin
+                            if (write_new_back) begin
+                                back_q <= allocated;
+                                back_row_q <= 4'd1;
+                            end else begin
+                                back_row_q <= back_row_q + 4'd1;
+                            end
+                        end
+                        if (write_here && write_front) begin
+                            if (write_new_front) begin
+                                front_q <= allocated;
+                                front_row_q <= 3'd7;
+                            end else begin
+                                front_row_q <= front_row_q - 3'd1;
+                            end
+                        end
+                        if (read_here) begin
+                            if (read_chunk_end) begin
+                                front_q <= read_next_chunk;
+                            end
+                            front_row_q <= front_row_q + 3'd1;
+                        end
+                    end
+                end
+            end
+
+            assign count_q[b] = size_q;
+            assign front_chunk_q[b] = front_q;
+            assign front_offset_q[b] = front_row_q;
+            assign back_chunk_q[b] = back_q;
+            assign back_offset_q[b] = back_row_q;
+        end
+    endgenerate
+
+    // SRAM banks
+    wire [63:0] bank_data [0:7];
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : bank
+            pifo_sram_128x64 u_sram (
+                .clk           (clk),
+                .read_enable   (read_go & (read_chunk[2:0] == g)),
+                .read_address  ({read_chunk[6:3], read_chunk_offset}),
+                .read_data     (bank_data[g]),
+                .write_enable  (write_go & (write_chunk[2:0] == g)),
+                .write_address ({write_chunk[6:3], write_offset}),
+                .write_data    (queue_entry_q[0]),
+                .write_mask    ({64{1'b1}})
+            );
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_valid_q <= 1'b0;
+        end else begin
+            read_valid_q <= read_go;
+        end
+        read_bank_q <= read_chunk[2:0];
+    end
+
+    // Refill tags leave in the order the refills do
+    wire [2:0] tag_count = {2'd0, tag_valid_q[0]} + {2'd0, tag_valid_q[1]} + {2'd0, tag_valid_q[2]};
+    wire [2:0] tag_kept = tag_count - {2'd0, refill_take};
+
+    always @(posedge clk) begin
+        for (i = 0; i < 3; i = i + 1) begin
+            if (rst) begin
+                tag_valid_q[i] <= 1'b0;
+            end else if (read_go && (tag_kept == i[2:0])) begin
+                tag_valid_q[i] <= 1'b1;
+                tag_q[i] <= read_bucket;
+            end else if (refill_take) begin
+                if (i == 2) begin
+                    tag_valid_q[i] <= 1'b0;
+                end else begin
+                    tag_valid_q[i] <= tag_valid_q[i+1];
+                    tag_q[i] <= tag_q[i+1];
+                end
+            end
+        end
+    end
+
+    // Outputs
+    assign refill_valid = read_valid_q;
+    assign refill_entry = bank_data[read_bank_q];
+    assign floor_rank = floor_q;
+    assign floor_valid = ~overflow_empty;
+    assign busy = ~overflow_empty;
+    assign free_chunks = free_count_q;
+    assign write_backlog = {1'b0, queue_valid_q[0]} + {1'b0, queue_valid_q[1]} + {1'b0, queue_valid_q[2]};
+
+endmodule

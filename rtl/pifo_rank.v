@@ -1,0 +1,224 @@
+// Rank and finish-tag ALUs, the cycle counter T and virtual time V. ALU 1 forms the base by the flow's
+// kind and the product length x cost; ALU 2 is one serial compare that picks the later of base and
+// finish tag as the rank, with both candidate finish tags added in parallel. The new finish tag goes
+// to the SRAM and to the result register, from which the next same-flow access takes it in ALU 1.
+// Register writes to CYCLE and VTIME land at the end of the ALU-2 cycle, four cycles after acceptance.
+module pifo_rank (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
+    input  wire        state_valid,
+    input  wire        state_held,
+    input  wire [6:0]  state_ops,
+    input  wire [8:0]  state_flow,
+    input  wire [61:0] state_word,
+    input  wire [31:0] state_param,
+    input  wire [31:0] state_finish,
+    input  wire        state_pending,
+    input  wire [31:0] register_data,
+    output reg         operand_valid,
+    output reg  [6:0]  operand_ops,
+    output reg  [8:0]  operand_flow,
+    output reg  [31:0] operand_data,
+    output wire        write_enable,
+    output wire        write_param_enable,
+    output wire        write_finish_enable,
+    output wire [31:0] write_param_value,
+    output wire [31:0] write_finish_value,
+    output reg         result_param_valid,
+    output reg         result_finish_valid,
+    output reg  [8:0]  result_flow,
+    output reg  [31:0] result_param,
+    output reg  [31:0] result_finish,
+    output wire        desc_valid,
+    output wire [31:0] desc_rank,
+    output wire [31:0] desc_payload,
+    output wire        reply_valid,
+    output wire [13:0] reply_address,
+    output wire [7:0]  reply_tag,
+    output wire [31:0] reply_data,
+    input  wire [29:0] window,
+    input  wire        departure_valid,
+    input  wire [31:0] departure_rank,
+    output wire [31:0] cycle_count,
+    output wire [31:0] virtual_time
+);
+
+    localparam OP_DESC         = 0;
+    localparam OP_PARAM_WRITE  = 1;
+    localparam OP_FINISH_WRITE = 2;
+    localparam OP_PARAM_READ   = 3;
+    localparam OP_FINISH_READ  = 4;
+    localparam OP_REG_WRITE    = 5;
+    localparam OP_REG_READ     = 6;
+
+    localparam [13:0] ADDRESS_CYCLE = 14'h1000;
+    localparam [13:0] ADDRESS_VTIME = 14'h1001;
+
+    reg [31:0] cycle_q;
+    reg [31:0] vtime_q;
+    reg [31:0] floor_q;
+
+    // ALU 1
+    wire [1:0]  kind   = state_param[31:30];
+    wire [15:0] cost   = state_param[29:14];
+    wire [13:0] param  = state_param[13:0];
+    wire [13:0] length = state_word[29:16];
+
+    wire [29:0] product = length * cost;
+    wire        product_small = product[29:12] == 18'd0;
+    wire [17:0] increment = product_small ? 18'd1 : product[29:12];
+
+    // T(a) is two cycles behind ALU 1, three for a held descriptor.
+    wire [31:0] accept_lag = state_held ? 32'hFFFF_FFFD : 32'hFFFF_FFFE;
+    wire [31:0] deadline_base = cycle_q + {18'd0, param} + accept_lag;
+    wire [31:0] priority_base = vtime_q + {18'd0, param};
+
+    wire [31:0] base = (kind == 2'd1) ? deadline_base :
+                       (kind == 2'd2) ? priority_base :
+                       vtime_q;
+
+    wire [31:0] finish = state_pending ? result_finish : state_finish;
+
+    wire [31:0] read_value = state_ops[OP_FINISH_READ] ? finish :
+                             state_ops[OP_PARAM_READ] ? state_param :
+                             register_data;
+
+    wire state_read = state_ops[OP_PARAM_READ] | state_ops[OP_FINISH_READ] | state_ops[OP_REG_READ];
+
+    // Operand registers
+    reg [22:0] operand_handle;
+    reg [13:0] operand_address;
+    reg [7:0]  operand_tag;
+    reg [31:0] operand_base;
+    reg [31:0] operand_finish;
+    reg [17:0] operand_increment;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            operand_valid <= 1'b0;
+        end else begin
+            operand_valid <= state_valid;
+        end
+    end
+
+    wire operand_clk;
+
+    pifo_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (state_valid),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always @(posedge operand_clk) begin
+        operand_ops       <= state_ops;
+        operand_flow      <= state_flow;
+        operand_handle    <= state_word[52:30];
+        operand_address   <= state_word[61:48];
+        operand_tag       <= state_word[47:40];
+        operand_data      <= state_read ? read_value : state_word[31:0];
+        operand_base      <= base;
+        operand_finish    <= finish;
+        operand_increment <= increment;
+    end
+
+    // ALU 2
+    wire [31:0] finish_gap   = operand_finish - operand_base;
+    wire        finish_later = ~finish_gap[31] & (finish_gap != 32'd0);
+
+    wire [31:0] base_next   = operand_base + {14'd0, operand_increment};
+    wire [31:0] finish_next = operand_finish + {14'd0, operand_increment};
+
+    wire operand_desc = operand_valid & operand_ops[OP_DESC];
+
+    assign desc_valid   = operand_desc;
+    assign desc_rank    = finish_later ? operand_finish : operand_base;
+    assign desc_payload = {operand_flow, operand_handle};
+
+    // Write-back
+    wire [31:0] tag_next = finish_later ? finish_next : base_next;
+
+    assign write_param_enable  = operand_ops[OP_PARAM_WRITE];
+    assign write_finish_enable = operand_ops[OP_DESC] | operand_ops[OP_FINISH_WRITE];
+    assign write_enable        = operand_valid & (write_param_enable | write_finish_enable);
+    assign write_param_value   = operand_data;
+    assign write_finish_value  = operand_ops[OP_DESC] ? tag_next : operand_data;
+
+    // Result register
+    always @(posedge clk) begin
+        if (rst) begin
+            result_param_valid  <= 1'b0;
+            result_finish_valid <= 1'b0;
+        end else begin
+            result_param_valid  <= operand_valid & write_param_enable;
+            result_finish_valid <= operand_valid & write_finish_enable;
+        end
+    end
+
+    wire result_clk;
+
+    pifo_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        result_flow   <= operand_flow;
+        result_param  <= write_param_value;
+        result_finish <= write_finish_value;
+    end
+
+    // Read replies
+    assign reply_valid    = operand_valid & (operand_ops[OP_PARAM_READ] | operand_ops[OP_FINISH_READ] | operand_ops[OP_REG_READ]);
+    assign reply_address  = operand_address;
+    assign reply_tag      = operand_tag;
+    assign reply_data     = operand_data;
+
+    // Cycle counter
+    wire register_write = operand_valid & operand_ops[OP_REG_WRITE];
+    wire cycle_write = register_write & (operand_address == ADDRESS_CYCLE);
+    wire vtime_write = register_write & (operand_address == ADDRESS_VTIME);
+
+    wire [31:0] cycle_next = rst ? 32'd0 :
+                             cycle_write ? operand_data :
+                             cycle_q + 32'd1;
+
+    // The floor T - W is registered from the next counter value, so W is one cycle older than T.
+    always @(posedge clk) begin
+        cycle_q <= cycle_next;
+        if (rst) begin
+            floor_q <= 32'd0;
+        end else begin
+            floor_q <= cycle_next - {2'd0, window};
+        end
+    end
+
+    // Virtual time
+    wire [31:0] departure_gap = departure_rank - vtime_q;
+    wire [31:0] floor_gap     = floor_q - vtime_q;
+    wire [31:0] floor_lead    = floor_q - departure_rank;
+
+    wire departure_later = departure_valid & ~departure_gap[31] & (departure_gap != 32'd0);
+    wire floor_later     = ~floor_gap[31] & (floor_gap != 32'd0);
+    wire floor_ahead     = ~floor_lead[31] & (floor_lead != 32'd0);
+
+    wire [31:0] vtime_step = departure_later ? (floor_ahead ? floor_q : departure_rank) :
+                             (floor_later ? floor_q : vtime_q);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            vtime_q <= 32'd0;
+        end else if (vtime_write) begin
+            vtime_q <= operand_data;
+        end else begin
+            vtime_q <= vtime_step;
+        end
+    end
+
+    assign cycle_count  = cycle_q;
+    assign virtual_time = vtime_q;
+
+endmodule

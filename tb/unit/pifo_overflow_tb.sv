@@ -1,0 +1,677 @@
+// Build and run: verilator --binary --timing -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module pifo_overflow_tb --Mdir build/pifo_overflow_tb -o pifo_overflow_tb tb/unit/pifo_overflow_tb.sv rtl/pifo_insert.v rtl/pifo_overflow.v rtl/pifo_sram_128x64.v rtl/pifo_clock_gate.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v && build/pifo_overflow_tb/pifo_overflow_tb
+// pifo_insert and pifo_overflow against a behavioural sorted array of DEPTH places with spill.
+// Stimulus and the array model run on flops of clk, as the design's neighbours do.
+`timescale 1ns / 1ps
+
+module pifo_overflow_tb;
+
+    localparam DEPTH = 64;
+    localparam MAX_HANDLES = 65536;
+
+    reg clk = 1'b0;
+    always #0.5 clk = ~clk;
+
+    reg        rst = 1'b1;
+    reg [4:0]  bucket_shift = 5'd8;
+    reg        desc_accepted = 1'b0;
+    reg        desc_valid = 1'b0;
+    reg [31:0] desc_rank = 32'd0;
+    reg [31:0] desc_payload = 32'd0;
+    reg [7:0]  array_count = 8'd0;
+    reg        spill_valid = 1'b0;
+    reg [63:0] spill_entry = 64'd0;
+    reg        head_valid = 1'b0;
+    reg        deq_enable = 1'b0;
+    reg        offer_enable = 1'b0;
+
+    wire       array_deq = deq_enable & head_valid;
+    wire       ins_valid;
+    wire [63:0] ins_entry;
+    wire       room;
+    wire       overflow_write_valid;
+    wire [63:0] overflow_write_entry;
+    wire       refill_valid;
+    wire [63:0] refill_entry;
+    wire [1:0] refill_count;
+    wire       refill_take;
+    wire [31:0] threshold;
+    wire [31:0] floor_rank;
+    wire       floor_valid;
+    wire       overflow_busy;
+    wire [7:0] free_chunks;
+    wire [1:0] write_backlog;
+
+    pifo_insert #(
+        .DEPTH (DEPTH)
+    ) u_insert (
+        .clk                  (clk),
+        .rst                  (rst),
+        .scan_en              (1'b0),
+        .desc_accepted        (desc_accepted),
+        .desc_valid           (desc_valid),
+        .desc_rank            (desc_rank),
+        .desc_payload         (desc_payload),
+        .array_count          (array_count),
+        .array_deq            (array_deq),
+        .array_spill_valid    (spill_valid),
+        .array_spill_entry    (spill_entry),
+        .ins_valid            (ins_valid),
+        .ins_entry            (ins_entry),
+        .room                 (room),
+        .overflow_write_valid (overflow_write_valid),
+        .overflow_write_entry (overflow_write_entry),
+        .refill_valid         (refill_valid),
+        .refill_entry         (refill_entry),
+        .refill_count         (refill_count),
+        .refill_take          (refill_take),
+        .threshold            (threshold),
+        .overflow_floor       (floor_rank),
+        .overflow_floor_valid (floor_valid),
+        .overflow_busy        (overflow_busy),
+        .overflow_free_chunks (free_chunks),
+        .overflow_backlog     (write_backlog)
+    );
+
+    pifo_overflow u_overflow (
+        .clk              (clk),
+        .rst              (rst),
+        .scan_en          (1'b0),
+        .bucket_shift     (bucket_shift),
+        .spill_valid      (spill_valid),
+        .spill_entry      (spill_entry),
+        .desc_write_valid (overflow_write_valid),
+        .desc_write_entry (overflow_write_entry),
+        .threshold_rank   (threshold),
+        .refill_count     (refill_count),
+        .refill_take      (refill_take),
+        .refill_valid     (refill_valid),
+        .refill_entry     (refill_entry),
+        .floor_rank       (floor_rank),
+        .floor_valid      (floor_valid),
+        .busy             (overflow_busy),
+        .free_chunks      (free_chunks),
+        .write_backlog    (write_backlog)
+    );
+
+    integer errors = 0;
+
+    task automatic fail(input string text);
+        errors = errors + 1;
+        if (errors <= 20) begin
+            $display("ERROR %0t: %s", $time, text);
+        end
+    endtask
+
+    function automatic bit less(input [31:0] a, input [31:0] b);
+        bit [31:0] difference;
+        difference = a - b;
+        return difference[31];
+    endfunction
+
+    // Book-keeping per descriptor (handle = payload[22:0])
+    int          flow_of [MAX_HANDLES];
+    int          sequence_of [MAX_HANDLES];
+    bit [31:0]   rank_of [MAX_HANDLES];
+    bit          departed [MAX_HANDLES];
+    longint      accepted_at [MAX_HANDLES];
+    longint      departed_at [MAX_HANDLES];
+    int          next_sequence [512];
+    int          last_sequence [512];
+    int          handles;
+    int          departures;
+    int          departure_order [$];
+    longint      cycle = 0;
+
+    // Descriptor source: flow and rank of each word the ingress will offer
+    int          source_flow [$];
+    bit [31:0]   source_rank [$];
+
+    // Ingress and rank pipeline model: in_ready is room one cycle late, a flow accepted in one cycle
+    // is not accepted in the next (the ingress hold), and the rank reaches ALU 2 three cycles later.
+    reg [2:0]  stage_valid = 3'd0;
+    reg [31:0] stage_rank [0:2];
+    reg [31:0] stage_payload [0:2];
+    int        last_accepted_flow = -1;
+    int        accepted_count = 0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (rst) begin
+            desc_accepted <= 1'b0;
+            stage_valid <= 3'd0;
+            desc_valid <= 1'b0;
+            last_accepted_flow = -1;
+        end else begin
+            bit take;
+            take = room && offer_enable && (source_flow.size() > 0) && (source_flow[0] != last_accepted_flow);
+            desc_accepted <= take;
+            stage_valid <= {stage_valid[1:0], take};
+            stage_rank[1] <= stage_rank[0];
+            stage_rank[2] <= stage_rank[1];
+            stage_payload[1] <= stage_payload[0];
+            stage_payload[2] <= stage_payload[1];
+            desc_valid <= stage_valid[2];
+            desc_rank <= stage_rank[2];
+            desc_payload <= stage_payload[2];
+            if (take) begin
+                int f;
+                int h;
+                f = source_flow.pop_front();
+                h = handles;
+                handles = handles + 1;
+                flow_of[h] = f;
+                sequence_of[h] = next_sequence[f];
+                next_sequence[f] = next_sequence[f] + 1;
+                rank_of[h] = source_rank.pop_front();
+                departed[h] = 1'b0;
+                accepted_at[h] = cycle;
+                stage_rank[0] <= rank_of[h];
+                stage_payload[0] <= {f[8:0], h[22:0]};
+                last_accepted_flow = f;
+                accepted_count = accepted_count + 1;
+            end else begin
+                last_accepted_flow = -1;
+            end
+        end
+    end
+
+    // Behavioural sorted array
+    bit [63:0] places [$];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            places.delete();
+            array_count <= 8'd0;
+            spill_valid <= 1'b0;
+            head_valid <= 1'b0;
+        end else begin
+            if (array_deq) begin
+                bit [63:0] leaving;
+                int h;
+                int f;
+                leaving = places.pop_front();
+                h = leaving[22:0];
+                f = leaving[31:23];
+                if (h >= handles) begin
+                    fail($sformatf("unknown handle %0d left", h));
+                end else begin
+                    if (departed[h]) begin
+                        fail($sformatf("handle %0d left twice", h));
+                    end
+                    departed[h] = 1'b1;
+                    departed_at[h] = cycle;
+                    if (flow_of[h] != f || rank_of[h] != leaving[63:32]) begin
+                        fail($sformatf("handle %0d left with flow %0d rank %0d", h, f, leaving[63:32]));
+                    end
+                    if (sequence_of[h] <= last_sequence[f]) begin
+                        fail($sformatf("flow %0d: sequence %0d (rank %0d) left after sequence %0d", f, sequence_of[h], rank_of[h], last_sequence[f]));
+                    end
+                    last_sequence[f] = sequence_of[h];
+                    departure_order.push_back(h);
+                    departures = departures + 1;
+                end
+            end
+            if (ins_valid) begin
+                int position;
+                position = places.size();
+                for (int i = 0; i < places.size(); i++) begin
+                    if (less(ins_entry[63:32], places[i][63:32])) begin
+                        position = i;
+                        break;
+                    end
+                end
+                places.insert(position, ins_entry);
+            end
+            if (places.size() > DEPTH) begin
+                spill_valid <= 1'b1;
+                spill_entry <= places.pop_back();
+            end else begin
+                spill_valid <= 1'b0;
+            end
+            array_count <= places.size();
+            head_valid <= (places.size() != 0);
+        end
+    end
+
+    // Design monitors
+    int to_array_count = 0;
+    int to_overflow_count = 0;
+    int refill_count_total = 0;
+    int spill_count = 0;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            if (u_insert.to_overflow) begin
+                to_overflow_count = to_overflow_count + 1;
+            end
+            if (u_insert.to_array) begin
+                to_array_count = to_array_count + 1;
+            end
+            if (u_insert.take_refill) begin
+                refill_count_total = refill_count_total + 1;
+            end
+            if (spill_valid) begin
+                spill_count = spill_count + 1;
+            end
+            if (u_overflow.allocate && (u_overflow.free_count_q == 8'd0)) begin
+                fail("chunk allocated from an empty free list");
+            end
+            if ({1'b0, u_overflow.queue_kept} + {1'b0, u_overflow.entry_valid} + {1'b0, u_overflow.second_valid} > 3'd3) begin
+                fail("write queue overflow");
+            end
+            if (refill_valid && (refill_count == 2'd3) && !refill_take) begin
+                fail("refill buffer overflow");
+            end
+            if (u_overflow.read_go && !u_overflow.read_credit) begin
+                fail("read without credit");
+            end
+        end
+    end
+
+    // Coverage of the calendar's special cases over the whole run
+    int seen_move = 0;
+    int seen_move_back = 0;
+    int seen_low = 0;
+    int seen_passed = 0;
+    int seen_anchor_last = 0;
+    int seen_capped = 0;
+    int seen_blocked = 0;
+    int seen_shared = 0;
+    int seen_new_front = 0;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            seen_move += int'(u_overflow.move);
+            seen_move_back += int'(u_overflow.move_back);
+            seen_low += int'(u_overflow.spill_low) + int'(u_overflow.desc_low);
+            seen_passed += int'(u_overflow.spill_passed) + int'(u_overflow.desc_passed);
+            seen_anchor_last += int'(u_overflow.anchor_last);
+            seen_capped += int'(u_overflow.spill_valid && (u_overflow.spill_offset != u_overflow.spill_mapped));
+            seen_blocked += int'(u_overflow.read_blocked && u_overflow.read_credit);
+            seen_shared += int'(u_overflow.read_go && u_overflow.read_same_bucket);
+            seen_new_front += int'(u_overflow.write_go && u_overflow.write_new_front);
+        end
+    end
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : bank_check
+            always @(posedge clk) begin
+                if (u_overflow.bank[g].u_sram.read_enable && u_overflow.bank[g].u_sram.write_enable &&
+                    (u_overflow.bank[g].u_sram.read_address == u_overflow.bank[g].u_sram.write_address)) begin
+                    fail($sformatf("bank %0d: read and write of row %0d in one cycle", g, u_overflow.bank[g].u_sram.read_address));
+                end
+            end
+        end
+    endgenerate
+
+    // Test helpers
+    task automatic start(input string name, input [4:0] shift);
+        @(negedge clk);
+        rst = 1'b1;
+        offer_enable = 1'b0;
+        deq_enable = 1'b0;
+        bucket_shift = shift;
+        source_flow.delete();
+        source_rank.delete();
+        for (int f = 0; f < 512; f++) begin
+            next_sequence[f] = 0;
+            last_sequence[f] = -1;
+        end
+        handles = 0;
+        departures = 0;
+        accepted_count = 0;
+        departure_order.delete();
+        to_array_count = 0;
+        to_overflow_count = 0;
+        refill_count_total = 0;
+        spill_count = 0;
+        repeat (4) @(negedge clk);
+        rst = 1'b0;
+        @(negedge clk);
+        $display("-- %s", name);
+    endtask
+
+    task automatic offer(input int flow, input [31:0] rank);
+        source_flow.push_back(flow);
+        source_rank.push_back(rank);
+    endtask
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    // Offer everything, let the pipeline and overflow settle
+    task automatic wait_offered(input int limit);
+        int waited;
+        waited = 0;
+        while ((source_flow.size() != 0) && (waited < limit)) begin
+            @(negedge clk);
+            waited = waited + 1;
+        end
+        wait_cycles(20);
+    endtask
+
+    task automatic drain(input int limit);
+        int waited;
+        offer_enable = 1'b1;
+        deq_enable = 1'b1;
+        waited = 0;
+        while (((departures != handles) || (source_flow.size() != 0)) && (waited < limit)) begin
+            @(negedge clk);
+            waited = waited + 1;
+        end
+        wait_cycles(20);
+        if (departures != handles || source_flow.size() != 0) begin
+            fail($sformatf("drain: %0d of %0d left, %0d not offered", departures, handles, source_flow.size()));
+        end
+        for (int h = 0; h < handles; h++) begin
+            if (!departed[h]) begin
+                fail($sformatf("handle %0d (flow %0d rank %0d) never left", h, flow_of[h], rank_of[h]));
+                break;
+            end
+        end
+        if (overflow_busy || u_insert.busy_q || (u_overflow.free_count_q != 8'd128)) begin
+            fail($sformatf("not idle after drain: busy %0d free chunks %0d", overflow_busy, u_overflow.free_count_q));
+        end
+    endtask
+
+    // Largest rank by which a departure exceeds a later one
+    function automatic longint worst_inversion(input int first_handle);
+        longint worst;
+        bit [31:0] highest;
+        bit started;
+        worst = 0;
+        highest = 0;
+        started = 1'b0;
+        for (int i = 0; i < departure_order.size(); i++) begin
+            bit [31:0] r;
+            if (departure_order[i] < first_handle) begin
+                continue;
+            end
+            r = rank_of[departure_order[i]];
+            if (!started) begin
+                highest = r;
+                started = 1'b1;
+            end
+            if (less(r, highest)) begin
+                if (longint'(highest - r) > worst) begin
+                    worst = longint'(highest - r);
+                end
+            end else begin
+                highest = r;
+            end
+        end
+        return worst;
+    endfunction
+
+    int unsigned seed = 1;
+
+    function automatic int unsigned random_below(input int unsigned limit);
+        seed = seed * 1103515245 + 12345;
+        return (seed >> 8) % limit;
+    endfunction
+
+    initial begin
+        // Exact order while nothing overflowed
+        start("exact order without overflow", 5'd8);
+        for (int i = 0; i < 60; i++) begin
+            offer(i, 1000 + random_below(40) * 10);
+        end
+        offer_enable = 1'b1;
+        wait_offered(500);
+        if (to_overflow_count != 0 || spill_count != 0) begin
+            fail("overflow used with at most DEPTH waiting");
+        end
+        drain(1000);
+        for (int i = 1; i < departure_order.size(); i++) begin
+            int a;
+            int b;
+            a = departure_order[i-1];
+            b = departure_order[i];
+            if (less(rank_of[b], rank_of[a]) || ((rank_of[a] == rank_of[b]) && (b < a))) begin
+                fail($sformatf("order: rank %0d (handle %0d) left before rank %0d (handle %0d)", rank_of[a], a, rank_of[b], b));
+            end
+        end
+
+        // Equal-rank stream after a spill: one flow's packets stay in order
+        start("R2 equal-rank stream", 5'd4);
+        for (int i = 0; i < DEPTH; i++) begin
+            offer(i, 100);
+        end
+        offer(100, 100);
+        for (int i = 0; i < 300; i++) begin
+            offer(200 + (i % 200), 100 + i / 200);
+            offer(100, 101 + i);
+        end
+        offer_enable = 1'b1;
+        wait_cycles(150);
+        deq_enable = 1'b1;
+        drain(4000);
+        $display("   to array %0d, to overflow %0d, spills %0d, refills %0d", to_array_count, to_overflow_count, spill_count, refill_count_total);
+
+        // Sustained rate with every arrival bound for overflow, with few and with many bucket changes
+        for (int width = 0; width < 2; width++) begin
+            int deq_cycles;
+            int measured;
+            int first;
+            start($sformatf("R3 all arrivals to overflow at full rate, bucket width %0d", (width == 0) ? 256 : 4), (width == 0) ? 5'd8 : 5'd2);
+            for (int i = 0; i < 600; i++) begin
+                offer(i % 512, 10000 + 2 * i);
+            end
+            offer_enable = 1'b1;
+            wait_offered(2000);
+            first = to_array_count;
+            for (int i = 0; i < 4000; i++) begin
+                offer((600 + i) % 512, 20000 + 2 * i);
+            end
+            deq_enable = 1'b1;
+            wait_cycles(200);
+            first = to_array_count;
+            deq_cycles = 0;
+            measured = 0;
+            for (int i = 0; i < 3000; i++) begin
+                @(negedge clk);
+                measured = measured + 1;
+                if (array_deq) begin
+                    deq_cycles = deq_cycles + 1;
+                end
+            end
+            $display("   dequeue_rate_pct %0d (%0d of %0d cycles), descriptors to array %0d, accepted %0d", (100 * deq_cycles) / measured, deq_cycles, measured, to_array_count - first, accepted_count);
+            if (deq_cycles != measured) begin
+                fail("dequeue rate below one per cycle with every arrival bound for overflow");
+            end
+            if (to_array_count != first) begin
+                fail("an overflow-bound descriptor went to the array");
+            end
+            drain(10000);
+        end
+
+        // Single-bucket burst with credit stopped
+        begin
+            int fall;
+            start("R4 burst into one bucket", 5'd8);
+            for (int i = 0; i < 1200; i++) begin
+                offer(i % 512, 50000 + i / 512);
+            end
+            offer_enable = 1'b1;
+            fall = 0;
+            for (int i = 0; i < 3000; i++) begin
+                @(negedge clk);
+                if (!room && (fall == 0) && (handles > DEPTH)) begin
+                    fall = handles;
+                end
+            end
+            $display("   room fell with %0d accepted (floor DEPTH + 960 = %0d), free chunks %0d", fall, DEPTH + 960, free_chunks);
+            if (fall < DEPTH + 960) begin
+                fail("room fell below DEPTH + 960 with one bucket");
+            end
+            drain(10000);
+        end
+
+        // Burst spread over the calendar
+        begin
+            int fall;
+            start("R4 burst over sixteen buckets", 5'd8);
+            for (int i = 0; i < 1200; i++) begin
+                offer(i % 512, 60000 + (i % 16) * 256 + i / 512);
+            end
+            offer_enable = 1'b1;
+            fall = 0;
+            for (int i = 0; i < 3000; i++) begin
+                @(negedge clk);
+                if (!room && (fall == 0) && (handles > DEPTH)) begin
+                    fall = handles;
+                end
+            end
+            $display("   room fell with %0d accepted (floor DEPTH + 736 = %0d)", fall, DEPTH + 736);
+            if (fall < DEPTH + 736) begin
+                fail("room fell below DEPTH + 736");
+            end
+            drain(10000);
+        end
+
+        // Pointer skips empty buckets while overflow-bound descriptors arrive
+        begin
+            int late;
+            longint worst_wait;
+            start("R5 descriptors below the next bucket during a pointer move", 5'd6);
+            for (int i = 0; i < DEPTH; i++) begin
+                offer(i, 100 + i);
+            end
+            for (int i = 0; i < 5; i++) begin
+                offer(100 + i, 2000 + i);
+            end
+            for (int i = 0; i < 300; i++) begin
+                offer(200 + i, 2112 + (i % 60));
+            end
+            offer_enable = 1'b1;
+            wait_offered(2000);
+            deq_enable = 1'b1;
+            for (int i = 0; i < 40; i++) begin
+                offer(10 + i, 2050 + i);
+                offer(64 + (i % 30), 3000 + i);
+            end
+            wait_offered(2000);
+            drain(4000);
+            worst_wait = 0;
+            for (int h = 0; h < handles; h++) begin
+                if ((rank_of[h] >= 2050) && (rank_of[h] < 2112) && (departed_at[h] - accepted_at[h] > worst_wait)) begin
+                    worst_wait = departed_at[h] - accepted_at[h];
+                end
+            end
+            $display("   longest wait of a bucket-1 descriptor %0d cycles", worst_wait);
+            if (worst_wait > 150) begin
+                fail("a descriptor waited behind the bucket the pointer moved to");
+            end
+        end
+
+        // Quiet spell far beyond the calendar, then a burst; then a move into the clamped bucket
+        begin
+            longint inversion;
+            start("R6 re-anchoring after a quiet spell", 5'd10);
+            offer_enable = 1'b1;
+            deq_enable = 1'b1;
+            for (int i = 0; i < 100; i++) begin
+                offer(i, 10000 * i);
+            end
+            wait_offered(1000);
+            deq_enable = 1'b0;
+            for (int i = 0; i < 450; i++) begin
+                offer(i, 1000000 + random_below(12000));
+            end
+            for (int i = 0; i < 40; i++) begin
+                offer(450 + i, 1000000 + random_below(3000));
+            end
+            wait_offered(3000);
+            drain(6000);
+            inversion = worst_inversion(0);
+            $display("   worst inversion %0d rank units (bucket width %0d)", inversion, 1 << 10);
+            if (inversion >= (1 << 10)) begin
+                fail("departures out of order by a bucket width or more");
+            end
+
+            // Entries far beyond reach wait in the last bucket. Once the pointer moves there, base
+            // is re-anchored and later descriptors in that range are sorted into buckets again.
+            begin
+                int anchors;
+                int later;
+                start("R6 pointer move into the clamped last bucket", 5'd6);
+                for (int i = 0; i < DEPTH; i++) begin
+                    offer(i, 10 + i);
+                end
+                for (int i = 0; i < 30; i++) begin
+                    offer(100 + i, 5000 + i);
+                end
+                for (int i = 0; i < 100; i++) begin
+                    offer(200 + i, 900000 + random_below(900));
+                end
+                anchors = seen_anchor_last;
+                offer_enable = 1'b1;
+                wait_offered(2000);
+                deq_enable = 1'b1;
+                wait_cycles(60);
+                deq_enable = 1'b0;
+                later = handles;
+                for (int i = 0; i < 200; i++) begin
+                    offer(300 + i, 900000 + random_below(900));
+                end
+                wait_offered(2000);
+                drain(6000);
+                inversion = worst_inversion(later);
+                $display("   re-anchored %0d times, worst inversion among later descriptors %0d (bucket width 64)", seen_anchor_last - anchors, inversion);
+                if ((seen_anchor_last == anchors) || (inversion >= 64)) begin
+                    fail("no re-anchoring into the clamped last bucket");
+                end
+            end
+        end
+
+        // Random traffic in bursts: credit stopped and restarted, ranks from just above virtual time
+        // to far beyond the calendar, bucket width changed while overflow is in use
+        for (int run = 0; run < 16; run++) begin
+            bit [31:0] finish [512];
+            bit [31:0] now;
+            int flows;
+            int spread;
+            int rate;
+            start($sformatf("random traffic %0d", run), 5'(2 + 2 * (run % 4)));
+            flows = 8 + random_below(500);
+            spread = 4 << random_below(14);
+            now = 32'hffff_0000 + random_below(100000);
+            for (int f = 0; f < 512; f++) begin
+                finish[f] = now;
+            end
+            offer_enable = 1'b1;
+            rate = 50;
+            for (int step = 0; step < 6000; step++) begin
+                @(negedge clk);
+                if (random_below(200) == 0) begin
+                    rate = random_below(4) * 40;
+                end
+                deq_enable = (random_below(100) < rate);
+                if (source_flow.size() < 4) begin
+                    int f;
+                    bit [31:0] start_tag;
+                    f = random_below(flows);
+                    start_tag = less(finish[f], now) ? now : finish[f];
+                    finish[f] = start_tag + 1 + random_below(spread);
+                    if (random_below(50) == 0) begin
+                        finish[f] = finish[f] + random_below(64 * spread);
+                    end
+                    offer(f, start_tag);
+                    now = now + random_below(4);
+                end
+                if (step == 3000) begin
+                    bucket_shift = 5'(2 + random_below(12));
+                end
+            end
+            drain(30000);
+        end
+
+        $display("coverage: moves %0d, steps back %0d, low list %0d, passed %0d, anchors into last %0d, capped spills %0d, held reads %0d, shared read+write %0d, front chunks %0d",
+                 seen_move, seen_move_back, seen_low, seen_passed, seen_anchor_last, seen_capped, seen_blocked, seen_shared, seen_new_front);
+        $display("%s: %0d errors", (errors == 0) ? "PASS" : "FAIL", errors);
+        $finish;
+    end
+
+endmodule
