@@ -50,6 +50,8 @@ module pifo_insert #(
     reg [2:0]  pipeline_q;
     reg [1:0]  buffer_count_q;
     reg [63:0] buffer_q [0:2];
+    reg        late_valid_q;
+    reg [31:0] late_rank_q;
 
     // Array fill after this cycle. An insert of the next cycle can spill only when it is full.
     wire [8:0] fill = {1'b0, array_count} + {8'd0, ins_valid} - {8'd0, array_deq};
@@ -137,24 +139,35 @@ module pifo_insert #(
     wire [31:0] write_rank = overflow_write_entry[63:32];
     wire [31:0] pending_rank = ins_entry[63:32];
 
-    // Minimum of four, with all six compares side by side
+    // Overflow files a spill and a descriptor a cycle after they arrive there, and the floor covers
+    // them only from the cycle after that. In between, the lower of the two (the late entry) is
+    // kept here.
     wire floor_use = overflow_floor_valid;
     wire spill_use = array_spill_valid;
     wire write_use = overflow_write_valid;
     wire pending_use = pending_q;
+    wire late_use = late_valid_q;
+
+    // Minimum of five, with all ten compares side by side
     wire spill_below_floor = less(spill_rank, overflow_floor);
     wire write_below_floor = less(write_rank, overflow_floor);
     wire pending_below_floor = less(pending_rank, overflow_floor);
+    wire late_below_floor = less(late_rank_q, overflow_floor);
     wire write_below_spill = less(write_rank, spill_rank);
     wire pending_below_spill = less(pending_rank, spill_rank);
     wire pending_below_write = less(pending_rank, write_rank);
+    wire pending_below_late = less(pending_rank, late_rank_q);
+    wire write_below_late = less(write_rank, late_rank_q);
+    wire spill_below_late = less(spill_rank, late_rank_q);
 
     wire pick_pending = pending_use & (~floor_use | pending_below_floor) & (~spill_use | pending_below_spill) &
-                        (~write_use | pending_below_write);
+                        (~write_use | pending_below_write) & (~late_use | pending_below_late);
     wire pick_write = write_use & (~floor_use | write_below_floor) & (~spill_use | write_below_spill) &
-                      (~pending_use | ~pending_below_write);
+                      (~pending_use | ~pending_below_write) & (~late_use | write_below_late);
     wire pick_spill = spill_use & (~floor_use | spill_below_floor) & (~write_use | ~write_below_spill) &
-                      (~pending_use | ~pending_below_spill);
+                      (~pending_use | ~pending_below_spill) & (~late_use | spill_below_late);
+    wire pick_late = late_use & (~floor_use | late_below_floor) & (~write_use | ~write_below_late) &
+                     (~pending_use | ~pending_below_late) & (~spill_use | ~spill_below_late);
 
     reg [31:0] bound;
 
@@ -165,8 +178,25 @@ module pifo_insert #(
             bound = write_rank;
         end else if (pick_spill) begin
             bound = spill_rank;
+        end else if (pick_late) begin
+            bound = late_rank_q;
         end else begin
             bound = overflow_floor;
+        end
+    end
+
+    wire write_lower = write_use & (~spill_use | write_below_spill);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            late_valid_q <= 1'b0;
+        end else begin
+            late_valid_q <= spill_use | write_use;
+        end
+        if (write_lower) begin
+            late_rank_q <= write_rank;
+        end else begin
+            late_rank_q <= spill_rank;
         end
     end
 

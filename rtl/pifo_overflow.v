@@ -1,7 +1,8 @@
 // Overflow calendar behind the sorted array. Entries wait in 16 rank buckets, plus a low list for
 // the rare entry below base, each a linked list of eight-row chunks from one pool of 128 chunks in
 // eight SRAM banks (chunk c sits in bank c[2:0]). Descriptors join the back of their list and spills
-// from the array the front. One entry a cycle is written, and one a cycle is read from the front of
+// from the array the front. A new entry is filed a cycle after it arrives: stage A takes its bucket
+// gap from registers, and stage B corrects the gap for last cycle's pointer move and picks the list. One entry a cycle is written, and one a cycle is read from the front of
 // the lowest list that holds entries into the refill buffer in pifo_insert. We also keep the floor,
 // a lower bound on every rank held here, from which pifo_insert builds its threshold.
 module pifo_overflow (
@@ -37,6 +38,8 @@ module pifo_overflow (
     reg [31:0] floor_q;
     reg        last_min_valid_q;
     reg [31:0] last_min_q;
+    reg [31:0] last_edge;
+    reg [31:0] shift_mask;
     reg [15:0] wide_q;
 
     // Lists 0 to 15 are the buckets; list 16 (LOW) holds entries below base and is read first
@@ -73,6 +76,21 @@ module pifo_overflow (
         begin
             difference = a - b;
             less = difference[31];
+        end
+    endfunction
+
+    // Signed bucket gap, (distance >> shift) saturated to [-32, 31]
+    function [7:0] gap;
+        input [31:0] distance;
+        input [4:0]  shift;
+        reg   [31:0] scaled;
+        begin
+            scaled = $signed(distance) >>> shift;
+            if (scaled[31]) begin
+                gap = (&scaled[30:5]) ? scaled[7:0] : 8'he0;
+            end else begin
+                gap = (|scaled[30:5]) ? 8'd31 : scaled[7:0];
+            end
         end
     endfunction
 
@@ -148,7 +166,7 @@ module pifo_overflow (
     end
 
     wire buckets_empty = ~(|held);
-    wire overflow_empty = buckets_empty & ~low_occupied & (tag_valid_q == 3'd0);
+    wire overflow_empty = buckets_empty & ~low_occupied & (tag_valid_q == 3'd0) & ~spill_valid_q & ~desc_valid_q;
 
     // Pointer move. The search sees every bucket with a queued write as occupied, so the pointer
     // never passes an entry that is still on its way in. The move is planned a cycle ahead, with
@@ -168,37 +186,110 @@ module pifo_overflow (
     wire        move = move_plan_q & ~buckets_empty & ~(|(occupied_turned & passed_mask));
     wire [3:0]  moved_current = current_q + move_offset;
     wire        move_to_last = move & (move_offset == 4'd15);
-    wire [31:0] shift_mask = ~((32'd1 << shift_q) - 32'd1);
 
-    // Stage A: bucket offsets of the new spill and descriptor
-    wire [31:0] spill_rank = spill_entry[63:32];
-    wire [31:0] desc_rank = desc_write_entry[63:32];
-    wire [31:0] spill_distance = spill_rank - base_q;
-    wire [31:0] desc_distance = desc_rank - base_q;
-    wire [31:0] spill_scaled = spill_distance >> shift_q;
-    wire [31:0] desc_scaled = desc_distance >> shift_q;
-    wire        spill_below = spill_valid & spill_distance[31];
-    wire        desc_below = desc_write_valid & desc_distance[31];
+    // Stage A, arrival. The slow rank arithmetic is done here against registers only: each entry's
+    // signed bucket gap to base and to the edge of the last bucket's running minimum, saturated
+    // to [-32, 31], and the anchor of a write into an empty overflow.
+    wire [31:0] arrival_spill_rank = spill_entry[63:32];
+    wire [31:0] arrival_desc_rank = desc_write_entry[63:32];
+    wire [31:0] spill_base_distance = arrival_spill_rank - base_q;
+    wire [31:0] desc_base_distance = arrival_desc_rank - base_q;
+    wire [31:0] spill_edge_distance = arrival_spill_rank - last_edge;
+    wire [31:0] desc_edge_distance = arrival_desc_rank - last_edge;
+    wire [7:0]  arrival_spill_base_gap = gap(spill_base_distance, shift_q);
+    wire [7:0]  arrival_desc_base_gap = gap(desc_base_distance, shift_q);
+    wire [7:0]  arrival_spill_edge_gap = gap(spill_edge_distance, shift_q);
+    wire [7:0]  arrival_desc_edge_gap = gap(desc_edge_distance, shift_q);
+    wire        arrival_spill_below_desc = less(arrival_spill_rank, arrival_desc_rank);
+    wire        arrival_valid = spill_valid | desc_write_valid;
+
+    // Anchor. A write into an empty overflow sets base from the threshold (every later entry lies
+    // at or above it) or its own lowest rank, and is filed into the current bucket.
+    wire        anchor_empty = overflow_empty & arrival_valid;
+    wire        arrival_spill_lowest = spill_valid & (~desc_write_valid | arrival_spill_below_desc);
+    wire [31:0] arrival_lowest_rank = arrival_spill_lowest ? arrival_spill_rank : arrival_desc_rank;
+    wire        threshold_below_spill = less(threshold_rank, arrival_spill_rank);
+    wire        threshold_below_desc = less(threshold_rank, arrival_desc_rank);
+    wire        threshold_lowest = arrival_spill_lowest ? threshold_below_spill : threshold_below_desc;
+    wire [31:0] anchor_rank = threshold_lowest ? threshold_rank : arrival_lowest_rank;
+
+    // Stage A registers
+    reg        spill_valid_q;
+    reg        desc_valid_q;
+    reg        anchored_q;
+    reg [63:0] spill_entry_q;
+    reg [63:0] desc_entry_q;
+    reg        spill_below_desc_q;
+    reg [7:0]  spill_base_gap_q;
+    reg [7:0]  desc_base_gap_q;
+    reg [7:0]  spill_edge_gap_q;
+    reg [7:0]  desc_edge_gap_q;
+    reg        gap_from_edge_q;
+    reg [7:0]  gap_adjust_q;
+
+    wire arrival_clk;
+
+    pifo_clock_gate u_arrival_gate (
+        .clk         (clk),
+        .enable      (arrival_valid),
+        .test_enable (scan_en),
+        .gated_clk   (arrival_clk)
+    );
+
+    always @(posedge clk) begin
+        if (rst) begin
+            spill_valid_q <= 1'b0;
+            desc_valid_q <= 1'b0;
+            anchored_q <= 1'b0;
+        end else begin
+            spill_valid_q <= spill_valid;
+            desc_valid_q <= desc_write_valid;
+            anchored_q <= anchor_empty;
+        end
+    end
+
+    always @(posedge arrival_clk) begin
+        spill_entry_q <= spill_entry;
+        desc_entry_q <= desc_write_entry;
+        spill_below_desc_q <= arrival_spill_below_desc;
+        spill_base_gap_q <= arrival_spill_base_gap;
+        desc_base_gap_q <= arrival_desc_base_gap;
+        spill_edge_gap_q <= arrival_spill_edge_gap;
+        desc_edge_gap_q <= arrival_desc_edge_gap;
+    end
+
+    // Stage B: list choice, a cycle after arrival. The gaps were taken against last cycle's base,
+    // so they are corrected here by last cycle's pointer move or step back. A move that
+    // re-anchored into the last bucket set base to the edge that the edge gaps were taken against.
+    wire [31:0] spill_rank = spill_entry_q[63:32];
+    wire [31:0] desc_rank = desc_entry_q[63:32];
+    wire [7:0]  spill_gap = gap_from_edge_q ? spill_edge_gap_q : spill_base_gap_q + gap_adjust_q;
+    wire [7:0]  desc_gap = gap_from_edge_q ? desc_edge_gap_q : desc_base_gap_q + gap_adjust_q;
+    wire        spill_filed = spill_valid_q & ~anchored_q;
+    wire        desc_filed = desc_valid_q & ~anchored_q;
+    wire        spill_below = spill_filed & spill_gap[7];
+    wire        desc_below = desc_filed & desc_gap[7];
+    wire        spill_below_desc = spill_below_desc_q;
 
     reg [3:0] spill_mapped;
     reg [3:0] spill_offset;
     reg [3:0] desc_offset;
 
     always @(*) begin
-        if (spill_distance[31]) begin
+        if (spill_gap[7]) begin
             spill_mapped = 4'd0;
-        end else if (|spill_scaled[31:4]) begin
+        end else if (spill_gap[6:4] != 3'd0) begin
             spill_mapped = 4'd15;
         end else begin
-            spill_mapped = spill_scaled[3:0];
+            spill_mapped = spill_gap[3:0];
         end
 
-        if (desc_distance[31]) begin
+        if (desc_gap[7]) begin
             desc_offset = 4'd0;
-        end else if (|desc_scaled[31:4]) begin
+        end else if (desc_gap[6:4] != 3'd0) begin
             desc_offset = 4'd15;
         end else begin
-            desc_offset = desc_scaled[3:0];
+            desc_offset = desc_gap[3:0];
         end
     end
 
@@ -214,51 +305,49 @@ module pifo_overflow (
     end
 
     // Rank compares, all between registers
-    wire spill_below_desc = less(spill_rank, desc_rank);
     wire spill_below_low = less(spill_rank, low_min_q);
     wire desc_below_low = less(desc_rank, low_min_q);
     wire spill_below_last = less(spill_rank, last_min_q);
     wire desc_below_last = less(desc_rank, last_min_q);
+    wire spill_below_edge = less(spill_rank, last_edge);
+    wire desc_below_edge = less(desc_rank, last_edge);
 
-    wire        entry_valid = spill_valid | desc_write_valid;
-    wire        spill_lowest = spill_valid & (~desc_write_valid | spill_below_desc);
-    wire [31:0] lowest_rank = spill_lowest ? spill_rank : desc_rank;
+    wire entry_valid = spill_valid_q | desc_valid_q;
+    wire anchor_last = move_to_last & last_min_valid_q;
 
     // Entries below base. A spill falls below base when it was refilled before the pointer moved
     // on, and a descriptor when the threshold has dropped to the rank of a descriptor sent into a
     // full array. When the top buckets are free and the low list is empty, the pointer and base
     // step back so that the entry lies in the new current bucket and every other entry keeps its
     // bucket. Otherwise the entry joins the low list, and the floor follows it down.
-    // The step count is ((base - rank - 1) >> s) + 1, and base - rank - 1 is the inverted distance,
-    // so no second adder follows the first.
     wire        any_below = spill_below | desc_below;
     wire        spill_back = spill_below & (~desc_below | spill_below_desc);
     wire [31:0] back_rank = spill_back ? spill_rank : desc_rank;
     wire [31:0] back_base = back_rank & shift_mask;
-    wire [31:0] spill_under = (~spill_distance) >> shift_q;
-    wire [31:0] desc_under = (~desc_distance) >> shift_q;
-    wire [31:0] back_scaled = spill_back ? spill_under : desc_under;
-    wire [3:0]  back_steps = back_scaled[3:0] + 4'd1;
+    wire [7:0]  back_gap = spill_back ? spill_gap : desc_gap;
+    wire [7:0]  back_distance = 8'd0 - back_gap;
+    wire [3:0]  back_steps = back_distance[3:0];
     wire [4:0]  spill_reach = {1'b0, spill_offset} + {1'b0, back_steps};
     wire [4:0]  desc_reach = {1'b0, desc_offset} + {1'b0, back_steps};
-    wire        back_fits = ~(|back_scaled[31:4]) & (back_scaled[3:0] != 4'd15) & (back_steps <= free_top) &
-                            (~spill_valid | spill_below | ~spill_reach[4]) &
-                            (~desc_write_valid | desc_below | ~desc_reach[4]);
-    wire        move_back = any_below & ~overflow_empty & ~move & ~low_occupied & back_fits;
+    wire        back_fits = (back_distance[7:4] == 4'd0) & (back_steps <= free_top) &
+                            (~spill_valid_q | spill_below | ~spill_reach[4]) &
+                            (~desc_valid_q | desc_below | ~desc_reach[4]);
+    wire        move_back = any_below & ~move & ~low_occupied & back_fits;
     wire [3:0]  back_current = current_q - back_steps;
 
     // An entry whose bucket the pointer passes in this cycle lies below the new base and joins
-    // the back of the low list, behind entries that were already below the old base.
-    wire spill_passed = spill_valid & move & (spill_offset < move_offset);
-    wire desc_passed = desc_write_valid & move & (desc_offset < move_offset);
-    wire spill_low = ~overflow_empty & (spill_passed | (spill_below & ~move_back));
-    wire desc_low = ~overflow_empty & (desc_passed | (desc_below & ~move_back));
+    // the back of the low list, behind entries that were already below the old base. So does an
+    // entry clamped into the last bucket below the edge that a move into that bucket anchors to.
+    wire spill_passed = spill_filed & move & ((spill_offset < move_offset) | (anchor_last & spill_below_edge));
+    wire desc_passed = desc_filed & move & ((desc_offset < move_offset) | (anchor_last & desc_below_edge));
+    wire spill_low = spill_passed | (spill_below & ~move_back);
+    wire desc_low = desc_passed | (desc_below & ~move_back);
 
     reg [4:0] spill_list;
     reg [4:0] desc_list;
 
     always @(*) begin
-        if (overflow_empty) begin
+        if (anchored_q) begin
             spill_list = {1'b0, current_q};
         end else if (spill_low) begin
             spill_list = LOW;
@@ -268,7 +357,7 @@ module pifo_overflow (
             spill_list = {1'b0, current_q + spill_offset};
         end
 
-        if (overflow_empty) begin
+        if (anchored_q) begin
             desc_list = {1'b0, current_q};
         end else if (desc_low) begin
             desc_list = LOW;
@@ -280,8 +369,8 @@ module pifo_overflow (
     end
 
     wire spill_front = ~spill_passed;
-    wire spill_last = spill_valid & ~overflow_empty & ~spill_low & ~spill_below & (spill_offset == 4'd15);
-    wire desc_last = desc_write_valid & ~overflow_empty & ~desc_low & ~desc_below & (desc_offset == 4'd15);
+    wire spill_last = spill_filed & ~spill_low & ~spill_below & (spill_offset == 4'd15);
+    wire desc_last = desc_filed & ~desc_low & ~desc_below & (desc_offset == 4'd15);
     wire [3:0] last_bucket = current_q + 4'd15;
 
     // Running minimum of the last bucket. Re-anchoring into that bucket uses it rather than its
@@ -315,15 +404,8 @@ module pifo_overflow (
         end
     end
 
-    // Base. A write into an empty overflow anchors it at the threshold (every later entry lies at
-    // or above it), and a move into the clamped last bucket at that bucket's running minimum.
-    wire        anchor_empty = overflow_empty & entry_valid;
-    wire        anchor_last = move_to_last & last_min_next_valid;
-    wire        threshold_below_spill = less(threshold_rank, spill_rank);
-    wire        threshold_below_desc = less(threshold_rank, desc_rank);
-    wire        threshold_lowest = spill_lowest ? threshold_below_spill : threshold_below_desc;
-    wire [31:0] anchor_rank = threshold_lowest ? threshold_rank : lowest_rank;
-
+    // Base. Only one of the anchor, a move and a step back can happen in a cycle, because the
+    // anchor needs an empty overflow.
     reg [31:0] base_next;
     reg [3:0]  current_next;
 
@@ -335,7 +417,7 @@ module pifo_overflow (
         end else if (move) begin
             current_next = moved_current;
             if (anchor_last) begin
-                base_next = last_min_next & shift_mask;
+                base_next = last_edge;
             end else begin
                 base_next = base_step;
             end
@@ -353,9 +435,10 @@ module pifo_overflow (
 
     always @(*) begin
         wide_next = wide_q;
-        if (overflow_empty) begin
+        if (anchor_empty) begin
             wide_next = 16'd0;
-            if (spill_valid && desc_write_valid) begin
+        end else if (anchored_q) begin
+            if (spill_valid_q && desc_valid_q) begin
                 wide_next[current_q] = 1'b1;
             end
         end else begin
@@ -383,24 +466,39 @@ module pifo_overflow (
         base_step <= base_q + ({28'd0, plan_offset} << shift_q);
     end
 
+    // Gap correction for the entries now in stage A
+    always @(posedge clk) begin
+        gap_from_edge_q <= anchor_last;
+        if (move) begin
+            gap_adjust_q <= 8'd0 - {4'd0, move_offset};
+        end else if (move_back) begin
+            gap_adjust_q <= {4'd0, back_steps};
+        end else begin
+            gap_adjust_q <= 8'd0;
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             current_q <= 4'd0;
             base_q <= 32'd0;
             shift_q <= 5'd8;
+            shift_mask <= 32'hffffff00;
             low_valid_q <= 1'b0;
             low_min_q <= 32'd0;
             floor_q <= 32'd0;
             last_min_valid_q <= 1'b0;
             last_min_q <= 32'd0;
+            last_edge <= 32'd0;
             wide_q <= 16'd0;
         end else begin
             current_q <= current_next;
             base_q <= base_next;
             // The shift is taken from the configuration only while overflow is empty, so a flow's
             // later entries never map below its earlier ones.
-            if (overflow_empty && !entry_valid) begin
+            if (overflow_empty && !arrival_valid) begin
                 shift_q <= bucket_shift;
+                shift_mask <= ~((32'd1 << bucket_shift) - 32'd1);
             end
             low_valid_q <= low_valid_next;
             low_min_q <= low_min_next;
@@ -409,21 +507,23 @@ module pifo_overflow (
             if (move_back) begin
                 last_min_valid_q <= occupied_turned[4'd15 - back_steps];
                 last_min_q <= back_base;
-            end else if (move || overflow_empty) begin
+                last_edge <= back_base;
+            end else if (move || anchor_empty) begin
                 last_min_valid_q <= 1'b0;
             end else begin
                 last_min_valid_q <= last_min_next_valid;
                 last_min_q <= last_min_next;
+                last_edge <= last_min_next & shift_mask;
             end
             wide_q <= wide_next;
         end
     end
 
     // Write queue: the head is written this cycle, new entries join behind, spills first
-    wire        second_valid = spill_valid & desc_write_valid;
-    wire [63:0] first_entry = spill_valid ? spill_entry : desc_write_entry;
-    wire [4:0]  first_list = spill_valid ? spill_list : desc_list;
-    wire        first_front = spill_valid & spill_front;
+    wire        second_valid = spill_valid_q & desc_valid_q;
+    wire [63:0] first_entry = spill_valid_q ? spill_entry_q : desc_entry_q;
+    wire [4:0]  first_list = spill_valid_q ? spill_list : desc_list;
+    wire        first_front = spill_valid_q & spill_front;
 
     reg [2:0]  queue_valid_next;
     reg [63:0] queue_entry_next [0:2];
@@ -452,7 +552,7 @@ module pifo_overflow (
         end
         if (second_valid) begin
             queue_valid_next[queue_kept + 2'd1] = 1'b1;
-            queue_entry_next[queue_kept + 2'd1] = desc_write_entry;
+            queue_entry_next[queue_kept + 2'd1] = desc_entry_q;
             queue_list_next[queue_kept + 2'd1] = desc_list;
             queue_front_next[queue_kept + 2'd1] = 1'b0;
         end
@@ -763,7 +863,10 @@ module pifo_overflow (
     assign floor_rank = floor_q;
     assign floor_valid = ~overflow_empty;
     assign busy = ~overflow_empty;
-    assign free_chunks = free_count_q;
-    assign write_backlog = {1'b0, queue_valid_q[0]} + {1'b0, queue_valid_q[1]} + {1'b0, queue_valid_q[2]};
+    // Free chunks after this cycle's allocation, and the entries still to be written after this
+    // cycle. The entries in stage B are counted here and not by pifo_insert, and the sum never
+    // exceeds three because each entry spends its extra cycle there instead of at the queue head.
+    assign free_chunks = free_count_q - {7'd0, allocate};
+    assign write_backlog = {1'b0, spill_valid_q} + {1'b0, desc_valid_q} + {1'b0, queue_valid_q[1]} + {1'b0, queue_valid_q[2]};
 
 endmodule
