@@ -1,6 +1,6 @@
 // Lanner-PIFO, push-in first-out egress scheduler of one 400G port
 module lanner_pifo #(
-    parameter DEPTH = 64
+    parameter DEPTH = 48
 ) (
     input  wire        clk,
     input  wire        rst_n,
