@@ -50,6 +50,10 @@ module pifo_overflow (
     wire [2:0]  front_offset_q [0:16];
     wire [6:0]  back_chunk_q [0:16];
     wire [3:0]  back_offset_q [0:16];
+    wire [6:0]  front_chunk_written [0:16];
+    wire [16:0] read_here_all;
+    wire [2:0]  front_offset_next [0:16];
+    wire        last_next [0:16];
 
     // Chunk links, held in the link generate blocks below, and free list
     wire [6:0]  next_chunk_q [0:127];
@@ -169,11 +173,11 @@ module pifo_overflow (
     wire overflow_empty = buckets_empty & ~low_occupied & (tag_valid_q == 3'd0) & ~spill_valid_q & ~desc_valid_q;
 
     // Pointer move. The search sees every bucket with a queued write as occupied, so the pointer
-    // never passes an entry that is still on its way in. The move is planned a cycle ahead, with
-    // its new base, and made only if no bucket it passes has been taken in the meantime.
+    // never passes an entry that is still on its way in. The move is planned a cycle ahead and
+    // made only if no bucket it passes has been taken in the meantime. Base and the shift cannot
+    // change between the plan and the move, so the new base is added up in the cycle of the move.
     reg        move_plan_q;
     reg [3:0]  move_offset;
-    reg [31:0] base_step;
     reg [15:0] passed_mask;
 
     always @(*) begin
@@ -185,6 +189,7 @@ module pifo_overflow (
     wire        plan_want = ~held[current_q] & ~buckets_empty;
     wire        move = move_plan_q & ~buckets_empty & ~(|(occupied_turned & passed_mask));
     wire [3:0]  moved_current = current_q + move_offset;
+    wire [31:0] base_step = base_q + ({28'd0, move_offset} << shift_q);
     wire        move_to_last = move & (move_offset == 4'd15);
 
     // Stage A, arrival. The slow rank arithmetic is done here against registers only: each entry's
@@ -463,7 +468,6 @@ module pifo_overflow (
             move_plan_q <= plan_want & ~move & ~move_back & ~anchor_empty;
         end
         move_offset <= plan_offset;
-        base_step <= base_q + ({28'd0, plan_offset} << shift_q);
     end
 
     // Gap correction for the entries now in stage A
@@ -625,26 +629,28 @@ module pifo_overflow (
         end
     end
 
-    // Refill read from the front of the lowest readable bucket. A front write into that bucket in
-    // the same cycle holds the read for a cycle, so a read and a write never meet on one row.
+    // Refill read from the front of the lowest readable list. The list, its front row and whether
+    // that row is its last entry are chosen a cycle ahead from the lists' next state, so the read
+    // and every list update it makes start from registers. A front write into that list in the
+    // same cycle holds the read for a cycle, so a read and a write never meet on one row.
     reg  [4:0]  read_bucket;
-    wire [10:0] read_count = count_q[read_bucket];
-    wire [6:0]  read_chunk = front_chunk_q[read_bucket];
-    wire [2:0]  read_chunk_offset = front_offset_q[read_bucket];
+    reg         read_ready;
+    reg  [6:0]  read_chunk;
+    reg  [2:0]  read_chunk_offset;
+    reg         read_chunk_end;
+    reg         read_last;
     wire [2:0]  pipe_count = {2'd0, read_valid_q} + {1'b0, refill_count};
     wire        read_credit = (pipe_count < 3'd3);
     wire        read_blocked = write_go & write_front & (write_bucket == read_bucket);
-    wire        read_ready = (read_bucket == LOW) ? low_readable : readable[read_bucket[3:0]];
     wire        read_go = read_ready & read_credit & ~read_blocked;
     wire        read_same_bucket = write_go & (write_bucket == read_bucket);
-    wire        read_chunk_end = (read_chunk_offset == 3'd7);
-    wire        chunk_free = read_go & (read_chunk_end | ((read_count == 11'd1) & ~read_same_bucket));
+    wire        chunk_free = read_go & (read_chunk_end | (read_last & ~read_same_bucket));
     wire [6:0]  freed_chunk = read_chunk;
-    wire [6:0]  read_next_chunk = (read_same_bucket & (read_count == 11'd1)) ? allocated : next_chunk_q[read_chunk];
+    wire [6:0]  read_next_chunk = (read_same_bucket & read_last) ? allocated : next_chunk_q[read_chunk];
 
-    // The list to read next is chosen a cycle ahead from the lists readable after this cycle's
-    // read and write. Lists below the pointer are never readable, so the search starts there.
-    wire        read_empties = read_go & (read_count == 11'd1) & ~read_same_bucket;
+    // Lists readable after this cycle's read and write. Lists below the pointer are never
+    // readable, so the search starts there.
+    wire        read_empties = read_go & read_last & ~read_same_bucket;
     reg  [15:0] readable_after;
 
     always @(*) begin
@@ -654,6 +660,7 @@ module pifo_overflow (
     end
 
     wire        low_after = (low_readable & ~(read_empties & (read_bucket == LOW))) | (write_go & (write_bucket == LOW));
+
     wire [31:0] readable_twice = {readable_after, readable_after};
     wire [15:0] readable_turned = readable_twice[{1'b0, current_q} +: 16];
 
@@ -668,14 +675,25 @@ module pifo_overflow (
         end
     end
 
+    // A read that crosses into the next chunk of the list read again passes its link straight on
+    wire [4:0] read_bucket_next = low_after ? LOW : {1'b0, current_q + read_offset};
+    wire       read_crossing = read_chunk_end & read_here_all[read_bucket_next];
+    wire [6:0] read_chunk_next = read_crossing ? read_next_chunk : front_chunk_written[read_bucket_next];
+    wire [2:0] read_offset_next = front_offset_next[read_bucket_next];
+    wire       read_last_next = last_next[read_bucket_next];
+
     always @(posedge clk) begin
         if (rst) begin
             read_bucket <= 5'd0;
-        end else if (low_after) begin
-            read_bucket <= LOW;
+            read_ready <= 1'b0;
         end else begin
-            read_bucket <= {1'b0, current_q + read_offset};
+            read_bucket <= read_bucket_next;
+            read_ready <= low_after | (|readable_after);
         end
+        read_chunk <= read_chunk_next;
+        read_chunk_offset <= read_offset_next;
+        read_chunk_end <= (read_offset_next == 3'd7);
+        read_last <= read_last_next;
     end
 
     // Free list
@@ -751,6 +769,12 @@ module pifo_overflow (
             reg [2:0]  front_row_q;
             reg [6:0]  back_q;
             reg [3:0]  back_row_q;
+            reg [10:0] size_next;
+            reg [6:0]  front_next;
+            reg [6:0]  front_written;
+            reg [2:0]  front_row_next;
+            reg [6:0]  back_next;
+            reg [3:0]  back_row_next;
 
             pifo_clock_gate u_gate (
                 .clk         (clk),
@@ -758,6 +782,45 @@ module pifo_overflow (
                 .test_enable (scan_en),
                 .gated_clk   (bucket_clk)
             );
+
+            // Next state, also read by the refill planner
+            always @(*) begin
+                size_next = size_q + {10'd0, write_here} - {10'd0, read_here};
+                front_next = front_q;
+                front_row_next = front_row_q;
+                back_next = back_q;
+                back_row_next = back_row_q;
+                if (write_here && write_into_empty) begin
+                    front_next = allocated;
+                    front_row_next = 3'd0;
+                    back_next = allocated;
+                    back_row_next = 4'd1;
+                end else begin
+                    if (write_here && !write_front) begin
+                        if (write_new_back) begin
+                            back_next = allocated;
+                            back_row_next = 4'd1;
+                        end else begin
+                            back_row_next = back_row_q + 4'd1;
+                        end
+                    end
+                    if (write_here && write_front) begin
+                        if (write_new_front) begin
+                            front_next = allocated;
+                            front_row_next = 3'd7;
+                        end else begin
+                            front_row_next = front_row_q - 3'd1;
+                        end
+                    end
+                    if (read_here) begin
+                        front_row_next = front_row_q + 3'd1;
+                    end
+                end
+                front_written = front_next;
+                if (read_here && read_chunk_end) begin
+                    front_next = read_next_chunk;
+                end
+            end
 
             always @(posedge bucket_clk) begin
                 if (rst) begin
@@ -767,39 +830,18 @@ module pifo_overflow (
                     back_q <= 7'd0;
                     back_row_q <= 4'd0;
                 end else begin
-                    size_q <= size_q + {10'd0, write_here} - {10'd0, read_here};
-                    if (write_here && write_into_empty) begin
-                        front_q <= allocated;
-                        front_row_q <= 3'd0;
-                        back_q <= allocated;
-                        back_row_q <= 4'd1;
-                    end else begin
-                        if (write_here && !write_front) begin
-                            if (write_new_back) begin
-                                back_q <= allocated;
-                                back_row_q <= 4'd1;
-                            end else begin
-                                back_row_q <= back_row_q + 4'd1;
-                            end
-                        end
-                        if (write_here && write_front) begin
-                            if (write_new_front) begin
-                                front_q <= allocated;
-                                front_row_q <= 3'd7;
-                            end else begin
-                                front_row_q <= front_row_q - 3'd1;
-                            end
-                        end
-                        if (read_here) begin
-                            if (read_chunk_end) begin
-                                front_q <= read_next_chunk;
-                            end
-                            front_row_q <= front_row_q + 3'd1;
-                        end
-                    end
+                    size_q <= size_next;
+                    front_q <= front_next;
+                    front_row_q <= front_row_next;
+                    back_q <= back_next;
+                    back_row_q <= back_row_next;
                 end
             end
 
+            assign front_chunk_written[b] = front_written;
+            assign read_here_all[b] = read_here;
+            assign front_offset_next[b] = front_row_next;
+            assign last_next[b] = (size_next == 11'd1);
             assign count_q[b] = size_q;
             assign front_chunk_q[b] = front_q;
             assign front_offset_q[b] = front_row_q;
