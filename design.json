@@ -15,21 +15,61 @@
     "rtl/lanner_pifo.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "lanner_pifo_tb",
-    "files": ["tb/lanner_pifo_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/lanner_pifo_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=single_flow",
+      "+test=latency",
+      "+test=config",
+      "+test=full",
+      "+test=overflow",
+      "+test=wrap",
+      "+test=egress",
+      "+test=reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pifo_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_dequeue_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["The Architecture of a Real-Time Parallel Processor CODA-r, section 4.3"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dequeue_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The Architecture of a Real-Time Parallel Processor CODA-r, section 4.3"
+    ]
+  }
 }

@@ -16,7 +16,9 @@ module pifo_array #(
     output wire [63:0] head_entry,
     output wire [7:0]  count,
     output wire        spill_valid,
-    output wire [63:0] spill_entry
+    output wire [63:0] spill_entry,
+    output wire        tail_valid,
+    output wire [31:0] tail_rank
 );
 
     localparam BLOCKS = DEPTH / 8;
@@ -143,5 +145,7 @@ module pifo_array #(
     assign count       = count_q;
     assign spill_valid = spill_valid_q;
     assign spill_entry = spill_entry_q;
+    assign tail_valid  = full;
+    assign tail_rank   = list_tail[63:32];
 
 endmodule
