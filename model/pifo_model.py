@@ -1,0 +1,1661 @@
+#!/usr/bin/env python3
+"""Lanner-PIFO reference model at its ports, and the testbench case generator
+(python3 model/pifo_model.py gen writes tests/cases/*.hex)."""
+
+import bisect
+import os
+import random
+import sys
+
+MASK32 = 0xFFFFFFFF
+HALF = 0x80000000
+
+# Word kinds, bits [63:62]
+DESCRIPTOR = 0
+WRITE = 1
+READ = 2
+RESERVED = 3
+
+# Register map
+FLOW_PARAM = 0x0000
+FLOW_FINISH = 0x0200
+CYCLE = 0x1000
+VTIME = 0x1001
+VT_WINDOW = 0x1002
+BUCKET_SHIFT = 0x1003
+ACCEPTED = 0x1010
+DEPARTED = 0x1011
+RESERVED_WORDS = 0x1012
+CREDITS_LOST = 0x1013
+SPILLS = 0x1014
+STATUS = 0x1015
+
+FLOWS = 512
+CLEAR_CYCLES = 128
+WINDOW_RESET = 0x01000000
+SHIFT_RESET = 8
+ROOM_SPREAD = 680
+ROOM_ONE_BUCKET = 896
+READS_TAKEN = 5
+
+KIND_FAIR = 0
+KIND_DEADLINE = 1
+KIND_PRIORITY = 2
+
+
+# Serial-number arithmetic
+
+def is_later(b, a):
+    """True when b is later than a: (b - a) mod 2^32 lies in 1 .. 2^31 - 1."""
+    difference = (b - a) & MASK32
+    return 0 < difference < HALF
+
+
+def later(a, b):
+    return b if is_later(b, a) else a
+
+
+# Word encoding
+
+def descriptor(flow, handle, length):
+    return (flow & 0x1FF) << 53 | (handle & 0x7FFFFF) << 30 | (length & 0x3FFF) << 16
+
+
+def config_write(address, data):
+    return WRITE << 62 | (address & 0x3FFF) << 48 | (data & MASK32)
+
+
+def config_read(address, tag):
+    return READ << 62 | (address & 0x3FFF) << 48 | (tag & 0xFF) << 40
+
+
+def reserved_word(payload):
+    return RESERVED << 62 | (payload & ((1 << 62) - 1))
+
+
+def flow_param(kind, cost, param):
+    return (kind & 3) << 30 | (cost & 0xFFFF) << 14 | (param & 0x3FFF)
+
+
+def word_kind(word):
+    return (word >> 62) & 3
+
+
+def word_flow(word):
+    return (word >> 53) & 0x1FF
+
+
+def word_handle(word):
+    return (word >> 30) & 0x7FFFFF
+
+
+def word_length(word):
+    return (word >> 16) & 0x3FFF
+
+
+def word_address(word):
+    return (word >> 48) & 0x3FFF
+
+
+def word_tag(word):
+    return (word >> 40) & 0xFF
+
+
+def word_data(word):
+    return word & MASK32
+
+
+def access_flow(word):
+    """Flow whose state a word touches, or None."""
+    kind = word_kind(word)
+    if kind == DESCRIPTOR:
+        return word_flow(word)
+    if kind in (WRITE, READ) and word_address(word) < 0x400:
+        return word_address(word) & 0x1FF
+    return None
+
+
+def is_fair(kind):
+    return kind in (0, 3)
+
+
+class Flow:
+    __slots__ = ("kind", "cost", "param", "finish", "fixed")
+
+    def __init__(self):
+        self.kind = 0
+        self.cost = 0
+        self.param = 0
+        self.finish = 0
+        self.fixed = True
+
+    def word(self):
+        return flow_param(self.kind, self.cost, self.param)
+
+
+class PifoModel:
+    """Flow state, ranks, virtual time and registers, advanced one cycle at a time.
+
+    Words are applied in acceptance order. A write to CYCLE or VTIME takes effect in the fourth
+    cycle after its acceptance and one to VT_WINDOW in the third, as the contract states.
+    """
+
+    def __init__(self):
+        self.flows = [Flow() for _ in range(FLOWS)]
+        self.time = 0
+        self.virtual = 0
+        self.window = WINDOW_RESET
+        self.window_effective = WINDOW_RESET
+        self.shift = SHIFT_RESET
+        self.accepted = 0
+        self.departed = 0
+        self.reserved = 0
+        self.credits_lost = 0
+        self.spills = 0
+        self.timed_writes = []
+        self.virtual_fixed = True
+
+    # ranks
+    def rank_descriptor(self, flow, length, time_accepted):
+        state = self.flows[flow]
+        if state.kind == KIND_DEADLINE:
+            base = (time_accepted + state.param) & MASK32
+        elif state.kind == KIND_PRIORITY:
+            base = (self.virtual + state.param) & MASK32
+        else:
+            base = self.virtual
+        rank = later(base, state.finish)
+        increment = max(1, (length * state.cost) >> 12)
+        state.finish = (rank + increment) & MASK32
+        # A rank is fixed whatever the timing only when neither T nor a moving V enters it.
+        state.fixed = state.fixed and state.kind != KIND_DEADLINE and self.virtual_fixed
+        return rank
+
+    def advance(self, fair_rank, cycle):
+        """Move T and V from cycle n to n + 1. fair_rank is the rank of a fair-queuing
+        descriptor transferred in cycle n - 1, or None."""
+        next_virtual = self.virtual
+        if fair_rank is not None:
+            next_virtual = later(next_virtual, fair_rank)
+        next_virtual = later(next_virtual, (self.time - self.window_effective) & MASK32)
+        next_time = (self.time + 1) & MASK32
+        pending = []
+        for effect, address, data in self.timed_writes:
+            if effect == cycle + 1:
+                if address == CYCLE:
+                    next_time = data
+                elif address == VTIME:
+                    next_virtual = data
+                    self.virtual_fixed = self.fair_waiting() == 0
+                else:
+                    self.window_effective = data & 0x3FFFFFFF
+            else:
+                pending.append((effect, address, data))
+        self.timed_writes = pending
+        self.time = next_time
+        self.virtual = next_virtual
+
+    def fair_waiting(self):
+        """Fair-queuing descriptors that may still move V; the bare model holds none."""
+        return 0
+
+    def scrub(self, time_value, virtual_value):
+        """Raise every tag that is behind T (deadline flows) or V (the others). The block does
+        this a flow at a time in free flow-state slots; no rank depends on when."""
+        for state in self.flows:
+            target = time_value if state.kind == KIND_DEADLINE else virtual_value
+            if is_later(target, state.finish):
+                state.finish = target
+
+    # configuration
+    def write(self, address, data, cycle):
+        if address < 0x200:
+            state = self.flows[address]
+            state.kind = (data >> 30) & 3
+            state.cost = (data >> 14) & 0xFFFF
+            state.param = data & 0x3FFF
+        elif address < 0x400:
+            self.flows[address - 0x200].finish = data & MASK32
+            self.flows[address - 0x200].fixed = True
+        elif address in (CYCLE, VTIME):
+            self.timed_writes.append((cycle + 4, address, data & MASK32))
+        elif address == VT_WINDOW:
+            self.window = data & 0x3FFFFFFF
+            self.virtual_fixed = False
+            self.timed_writes.append((cycle + 3, address, data & 0x3FFFFFFF))
+        elif address == BUCKET_SHIFT:
+            self.shift = data & 0x1F
+
+    def read(self, address, waiting=0, credit_counter=0):
+        if address < 0x200:
+            return self.flows[address].word()
+        if address < 0x400:
+            return self.flows[address - 0x200].finish
+        values = {
+            CYCLE: self.time,
+            VTIME: self.virtual,
+            VT_WINDOW: self.window,
+            BUCKET_SHIFT: self.shift,
+            ACCEPTED: self.accepted,
+            DEPARTED: self.departed,
+            RESERVED_WORDS: self.reserved,
+            CREDITS_LOST: self.credits_lost,
+            SPILLS: self.spills,
+            STATUS: (waiting & 0xFFFF) << 8 | (credit_counter & 0xFF),
+        }
+        return values.get(address, 0) & MASK32
+
+
+class Entry:
+    __slots__ = ("rank", "order", "flow", "handle", "line")
+
+    def __init__(self, rank, order, flow, handle, line):
+        self.rank = rank
+        self.order = order
+        self.flow = flow
+        self.handle = handle
+        self.line = line
+
+
+class SortedList:
+    """Entries by serial rank, then by acceptance order. Keys are taken relative to an anchor
+    so that serial order becomes integer order while every rank is within 2^31 of it."""
+
+    def __init__(self):
+        self.keys = []
+        self.entries = []
+
+    def __len__(self):
+        return len(self.entries)
+
+    @staticmethod
+    def key(entry, anchor):
+        offset = (entry.rank - anchor) & MASK32
+        if offset >= HALF:
+            offset -= 1 << 32
+        return (offset, entry.order)
+
+    def insert(self, entry, anchor):
+        key = self.key(entry, anchor)
+        position = bisect.bisect_right(self.keys, key)
+        self.keys.insert(position, key)
+        self.entries.insert(position, entry)
+
+    def pop_first(self):
+        self.keys.pop(0)
+        return self.entries.pop(0)
+
+    def pop_last(self):
+        self.keys.pop()
+        return self.entries.pop()
+
+
+class IdealBlock(PifoModel):
+    """The block as the contract times it: accept in cycle a, rank in a + 2 (a + 3 when held),
+    in the array at the end of a + 4, dequeue in a + 5 and on the output in a + 6.
+
+    The overflow calendar is modelled as one list kept in exact rank order, with a descriptor
+    sent there while overflow holds anything at or below its bucket. Its order is one of those
+    the contract allows. The jitter arguments add in_ready and dequeue stalls that a real block
+    does not have; the generator uses them only to find which results do not depend on timing.
+    """
+
+    def __init__(self, depth=64, seed=0, in_jitter=0.0, dequeue_jitter=0.0):
+        super().__init__()
+        self.depth = depth
+        self.random = random.Random(seed)
+        self.in_jitter = in_jitter
+        self.dequeue_jitter = dequeue_jitter
+        self.cycle = 0
+        self.in_reset = True
+        self.results = {}
+        self.events = set()
+        self.credit_events = set()
+        self.power_up()
+
+    def power_up(self):
+        PifoModel.__init__(self)
+        self.clear_left = 0
+        self.in_ready = False
+        self.pipeline = []
+        self.inserts = []
+        self.array = SortedList()
+        self.overflow = SortedList()
+        self.calendar_shift = SHIFT_RESET
+        self.anchor = 0
+        self.order = 0
+        self.waiting = 0
+        self.replies_outstanding = 0
+        self.reply_queue = []
+        self.output_queue = []
+        self.out_word = None
+        self.credit_counter = 0
+        self.fair_rank_last = None
+        self.last_descriptor = None
+        self.time_running = False
+        self.time_history = []
+
+    # outputs of the current cycle
+    def outputs(self):
+        out_valid = self.out_word is not None
+        out_data = self.out_word[0] if out_valid else 0
+        return self.in_ready, out_valid, out_data
+
+    def fair_waiting(self):
+        queued = self.array.entries + self.overflow.entries + [entry for _, entry in self.inserts] + \
+            [item[1] for item in self.output_queue]
+        if self.out_word is not None and self.out_word[1] == "desc":
+            queued.append(self.out_word[2])
+        count = sum(1 for entry in queued if is_fair(self.flows[entry.flow].kind))
+        count += sum(1 for item in self.pipeline if word_kind(item[0]) == DESCRIPTOR)
+        return count
+
+    def idle(self):
+        return (self.waiting == 0 and self.replies_outstanding == 0 and not self.pipeline)
+
+    def flow_waiting(self, flow):
+        return any(entry.flow == flow for entry in self.array.entries) or \
+            any(entry.flow == flow for entry in self.overflow.entries) or \
+            any(item[0] == "desc" and item[1].flow == flow for item in self.output_queue) or \
+            (self.out_word is not None and self.out_word[1] == "desc" and self.out_word[2].flow == flow) or \
+            any(entry.flow == flow for _, entry in self.inserts) or \
+            any(word_kind(item[0]) == DESCRIPTOR and word_flow(item[0]) == flow for item in self.pipeline)
+
+    def edge(self, rst_n, in_valid, in_data, out_ready, credit, line=None):
+        """Advance over the clock edge that ends cycle self.cycle + 1."""
+        self.cycle += 1
+        n = self.cycle
+        in_ready, out_valid, _ = self.outputs()
+
+        if self.in_reset:
+            if rst_n:
+                self.in_reset = False
+                self.clear_left = CLEAR_CYCLES
+                self.time_running = True
+                self.time = 0
+                self.virtual = 0
+            self.in_ready = False
+            return
+
+        if not rst_n:
+            self.power_up()
+            self.in_reset = True
+            return
+
+        # output transfer; events are the cycles that change a counter or STATUS
+        fair_rank_now = None
+        if out_valid and out_ready:
+            item = self.out_word
+            self.out_word = None
+            if item[1] == "desc":
+                self.events.add(n)
+                entry = item[2]
+                self.departed += 1
+                self.waiting -= 1
+                if is_fair(self.flows[entry.flow].kind):
+                    fair_rank_now = entry.rank
+            else:
+                self.replies_outstanding -= 1
+
+        # acceptance
+        # A held word takes the pipeline slot after its acceptance, so a word of the same flow
+        # accepted two cycles after a held descriptor is held as well.
+        held = False
+        if in_valid and in_ready:
+            if word_kind(in_data) in (DESCRIPTOR, RESERVED):
+                self.events.add(n)
+            flow = access_flow(in_data)
+            if self.last_descriptor is not None and self.last_descriptor == (n - 1, flow):
+                held = True
+            kind = word_kind(in_data)
+            self.last_descriptor = (n + int(held), flow) if kind == DESCRIPTOR else None
+            if kind == DESCRIPTOR:
+                self.accepted += 1
+                self.waiting += 1
+            elif kind == READ:
+                self.replies_outstanding += 1
+            elif kind == RESERVED:
+                self.reserved += 1
+            self.pipeline.append((in_data, n, self.time, n + 2 + int(held), line))
+
+        # dequeue, by the counts at the start of the cycle
+        descriptors_out = len(self.output_queue) + int(self.out_word is not None and self.out_word[1] == "desc")
+        credit_start = self.credit_counter
+        dequeued = None
+        if credit_start > 0 and len(self.array) > 0 and descriptors_out < 2:
+            if self.random.random() >= self.dequeue_jitter:
+                dequeued = self.array.pop_first()
+                self.credit_counter -= 1
+                self.output_queue.append(("desc", dequeued))
+                self.events.add(n)
+        if credit:
+            self.credit_events.add(n)
+            if credit_start == 255:
+                self.credits_lost += 1
+            else:
+                self.credit_counter += 1
+
+        # array inserts due in this cycle, then one refill
+        due = [entry for cycle, entry in self.inserts if cycle == n]
+        self.inserts = [(cycle, entry) for cycle, entry in self.inserts if cycle != n]
+        port_used = False
+        for entry in due:
+            port_used = self.place(entry) or port_used
+        if not port_used and len(self.overflow) > 0 and len(self.array) < self.depth:
+            self.array.insert(self.overflow.pop_first(), self.anchor)
+
+        # output word: replies first
+        ready_replies = [item for item in self.reply_queue if item[0] <= n]
+        if self.out_word is None:
+            if ready_replies:
+                item = ready_replies[0]
+                self.reply_queue.remove(item)
+                self.out_word = (item[1], "reply", None)
+            elif self.output_queue:
+                entry = self.output_queue.pop(0)[1]
+                word = (entry.flow << 53) | (entry.handle << 30) | (entry.rank & 0x3FFFFFFF)
+                self.out_word = (word, "desc", entry)
+
+        # time, and the scrub with values a few cycles old
+        if self.time_running:
+            self.advance(self.fair_rank_last, n)
+            self.time_history.append((self.time, self.virtual))
+            if len(self.time_history) > 8:
+                old_time, old_virtual = self.time_history.pop(0)
+                if n % 8 == 0:
+                    self.scrub(old_time, old_virtual)
+        self.fair_rank_last = fair_rank_now
+        if self.clear_left > 0:
+            self.clear_left -= 1
+
+        # words reaching their rank stage in cycle n + 1
+        remaining = []
+        for word, accepted_cycle, time_accepted, rank_cycle, word_line in self.pipeline:
+            if rank_cycle == n + 1:
+                self.process(word, accepted_cycle, time_accepted, word_line)
+            else:
+                remaining.append((word, accepted_cycle, time_accepted, rank_cycle, word_line))
+        self.pipeline = remaining
+
+        # in_ready for the next cycle
+        ready = self.clear_left == 0
+        if in_valid and in_ready and held:
+            ready = False
+        if self.replies_outstanding >= READS_TAKEN:
+            ready = False
+        if self.waiting >= self.depth + ROOM_SPREAD:
+            ready = False
+        if ready and self.random.random() < self.in_jitter:
+            ready = False
+        self.in_ready = ready
+
+    def place(self, entry):
+        """File a ranked descriptor; True when it took the array's insert port. BUCKET_SHIFT
+        reaches the calendar only while overflow is empty."""
+        if len(self.overflow) == 0 and len(self.array) == 0:
+            self.anchor = entry.rank
+        if len(self.overflow) == 0:
+            self.calendar_shift = self.shift
+        edge = None
+        if len(self.overflow) > 0:
+            low = self.overflow.entries[0].rank
+            edge = low & ~((1 << self.calendar_shift) - 1) & MASK32
+        if edge is None or is_later(edge, entry.rank):
+            self.array.insert(entry, self.anchor)
+            if len(self.array) > self.depth:
+                spilled = self.array.pop_last()
+                self.spills += 1
+                self.overflow.insert(spilled, self.anchor)
+            return True
+        self.overflow.insert(entry, self.anchor)
+        return False
+
+    def process(self, word, accepted_cycle, time_accepted, line):
+        kind = word_kind(word)
+        n = self.cycle
+        if kind == DESCRIPTOR:
+            flow = word_flow(word)
+            rank = self.rank_descriptor(flow, word_length(word), time_accepted)
+            self.order += 1
+            entry = Entry(rank, self.order, flow, word_handle(word), line)
+            self.inserts.append((n + 3, entry))
+            if is_fair(self.flows[flow].kind):
+                self.virtual_fixed = False
+            if line is not None:
+                self.results[line] = rank if self.flows[flow].fixed else None
+        elif kind == WRITE:
+            self.write(word_address(word), word_data(word), accepted_cycle)
+        elif kind == READ:
+            address = word_address(word)
+            value = self.read(address, self.waiting, self.credit_counter)
+            if line is not None:
+                self.results[line] = self.read_result(address, value, accepted_cycle)
+            reply = READ << 62 | address << 48 | word_tag(word) << 40 | value
+            self.reply_queue.append((n + 3, reply))
+
+    def read_result(self, address, value, accepted_cycle):
+        """The value when the contract fixes it whatever the timing, else None."""
+        span = range(accepted_cycle - 9, accepted_cycle + 12)
+        quiet = not any(cycle in self.events for cycle in span)
+        no_credit = not any(cycle in self.credit_events for cycle in span)
+        if address < 0x200 or address in (VT_WINDOW, BUCKET_SHIFT):
+            return value
+        if address < 0x400:
+            # the scrub may raise a tag that is behind T or V when the reply leaves
+            bound = (later(self.time, self.virtual) + 4096) & MASK32
+            fixed = self.flows[address - 0x200].fixed
+            return value if fixed and is_later(value, bound) else None
+        if address in (ACCEPTED, DEPARTED, RESERVED_WORDS):
+            return value if quiet else None
+        if address in (CREDITS_LOST, STATUS):
+            return value if quiet and no_credit else None
+        if address in (CYCLE, VTIME, SPILLS):
+            return None
+        return value
+
+
+# Programs
+
+OP_END = 0x00
+OP_SEND = 0x01
+OP_IDLE = 0x02
+OP_CREDIT = 0x03
+OP_OUT_READY = 0x04
+OP_PULSE = 0x05
+OP_QUIET = 0x06
+OP_WAIT_FLOW = 0x07
+OP_RESET = 0x08
+OP_MARK = 0x09
+OP_LABEL = 0x0A
+OP_OUT_READY_LATER = 0x0B
+
+FLAG_EXPECT = 0x01
+FLAG_BELOW_DEPTH = 0x02
+FLAG_UNTIL_FULL = 0x04
+FLAG_PROBE = 0x08
+FLAG_LATENCY = 0x10
+FLAG_TRANSFER = 0x20
+
+MODE_LOW = 0
+MODE_HIGH = 1
+MODE_TOGGLE = 2
+MODE_RANDOM = 3
+MODE_DEMAND = 4
+
+MARK_WINDOW_START = 1
+MARK_WINDOW_SPLIT = 2
+MARK_WINDOW_END = 3
+MARK_SINGLE_START = 4
+MARK_SINGLE_END = 5
+MARK_LATENCY_REPORT = 6
+MARK_FULL_RATE_ON = 7
+MARK_FULL_RATE_OFF = 8
+MARK_ROOM_CHECK = 9
+MARK_SPILLS_EXPECTED = 10
+
+# Compare masks for read replies, in the arg field
+MASK_ALL = 0
+MASK_STATUS = 1
+MASK_SHIFT = 2
+
+QUIET_CYCLES = 12
+
+
+# A program line is 128 bits: op [127:120], flags [119:112], arg [111:96], aux [95:64] and
+# word [63:0]. With FLAG_EXPECT, aux holds the rank or read data the model expects.
+class Line:
+    __slots__ = ("op", "flags", "arg", "aux", "word", "note")
+
+    def __init__(self, op, flags=0, arg=0, aux=0, word=0, note=""):
+        self.op = op
+        self.flags = flags
+        self.arg = arg
+        self.aux = aux
+        self.word = word
+        self.note = note
+
+    def hex(self):
+        value = (self.op & 0xFF) << 120 | (self.flags & 0xFF) << 112 | (self.arg & 0xFFFF) << 96 | \
+            (self.aux & MASK32) << 64 | (self.word & ((1 << 64) - 1))
+        return "%032x" % value
+
+
+class Program:
+    def __init__(self, name, seed):
+        self.name = name
+        self.lines = []
+        self.sequence = 0
+        self.tag = 0
+        self.random = random.Random(seed)
+
+    def add(self, line):
+        self.lines.append(line)
+        return len(self.lines) - 1
+
+    def descriptor(self, flow, length=64, flags=0, arg=0):
+        self.sequence += 1
+        handle = (self.random.getrandbits(11) << 12) | (self.sequence & 0xFFF)
+        return self.add(Line(OP_SEND, flags, arg, 0, descriptor(flow, handle, length)))
+
+    def write(self, address, data):
+        return self.add(Line(OP_SEND, 0, 0, 0, config_write(address, data)))
+
+    def read(self, address, mask=MASK_ALL, flags=0, arg=None):
+        self.tag = (self.tag + 1) & 0xFF
+        return self.add(Line(OP_SEND, flags, mask if arg is None else arg, 0, config_read(address, self.tag)))
+
+    def reserved(self):
+        return self.add(Line(OP_SEND, 0, 0, 0, reserved_word(self.random.getrandbits(62))))
+
+    def idle(self, cycles):
+        self.add(Line(OP_IDLE, arg=cycles))
+
+    def credit(self, mode, percent=0):
+        self.add(Line(OP_CREDIT, arg=mode, aux=percent))
+
+    def out_ready(self, mode, percent=0):
+        self.add(Line(OP_OUT_READY, arg=mode, aux=percent))
+
+    def out_ready_later(self, delay, mode):
+        self.add(Line(OP_OUT_READY_LATER, arg=delay, aux=mode))
+
+    def pulse(self, delay, count):
+        self.add(Line(OP_PULSE, arg=delay, aux=count))
+
+    def quiet(self, extra=QUIET_CYCLES):
+        self.add(Line(OP_QUIET, arg=extra))
+
+    def wait_flow(self, flow):
+        self.add(Line(OP_WAIT_FLOW, arg=flow))
+
+    def reset(self, low_cycles, credits_after=0, credit_in_reset=False, transfer_word=None):
+        """Credit is driven from the first cycle with rst_n high, which the block ignores, so
+        credits_after + 1 pulses leave the counter at credits_after."""
+        if credits_after:
+            credits_after += 1
+        flags = FLAG_TRANSFER if transfer_word is not None else 0
+        aux = (credits_after & 0xFF) | (0x100 if credit_in_reset else 0)
+        self.add(Line(OP_RESET, flags, low_cycles, aux, transfer_word or 0))
+
+    def mark(self, code, aux=0):
+        self.add(Line(OP_MARK, arg=code, aux=aux))
+
+    def label(self, text):
+        packed = 0
+        for character in text[:8].ljust(8):
+            packed = packed << 8 | ord(character)
+        self.add(Line(OP_LABEL, word=packed, note=text))
+
+    def end(self):
+        self.quiet()
+        self.add(Line(OP_END))
+
+    # common steps
+    def set_flow(self, flow, kind, cost=0, param=0):
+        self.write(FLOW_PARAM + flow, flow_param(kind, cost, param))
+
+    def timed_write(self, address, data):
+        """CYCLE, VTIME and VT_WINDOW writes are followed by a gap, so that no descriptor is
+        accepted while the old or the new value may apply."""
+        self.write(address, data)
+        self.idle(8)
+
+    def power_up(self):
+        self.reset(4)
+        self.quiet()
+
+    def probe_depth(self, first_flow=400):
+        """Strictly falling ranks with one-unit buckets each displace the array's tail, so
+        SPILLS read at rest is the number sent less DEPTH."""
+        self.label("probe")
+        self.write(BUCKET_SHIFT, 0)
+        for index in range(100):
+            self.set_flow(first_flow + index, KIND_PRIORITY, 0, 2000 - index)
+        self.credit(MODE_LOW)
+        self.out_ready(MODE_HIGH)
+        for index in range(100):
+            self.descriptor(first_flow + index)
+        self.idle(24)
+        self.read(SPILLS, flags=FLAG_PROBE, arg=100)
+        self.credit(MODE_DEMAND)
+        self.quiet()
+        self.write(BUCKET_SHIFT, SHIFT_RESET)
+        self.credit(MODE_LOW)
+        self.quiet()
+
+
+class Driver:
+    """Runs a program against an IdealBlock with the testbench's semantics."""
+
+    def __init__(self, program, block, seed=1):
+        self.lines = program.lines
+        self.block = block
+        self.random = random.Random(seed)
+        self.pc = 0
+        self.in_valid = False
+        self.in_data = 0
+        self.credit_mode = MODE_LOW
+        self.credit_percent = 0
+        self.ready_mode = MODE_HIGH
+        self.ready_percent = 0
+        self.pulse_delay = 0
+        self.pulse_left = 0
+        self.ready_delay = 0
+        self.ready_later = MODE_HIGH
+        self.toggle = False
+        self.idle_left = 0
+        self.quiet_run = 0
+        self.low_run = 0
+        self.full_stopped = False
+        self.reset_left = 0
+        self.reset_credit = False
+        self.reset_after_credits = 0
+        self.active = None
+        self.done = False
+
+    def mode_value(self, mode, percent):
+        if mode == MODE_LOW:
+            return False
+        if mode == MODE_HIGH:
+            return True
+        if mode == MODE_TOGGLE:
+            return self.toggle
+        if mode == MODE_DEMAND:
+            # credit only for descriptors without one, so that no credit is banked
+            block = self.block
+            dequeued = len(block.output_queue) + int(block.out_word is not None and block.out_word[1] == "desc")
+            return block.credit_counter + dequeued < min(block.waiting, 252)
+        return self.random.randrange(100) < percent
+
+    def fetch(self):
+        while True:
+            line = self.lines[self.pc]
+            op = line.op
+            if op == OP_END:
+                self.done = True
+                self.in_valid = False
+                return
+            if op == OP_SEND:
+                skip = (line.flags & FLAG_BELOW_DEPTH and line.arg >= self.block.depth) or \
+                       (line.flags & FLAG_UNTIL_FULL and self.full_stopped)
+                if skip:
+                    self.pc += 1
+                    continue
+                self.active = line
+                self.in_valid = True
+                self.in_data = line.word
+                self.low_run = 0
+                return
+            if op == OP_IDLE:
+                if line.arg == 0:
+                    self.pc += 1
+                    continue
+                self.active = line
+                self.idle_left = line.arg
+                self.in_valid = False
+                return
+            if op == OP_CREDIT:
+                self.credit_mode, self.credit_percent = line.arg, line.aux
+            elif op == OP_OUT_READY:
+                self.ready_mode, self.ready_percent = line.arg, line.aux
+            elif op == OP_PULSE:
+                self.pulse_delay, self.pulse_left = line.arg, line.aux
+            elif op == OP_OUT_READY_LATER:
+                self.ready_delay, self.ready_later = line.arg, line.aux
+            elif op == OP_QUIET:
+                self.active = line
+                self.quiet_run = 0
+                self.in_valid = False
+                return
+            elif op == OP_WAIT_FLOW:
+                self.active = line
+                self.in_valid = False
+                return
+            elif op == OP_RESET:
+                self.active = line
+                self.in_valid = False
+                self.reset_left = line.arg
+                self.reset_credit = bool(line.aux & 0x100)
+                self.reset_after_credits = line.aux & 0xFF
+                return
+            elif op == OP_MARK:
+                if line.arg == MARK_ROOM_CHECK:
+                    self.full_stopped = False
+            self.pc += 1
+
+    def run(self, max_cycles=400000):
+        self.fetch()
+        while not self.done and self.block.cycle < max_cycles:
+            line = self.active
+            in_ready, _, _ = self.block.outputs()
+
+            # drive the current cycle
+            rst_n = True
+            credit = self.mode_value(self.credit_mode, self.credit_percent)
+            if self.pulse_delay > 0:
+                self.pulse_delay -= 1
+            elif self.pulse_left > 0:
+                self.pulse_left -= 1
+                credit = True
+            if self.ready_delay > 0:
+                self.ready_delay -= 1
+                if self.ready_delay == 0:
+                    self.ready_mode, self.ready_percent = self.ready_later, 50
+            out_ready = self.mode_value(self.ready_mode, self.ready_percent)
+            if line is not None and line.op == OP_RESET:
+                rst_n = False
+                credit = self.reset_credit
+                if line.flags & FLAG_TRANSFER and self.reset_left == line.arg:
+                    self.in_valid = True
+                    self.in_data = line.word
+            accepted = self.in_valid and in_ready and rst_n is not False
+            self.block.edge(rst_n, self.in_valid, self.in_data, out_ready, credit,
+                            self.pc if (line is not None and line.op == OP_SEND) else None)
+            self.toggle = not self.toggle
+
+            # advance the program
+            if line is None:
+                continue
+            advance = False
+            if line.op == OP_SEND:
+                if accepted:
+                    advance = True
+                elif line.flags & FLAG_UNTIL_FULL:
+                    self.low_run = self.low_run + 1 if not in_ready else 0
+                    if self.low_run >= 32:
+                        self.full_stopped = True
+                        advance = True
+            elif line.op == OP_IDLE:
+                self.idle_left -= 1
+                advance = self.idle_left == 0
+            elif line.op == OP_QUIET:
+                self.quiet_run = self.quiet_run + 1 if self.block.idle() else 0
+                advance = self.quiet_run > line.arg
+            elif line.op == OP_WAIT_FLOW:
+                advance = not self.block.flow_waiting(line.arg)
+            elif line.op == OP_RESET:
+                self.in_valid = False
+                self.reset_left -= 1
+                if self.reset_left == 0:
+                    advance = True
+                    self.credit_mode = MODE_LOW
+                    self.pulse_delay, self.pulse_left = 0, self.reset_after_credits
+            if advance:
+                self.in_valid = False
+                self.active = None
+                self.pc += 1
+                self.fetch()
+        return self.block.cycle
+
+
+# Cases
+
+# workload (R3)
+def case_workload(program):
+    p = program
+    p.power_up()
+    p.probe_depth()
+    p.label("setup")
+    fair = list(range(0, 128))
+    priority = list(range(128, 192))
+    deadline = list(range(192, 256))
+    late = list(range(256, 320))
+    for flow in fair:
+        p.set_flow(flow, KIND_FAIR if flow % 5 else 3, 0x100 + 0x20 * (flow % 16), 0)
+    for flow in priority:
+        p.set_flow(flow, KIND_PRIORITY, 0x080 + 0x10 * (flow % 8), 40 * (flow % 50))
+    for flow in deadline:
+        p.set_flow(flow, KIND_DEADLINE, 0x040, 500 + 40 * (flow % 64))
+    for flow in late:
+        p.set_flow(flow, KIND_DEADLINE, 0x010, 16000)
+    mixed = fair + priority + deadline
+
+    def mixed_stream(count, start):
+        # consecutive words never share a flow, and each bank is read one cycle in four
+        for index in range(count):
+            flow = mixed[(start + index * 37) % len(mixed)]
+            p.descriptor(flow, 64 + p.random.randrange(1437))
+
+    p.label("backlog")
+    p.credit(MODE_LOW)
+    p.out_ready(MODE_HIGH)
+    mixed_stream(450, 0)
+    p.label("steady")
+    p.credit(MODE_HIGH)
+    mixed_stream(100, 450)
+    p.mark(MARK_WINDOW_START)
+    mixed_stream(1500, 550)
+    p.mark(MARK_WINDOW_SPLIT)
+    p.label("overflow")
+    for index in range(1500):
+        p.descriptor(late[index % len(late)], 64 + p.random.randrange(1437))
+    p.mark(MARK_WINDOW_END)
+    p.label("drain")
+    p.quiet()
+    for address in (ACCEPTED, DEPARTED, RESERVED_WORDS, STATUS, SPILLS, CREDITS_LOST):
+        p.read(address, MASK_STATUS if address == STATUS else MASK_ALL)
+    p.quiet()
+    p.end()
+
+
+# single_flow
+def case_single_flow(program):
+    p = program
+    p.power_up()
+    p.probe_depth()
+    p.set_flow(7, KIND_FAIR, 0x300, 0)
+    p.set_flow(9, KIND_DEADLINE, 0x100, 900)
+    p.set_flow(11, KIND_PRIORITY, 0x200, 300)
+    p.set_flow(13, 3, 0x000, 0)
+    p.credit(MODE_HIGH)
+    p.out_ready(MODE_HIGH)
+    p.label("fair")
+    for index in range(40):
+        p.descriptor(7, 100 + index)
+    p.mark(MARK_SINGLE_START)
+    for index in range(200):
+        p.descriptor(7, 64 + (index * 97) % 1400)
+    p.mark(MARK_SINGLE_END)
+    for index in range(20):
+        p.descriptor(7, 64)
+    p.quiet()
+    for flow in (9, 11, 13):
+        p.label("flow%d" % flow)
+        for index in range(120):
+            p.descriptor(flow, 64 + (index * 53) % 1400)
+        p.quiet()
+    p.read(FLOW_FINISH + 7)
+    p.read(FLOW_FINISH + 13)
+    p.read(ACCEPTED)
+    p.end()
+
+
+# latency (R13)
+def case_latency(program):
+    p = program
+    p.power_up()
+    p.probe_depth()
+    p.set_flow(20, KIND_FAIR, 0x200, 0)
+    p.set_flow(21, KIND_DEADLINE, 0x100, 50)
+    p.set_flow(22, KIND_PRIORITY, 0x100, 10)
+    p.set_flow(23, KIND_FAIR, 0x000, 0)
+    p.out_ready(MODE_HIGH)
+    p.credit(MODE_HIGH)
+    p.idle(300)
+    p.label("single")
+    for round_index in range(4):
+        for flow in (20, 21, 22, 23):
+            p.descriptor(flow, 200 + round_index, FLAG_LATENCY)
+            p.idle(16)
+    p.label("pair")
+    for flow in (20, 21, 22, 23, 20):
+        p.descriptor(flow, 300, FLAG_LATENCY)
+        p.descriptor(flow, 301, FLAG_LATENCY)
+        p.idle(16)
+    p.label("reads")
+    for address in (FLOW_PARAM + 20, VT_WINDOW, ACCEPTED, FLOW_FINISH + 22):
+        p.read(address, flags=FLAG_LATENCY)
+        p.idle(16)
+    p.label("limits")
+    p.credit(MODE_LOW)
+    p.quiet()
+    p.idle(64)
+    p.descriptor(23, 64)
+    p.idle(30)
+    p.pulse(0, 1)
+    p.quiet()
+    p.mark(MARK_LATENCY_REPORT)
+    p.end()
+
+
+# config (R8)
+def case_config(program):
+    p = program
+    p.power_up()
+    p.probe_depth()
+    p.credit(MODE_HIGH)
+    p.out_ready(MODE_HIGH)
+
+    p.label("regs")
+    for address in (VT_WINDOW, BUCKET_SHIFT, CYCLE, VTIME, ACCEPTED, DEPARTED, RESERVED_WORDS,
+                    CREDITS_LOST, STATUS):
+        p.read(address, MASK_STATUS if address == STATUS else MASK_ALL)
+    p.quiet()
+    p.timed_write(VT_WINDOW, 0xFFFFFFFF)
+    p.read(VT_WINDOW)
+    p.timed_write(VT_WINDOW, WINDOW_RESET)
+    p.read(VT_WINDOW)
+    p.write(BUCKET_SHIFT, 5)
+    p.read(BUCKET_SHIFT, MASK_SHIFT)
+    p.write(BUCKET_SHIFT, 0xFFFFFFE8)
+    p.read(BUCKET_SHIFT, MASK_SHIFT)
+    p.write(BUCKET_SHIFT, SHIFT_RESET)
+    p.read(BUCKET_SHIFT, MASK_SHIFT)
+
+    p.label("readonly")
+    p.quiet()
+    for address in (ACCEPTED, DEPARTED, RESERVED_WORDS, CREDITS_LOST, SPILLS, STATUS):
+        p.write(address, 0x5A5A5A5A)
+    p.quiet()
+    for address in (ACCEPTED, DEPARTED, RESERVED_WORDS, CREDITS_LOST, SPILLS, STATUS):
+        p.read(address, MASK_STATUS if address == STATUS else MASK_ALL)
+
+    p.label("unmapped")
+    for address in (0x0400, 0x0401, 0x0800, 0x0FFF, 0x1004, 0x100F, 0x1016, 0x1100, 0x1FFF,
+                    0x2000, 0x2A5A, 0x3FFF):
+        p.write(address, 0xDEADBEEF)
+        p.read(address)
+    for address in (FLOW_PARAM + 0, FLOW_PARAM + 511, FLOW_FINISH + 0, FLOW_FINISH + 511,
+                    VT_WINDOW, BUCKET_SHIFT):
+        p.read(address, MASK_SHIFT if address == BUCKET_SHIFT else MASK_ALL)
+
+    p.label("reserved")
+    for _ in range(5):
+        p.reserved()
+    p.quiet()
+    p.read(RESERVED_WORDS)
+
+    p.label("fields")
+    for flow, kind, cost, param in ((0, 0, 0xFFFF, 0x3FFF), (511, 2, 0x1234, 0x2345),
+                                    (100, 1, 0x0800, 0x0123), (101, 3, 0x0001, 0x0001),
+                                    (255, 0, 0x0400, 0)):
+        p.set_flow(flow, kind, cost, param)
+        p.read(FLOW_PARAM + flow)
+    p.write(FLOW_FINISH + 100, 0x00001000)
+    p.read(FLOW_FINISH + 100)
+    p.write(FLOW_FINISH + 511, 0x00000500)
+    p.read(FLOW_FINISH + 511)
+    p.write(FLOW_FINISH + 0, 0)
+    p.set_flow(0, KIND_FAIR, 0x0100, 0)
+
+    p.label("kinds")
+    kinds = {30: (KIND_FAIR, 0x0180, 0), 31: (KIND_DEADLINE, 0x0100, 700),
+             32: (KIND_PRIORITY, 0x0200, 200), 33: (3, 0x0300, 0),
+             34: (KIND_FAIR, 0x1000, 0), 35: (KIND_PRIORITY, 0x0040, 5000)}
+    for flow, (kind, cost, param) in kinds.items():
+        p.set_flow(flow, kind, cost, param)
+    background = list(kinds)
+    for index in range(240):
+        flow = background[index % len(background)]
+        p.descriptor(flow, 64 + (index * 131) % 1400)
+        if index % 17 == 5:
+            p.read(FLOW_FINISH + background[(index + 3) % len(background)])
+        if index % 29 == 11:
+            p.reserved()
+        if index % 41 == 7:
+            p.read(STATUS, MASK_STATUS)
+        if index % 23 == 3:
+            p.read(CYCLE)
+            p.read(VTIME)
+    p.quiet()
+    for flow in kinds:
+        p.read(FLOW_FINISH + flow)
+        p.read(FLOW_PARAM + flow)
+
+    # R8: descriptor, write, descriptor, read of one flow offered on consecutive cycles
+    p.label("R8")
+    sequences = [
+        (40, (KIND_FAIR, 0x0200, 0), (FLOW_PARAM, flow_param(KIND_FAIR, 0x0800, 0)), FLOW_FINISH),
+        (41, (KIND_FAIR, 0x0200, 0), (FLOW_PARAM, flow_param(KIND_FAIR, 0x0000, 0)), FLOW_FINISH),
+        (42, (KIND_PRIORITY, 0x0100, 100), (FLOW_PARAM, flow_param(KIND_PRIORITY, 0x0100, 900)), FLOW_PARAM),
+        (43, (KIND_DEADLINE, 0x0100, 300), (FLOW_PARAM, flow_param(KIND_DEADLINE, 0x0400, 300)), FLOW_FINISH),
+        (44, (KIND_FAIR, 0x0200, 0), (FLOW_FINISH, 0x00020000), FLOW_FINISH),
+        (45, (KIND_FAIR, 0x0200, 0), (FLOW_PARAM, flow_param(KIND_PRIORITY, 0x0200, 50)), FLOW_FINISH),
+        (46, (KIND_PRIORITY, 0x0300, 10), (FLOW_PARAM, flow_param(3, 0x0300, 0)), FLOW_PARAM),
+        (47, (KIND_DEADLINE, 0x0100, 60), (FLOW_PARAM, flow_param(KIND_DEADLINE, 0x0100, 2000)), FLOW_FINISH),
+    ]
+    for flow, (kind, cost, param), (address, data), read_base in sequences:
+        p.set_flow(flow, kind, cost, param)
+        p.write(FLOW_FINISH + flow, 0)
+    for repeat in range(3):
+        for flow, (kind, cost, param), (address, data), read_base in sequences:
+            if address == FLOW_FINISH:
+                data = data * (repeat + 1)
+            p.wait_flow(flow)
+            p.set_flow(flow, kind, cost, param)
+            p.descriptor(flow, 1000)
+            p.write(address + flow, data)
+            p.descriptor(flow, 1000)
+            p.read(read_base + flow)
+            p.read(FLOW_FINISH + flow)
+            p.descriptor(30 + repeat, 64)
+            p.descriptor(flow, 500)
+            p.read(FLOW_FINISH + flow)
+            if repeat == 1:
+                p.idle(3)
+        p.credit(MODE_TOGGLE if repeat == 0 else MODE_HIGH)
+    p.quiet()
+
+    # deadline to fair and fair to deadline after an idle spell, so a scrubbed tag carries over
+    p.label("switch")
+    p.set_flow(36, KIND_DEADLINE, 0x0100, 400)
+    p.set_flow(37, KIND_FAIR, 0x0100, 0)
+    for _ in range(4):
+        p.descriptor(36, 200)
+        p.descriptor(37, 200)
+    p.quiet()
+    p.idle(600)
+    p.set_flow(36, KIND_FAIR, 0x0100, 0)
+    p.set_flow(37, KIND_DEADLINE, 0x0100, 400)
+    for _ in range(4):
+        p.descriptor(36, 200)
+        p.descriptor(37, 200)
+    p.quiet()
+    p.read(FLOW_FINISH + 36)
+    p.read(FLOW_FINISH + 37)
+
+    # a finish tag written behind the flow's waiting ranks
+    p.label("backward")
+    p.set_flow(38, KIND_FAIR, 0x1000, 0)
+    p.write(FLOW_FINISH + 38, 0)
+    p.quiet()
+    p.out_ready(MODE_LOW)
+    for _ in range(6):
+        p.descriptor(38, 1000)
+    p.idle(8)
+    p.write(FLOW_FINISH + 38, 0)
+    for _ in range(4):
+        p.descriptor(38, 1000)
+    p.idle(8)
+    p.out_ready(MODE_HIGH)
+    p.quiet()
+    p.read(FLOW_FINISH + 38)
+
+    p.label("replies")
+    p.out_ready(MODE_LOW)
+    p.out_ready_later(40, MODE_HIGH)
+    for index in range(8):
+        p.read(FLOW_PARAM + 30 + (index % 6))
+    p.quiet()
+
+    p.label("window")
+    p.timed_write(VT_WINDOW, 100)
+    p.idle(20)
+    for index in range(60):
+        p.descriptor(30 + index % 4, 64)
+    p.quiet()
+    p.read(VTIME)
+    p.timed_write(VT_WINDOW, WINDOW_RESET)
+    p.label("times")
+    p.timed_write(VTIME, 0x00400000)
+    p.timed_write(CYCLE, 0x00500000)
+    p.read(CYCLE)
+    p.read(VTIME)
+    for index in range(60):
+        p.descriptor(30 + index % 6, 64)
+    p.quiet()
+    p.read(ACCEPTED)
+    p.read(DEPARTED)
+    p.read(RESERVED_WORDS)
+    p.end()
+
+
+# full (R1, R4)
+def case_full(program):
+    p = program
+    p.power_up()
+    p.probe_depth()
+    p.out_ready(MODE_HIGH)
+
+    # R1: inserts into block 0 then block 1 of a full array, with a credit placed around them
+    p.label("R1")
+    for flow in range(96):
+        p.set_flow(flow, KIND_PRIORITY, 0, 64 * flow + 32)
+    for flow in range(96, 104):
+        p.set_flow(flow, KIND_PRIORITY, 0, 0)
+    for variant in range(10):
+        fill_extra = 0 if variant < 9 else 2
+        p.credit(MODE_LOW)
+        p.quiet()
+        for flow in range(96):
+            p.write(FLOW_FINISH + flow, 0)
+        for index in range(96):
+            p.descriptor(index, 64, FLAG_BELOW_DEPTH, index + 2 - fill_extra)
+        p.idle(10)
+        p.write(FLOW_FINISH + 96, 64 * 0 + 48)
+        p.write(FLOW_FINISH + 97, 64 * 8 + 48)
+        p.write(FLOW_FINISH + 98, 64 * 3 + 40)
+        p.idle(4)
+        if variant < 8:
+            p.pulse(variant, 1 + variant % 3)
+        p.descriptor(96)
+        p.descriptor(97)
+        if variant == 8:
+            p.pulse(0, 1)
+            p.descriptor(98)
+        p.idle(12)
+        p.credit(MODE_DEMAND)
+        p.quiet()
+
+    # R4: 1000 descriptors with ranks in one bucket, credit stopped
+    p.label("R4")
+    for flow in range(200, 400):
+        p.set_flow(flow, KIND_PRIORITY, 0, 100)
+        p.write(FLOW_FINISH + flow, 0)
+    p.credit(MODE_LOW)
+    for repeat in range(5):
+        for flow in range(200, 400):
+            p.descriptor(flow, 64, FLAG_UNTIL_FULL)
+    p.idle(40)
+    p.mark(MARK_ROOM_CHECK, ROOM_ONE_BUCKET)
+    p.credit(MODE_DEMAND)
+    p.read(STATUS, MASK_STATUS)
+    p.read(SPILLS)
+    p.quiet()
+
+    # spread ranks until in_ready falls
+    p.label("fill")
+    for flow in range(0, 200):
+        p.set_flow(flow, KIND_PRIORITY, 0x0100, p.random.randrange(16384))
+    p.credit(MODE_LOW)
+    for repeat in range(8):
+        for flow in range(0, 200):
+            p.descriptor(flow, 64 + p.random.randrange(1000), FLAG_UNTIL_FULL)
+    p.idle(40)
+    p.mark(MARK_ROOM_CHECK, ROOM_SPREAD)
+    p.credit(MODE_RANDOM, 70)
+    p.read(STATUS, MASK_STATUS)
+    p.read(SPILLS)
+    p.idle(400)
+    p.credit(MODE_DEMAND)
+    p.quiet()
+    p.read(ACCEPTED)
+    p.read(DEPARTED)
+    p.end()
+
+
+# overflow (R2, R5, R6)
+def case_overflow(program):
+    p = program
+    p.power_up()
+    p.probe_depth()
+    p.out_ready(MODE_HIGH)
+
+    # R2: equal ranks after a spill, one flow's packets through overflow
+    p.label("R2")
+    p.write(BUCKET_SHIFT, 4)
+    for flow in range(0, 120):
+        p.set_flow(flow, KIND_PRIORITY, 0, 100)
+        p.write(FLOW_FINISH + flow, 0)
+    p.set_flow(130, KIND_PRIORITY, 0, 100)
+    p.write(FLOW_FINISH + 130, 0)
+    p.credit(MODE_LOW)
+    p.quiet()
+    for flow in range(0, 96):
+        p.descriptor(flow, 64, FLAG_BELOW_DEPTH, flow)
+    p.idle(8)
+    p.descriptor(130)
+    p.idle(8)
+    p.descriptor(130)
+    for index in range(200):
+        if index == 30:
+            p.credit(MODE_DEMAND)
+        p.descriptor(96 + index % 24 if index % 3 else 130, 64)
+    p.quiet()
+
+    # R5: an overflow-bound stream while refills skip empty buckets
+    p.label("R5")
+    p.write(BUCKET_SHIFT, 6)
+    for variant, offset in enumerate((0, 16, 40, 64)):
+        p.credit(MODE_LOW)
+        p.quiet()
+        for flow in range(0, 100):
+            p.set_flow(flow, KIND_PRIORITY, 0, 1 + flow % 60)
+            p.write(FLOW_FINISH + flow, 0)
+        for flow in range(100, 400):
+            p.set_flow(flow, KIND_PRIORITY, 0, 170 + flow % 22)
+            p.write(FLOW_FINISH + flow, 0)
+        for flow in range(400, 500):
+            p.set_flow(flow, KIND_PRIORITY, 0, 70 + flow % 50)
+            p.write(FLOW_FINISH + flow, 0)
+        p.idle(4)
+        for flow in range(0, 96):
+            p.descriptor(flow, 64, FLAG_BELOW_DEPTH, flow)
+        p.descriptor(99)
+        for flow in range(100, 400):
+            p.descriptor(flow)
+        p.idle(8)
+        p.credit(MODE_DEMAND)
+        p.idle(offset + 1)
+        for flow in range(400, 500):
+            p.descriptor(flow)
+        p.quiet()
+
+    # R6: no overflow for more than 16 buckets of rank, then a burst far above the old base
+    p.label("R6")
+    p.write(BUCKET_SHIFT, 6)
+    for flow in range(0, 32):
+        p.set_flow(flow, KIND_DEADLINE, 0x0100, 20 + flow)
+    for flow in range(32, 200):
+        p.set_flow(flow, KIND_DEADLINE, 0, (flow * 37) % 700)
+    p.credit(MODE_DEMAND)
+    p.quiet()
+    for index in range(700):
+        p.descriptor(index % 32, 64)
+        p.idle(1)
+    p.quiet()
+    p.credit(MODE_LOW)
+    for flow in range(32, 200):
+        p.descriptor(flow)
+    p.idle(8)
+    p.credit(MODE_DEMAND)
+    p.quiet()
+
+    # the same after a jump of virtual time, with strict-priority ranks
+    for flow in range(32, 200):
+        p.set_flow(flow, KIND_PRIORITY, 0, (flow * 7) % 700)
+    p.timed_write(VTIME, 0x00100000)
+    p.timed_write(CYCLE, 0x00100100)
+    p.credit(MODE_LOW)
+    for flow in range(32, 200):
+        p.descriptor(flow)
+    p.idle(8)
+    p.credit(MODE_DEMAND)
+    p.quiet()
+
+    # a width written while overflow holds entries reaches the calendar only once it is empty
+    p.label("width")
+    p.write(BUCKET_SHIFT, 6)
+    for flow in range(0, 200):
+        p.set_flow(flow, KIND_PRIORITY, 0, 5 * flow)
+        p.write(FLOW_FINISH + flow, 0)
+    p.credit(MODE_LOW)
+    p.quiet()
+    for flow in range(0, 150):
+        p.descriptor(flow)
+    p.write(BUCKET_SHIFT, 2)
+    p.read(BUCKET_SHIFT, MASK_SHIFT)
+    for flow in range(150, 200):
+        p.descriptor(flow)
+    p.idle(8)
+    p.credit(MODE_RANDOM, 50)
+    for flow in range(0, 100):
+        p.descriptor(flow)
+    p.credit(MODE_DEMAND)
+    p.quiet()
+    p.credit(MODE_LOW)
+    for flow in range(0, 200):
+        p.descriptor(flow)
+    p.idle(8)
+    p.credit(MODE_DEMAND)
+    p.quiet()
+    p.write(BUCKET_SHIFT, SHIFT_RESET)
+    p.read(BUCKET_SHIFT, MASK_SHIFT)
+    p.read(ACCEPTED)
+    p.read(DEPARTED)
+    p.end()
+
+
+# wrap (R7)
+def case_wrap(program):
+    p = program
+    p.power_up()
+    p.probe_depth()
+    p.credit(MODE_HIGH)
+    p.out_ready(MODE_HIGH)
+    p.set_flow(50, KIND_FAIR, 0x0400, 0)
+    p.set_flow(51, KIND_DEADLINE, 0x0400, 100)
+    p.set_flow(52, KIND_PRIORITY, 0x0400, 40)
+    for flow in range(60, 72):
+        p.set_flow(flow, [KIND_FAIR, KIND_DEADLINE, KIND_PRIORITY][flow % 3], 0x0200, 3000 + 1000 * (flow % 12))
+    p.label("early")
+    for index in range(9):
+        p.descriptor(50 + index % 3, 800)
+    p.quiet()
+
+    # Forward jumps of 2^29, each followed by an idle spell long enough for a scrub pass. The
+    # contract bounds no scrub period, so the spell is generous.
+    p.label("jumps")
+    for step in [0x20000000 * index for index in range(1, 8)] + [0xFFFFF000]:
+        p.timed_write(CYCLE, step)
+        p.timed_write(VTIME, step - 0x800)
+        p.idle(2048)
+        p.read(CYCLE)
+        p.read(VTIME)
+        p.read(FLOW_FINISH + 50)
+        p.read(FLOW_FINISH + 51)
+    p.label("wrap")
+    for index in range(1200):
+        flow = 60 + index % 12 if index % 4 else 52
+        p.descriptor(flow, 64 + (index * 31) % 900)
+        if index % 200 == 100:
+            p.read(CYCLE)
+            p.read(VTIME)
+    p.quiet()
+
+    # R7: flows 50 and 51, idle since before the jumps, come back after the wrap
+    p.label("R7")
+    p.idle(500)
+    p.read(FLOW_FINISH + 50)
+    p.read(FLOW_FINISH + 51)
+    for index in range(6):
+        p.descriptor(50 + index % 3, 900)
+    p.quiet()
+    p.read(CYCLE)
+    p.read(VTIME)
+    p.end()
+
+
+# egress (R11)
+def case_egress(program):
+    p = program
+    p.power_up()
+    p.probe_depth()
+    p.out_ready(MODE_HIGH)
+    p.set_flow(60, KIND_FAIR, 0x0100, 0)
+    for flow in range(100, 164):
+        p.set_flow(flow, [KIND_FAIR, KIND_DEADLINE, KIND_PRIORITY][flow % 3], 0x0100, 10 * (flow % 40))
+
+    # the credit counter at its limit
+    p.label("limit")
+    p.credit(MODE_LOW)
+    p.quiet()
+    p.pulse(0, 300)
+    p.idle(310)
+    p.quiet()
+    p.read(STATUS, MASK_STATUS)
+    p.read(CREDITS_LOST)
+    for index in range(300):
+        p.descriptor(100 + index % 64, 64)
+    p.idle(60)
+    p.read(STATUS, MASK_STATUS)
+    p.read(DEPARTED)
+    p.credit(MODE_DEMAND)
+    p.quiet()
+    p.read(CREDITS_LOST)
+
+    # credit held high at a full counter while descriptors leave
+    p.label("full255")
+    p.credit(MODE_LOW)
+    p.quiet()
+    p.pulse(0, 270)
+    p.idle(280)
+    p.pulse(0, 400)
+    for index in range(200):
+        p.descriptor(100 + index % 64, 64)
+    p.idle(240)
+    p.quiet()
+    p.read(STATUS, MASK_STATUS)
+    p.read(CREDITS_LOST)
+    p.quiet()
+
+    # R11: out_ready low, then toggling, then random
+    p.label("R11")
+    p.credit(MODE_DEMAND)
+    p.out_ready(MODE_LOW)
+    for index in range(80):
+        p.descriptor(100 + index % 64, 64)
+    p.idle(60)
+    p.out_ready(MODE_TOGGLE)
+    p.mark(MARK_FULL_RATE_ON)
+    for index in range(300):
+        p.descriptor(100 + index % 64, 64)
+    p.mark(MARK_FULL_RATE_OFF)
+    p.out_ready(MODE_RANDOM, 50)
+    for index in range(300):
+        p.descriptor(100 + index % 64, 64)
+        if index % 50 == 25:
+            p.read(STATUS, MASK_STATUS)
+    p.out_ready(MODE_HIGH)
+    p.quiet()
+
+    # replies overtake waiting descriptors, and need no credit
+    p.label("replies")
+    p.out_ready(MODE_LOW)
+    for index in range(20):
+        p.descriptor(100 + index, 64)
+    p.idle(20)
+    p.out_ready_later(60, MODE_HIGH)
+    p.read(FLOW_PARAM + 100)
+    p.read(ACCEPTED)
+    for index in range(1, 8):
+        p.read(FLOW_PARAM + 100 + index)
+    p.idle(20)
+    p.out_ready(MODE_HIGH)
+    p.quiet()
+    p.credit(MODE_LOW)
+    p.quiet()
+    p.pulse(0, 3)
+    for index in range(12):
+        p.descriptor(100 + index, 64)
+    p.idle(30)
+    p.read(STATUS, MASK_STATUS)
+    p.read(FLOW_PARAM + 60)
+    p.idle(30)
+    p.credit(MODE_DEMAND)
+    p.quiet()
+    p.end()
+
+
+# reset (R12)
+def case_reset(program):
+    p = program
+    p.power_up()
+    p.probe_depth()
+    p.out_ready(MODE_HIGH)
+    for flow in range(80, 144):
+        p.set_flow(flow, [KIND_FAIR, KIND_DEADLINE, KIND_PRIORITY][flow % 3], 0x0180, 7 * (flow % 50))
+    p.timed_write(VT_WINDOW, 0x00123456)
+    p.write(BUCKET_SHIFT, 3)
+    p.write(FLOW_FINISH + 81, 0x00345678)
+
+    for round_index in range(3):
+        p.label("traffic%d" % round_index)
+        p.credit(MODE_RANDOM, 60)
+        p.out_ready(MODE_RANDOM, 70)
+        for index in range(150 + 100 * round_index):
+            p.descriptor(80 + (index * 5) % 64, 64 + index % 700)
+            if index % 37 == 0:
+                p.read(FLOW_PARAM + 80 + index % 64)
+        p.out_ready(MODE_HIGH)
+        # R12: reset in mid-traffic, with a word on each side in its first cycle
+        p.reset(3 + round_index, credits_after=3, credit_in_reset=True,
+                transfer_word=descriptor(80, 0x7FF000 + round_index, 64))
+        p.read(FLOW_PARAM + 81)
+        p.read(FLOW_FINISH + 81)
+        p.descriptor(81, 100)
+        p.read(FLOW_FINISH + 81)
+        p.read(STATUS, MASK_STATUS)
+        for address in (VT_WINDOW, BUCKET_SHIFT, ACCEPTED, DEPARTED, RESERVED_WORDS, CREDITS_LOST,
+                        SPILLS, VTIME, CYCLE):
+            p.read(address, MASK_SHIFT if address == BUCKET_SHIFT else MASK_ALL)
+        p.credit(MODE_HIGH)
+        p.quiet()
+        for flow in range(80, 144):
+            p.set_flow(flow, [KIND_FAIR, KIND_DEADLINE, KIND_PRIORITY][flow % 3], 0x0180, 7 * (flow % 50))
+        p.write(FLOW_FINISH + 81, 0x00345678)
+
+    # reset again at rest, then the first access right after the clear
+    p.label("idle")
+    p.quiet()
+    p.reset(2)
+    p.descriptor(90, 64)
+    p.read(FLOW_FINISH + 90)
+    p.credit(MODE_DEMAND)
+    p.quiet()
+    p.read(ACCEPTED)
+    p.end()
+
+
+CASES = [
+    ("workload", case_workload, "sustained rates, overflow in use, every arrival bound for overflow (R3)"),
+    ("single_flow", case_single_flow, "one flow offered every cycle"),
+    ("latency", case_latency, "idle latency and the same-flow pair (R13)"),
+    ("config", case_config, "registers, flow fields, reserved words, R8 sequences"),
+    ("full", case_full, "full array inserts (R1), one-bucket burst (R4), back-pressure"),
+    ("overflow", case_overflow, "R2, R5, R6"),
+    ("wrap", case_wrap, "rank and counter wrap, idle flow across it (R7)"),
+    ("egress", case_egress, "credit limit, out_ready low and toggling (R11), replies first"),
+    ("reset", case_reset, "reset in mid-traffic and at rest, first accesses after it (R12)"),
+]
+
+VARIANTS = [
+    dict(depth=48, seed=0, in_jitter=0.0, dequeue_jitter=0.0),
+    dict(depth=64, seed=1, in_jitter=0.05, dequeue_jitter=0.10),
+    dict(depth=96, seed=2, in_jitter=0.10, dequeue_jitter=0.05),
+    dict(depth=64, seed=3, in_jitter=0.02, dequeue_jitter=0.20),
+]
+
+
+def expected_results(build, name, seed):
+    """Run the program on the ideal block with several depths and timings, and keep the
+    results that agree in all of them."""
+    agreed = None
+    for variant in VARIANTS:
+        program = Program(name, seed)
+        build(program)
+        block = IdealBlock(**variant)
+        driver = Driver(program, block, seed=variant["seed"] + 17)
+        cycles = driver.run()
+        if not driver.done:
+            raise RuntimeError("%s: program did not finish in %d cycles" % (name, cycles))
+        results = {line: value for line, value in block.results.items() if value is not None}
+        if agreed is None:
+            agreed = results
+            first_cycles = cycles
+        else:
+            agreed = {line: value for line, value in agreed.items() if results.get(line) == value}
+    return program, agreed, first_cycles
+
+
+def write_case(directory, name, build, seed):
+    program, agreed, cycles = expected_results(build, name, seed)
+    mask_for = {MASK_ALL: MASK32, MASK_STATUS: 0xFFFFFF, MASK_SHIFT: 0x1F}
+    path = os.path.join(directory, name + ".hex")
+    with open(path, "w") as output:
+        output.write("// generated by python3 model/pifo_model.py gen, do not edit\n")
+        output.write("// case %s: %d lines, about %d cycles on the reference timing\n"
+                     % (name, len(program.lines), cycles))
+        for index, line in enumerate(program.lines):
+            if index in agreed and line.op == OP_SEND:
+                value = agreed[index]
+                if word_kind(line.word) == READ:
+                    value &= mask_for.get(line.arg, MASK32) if not (line.flags & FLAG_PROBE) else MASK32
+                line.flags |= FLAG_EXPECT
+                line.aux = value
+            text = line.hex()
+            if line.op == OP_LABEL:
+                text += "  // " + line.note
+            output.write(text + "\n")
+    return len(program.lines), len(agreed), cycles
+
+
+def main(arguments):
+    if not arguments or arguments[0] not in ("gen", "list"):
+        print("usage: pifo_model.py gen [directory] | list")
+        return 2
+    if arguments[0] == "list":
+        for name, _, summary in CASES:
+            print("%-12s %s" % (name, summary))
+        return 0
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    directory = arguments[1] if len(arguments) > 1 else os.path.join(root, "tests", "cases")
+    os.makedirs(directory, exist_ok=True)
+    for seed, (name, build, _) in enumerate(CASES):
+        lines, expected, cycles = write_case(directory, name, build, 1000 + seed)
+        print("%-12s %6d lines %5d expected results %7d cycles" % (name, lines, expected, cycles))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
