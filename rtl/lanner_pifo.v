@@ -236,6 +236,8 @@ module lanner_pifo #(
     wire        head_valid;
     wire [63:0] head_entry;
     wire [7:0]  array_count;
+    wire        tail_valid;
+    wire [31:0] tail_rank;
 
     wire        overflow_write_valid;
     wire [63:0] overflow_write_entry;
@@ -264,6 +266,8 @@ module lanner_pifo #(
         .array_deq            (deq),
         .array_spill_valid    (spill_valid),
         .array_spill_entry    (spill_entry),
+        .array_tail_valid     (tail_valid),
+        .array_tail_rank      (tail_rank),
         .ins_valid            (ins_valid),
         .ins_entry            (ins_entry),
         .room                 (room),
@@ -315,7 +319,9 @@ module lanner_pifo #(
         .head_entry  (head_entry),
         .count       (array_count),
         .spill_valid (spill_valid),
-        .spill_entry (spill_entry)
+        .spill_entry (spill_entry),
+        .tail_valid  (tail_valid),
+        .tail_rank   (tail_rank)
     );
 
     // Egress

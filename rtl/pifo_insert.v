@@ -1,8 +1,9 @@
 // Chooses the array's one insert per cycle. A ranked descriptor goes to the insert candidate register
-// when overflow is empty or its rank lies below the threshold, a registered lower bound on every
-// rank held in overflow; otherwise it goes to overflow and the port takes the oldest entry of the
-// refill buffer, kept filled from the lowest bucket. The late rank meets only one compare against
-// the threshold (and one against the floor for the threshold's own update) before the muxes.
+// when its rank lies below the threshold, a registered lower bound on every rank held in overflow or
+// on its way there, and below the spill that this cycle's insert pushes out of a full array;
+// otherwise it goes to overflow and the port takes the oldest entry of the refill buffer, kept
+// filled from the lowest bucket. The late rank meets only parallel compares against registers
+// (threshold, candidate, array tail and floor) before the muxes.
 module pifo_insert #(
     parameter DEPTH = 64
 ) (
@@ -17,6 +18,8 @@ module pifo_insert #(
     input  wire        array_deq,
     input  wire        array_spill_valid,
     input  wire [63:0] array_spill_entry,
+    input  wire        array_tail_valid,
+    input  wire [31:0] array_tail_rank,
     output reg         ins_valid,
     output reg  [63:0] ins_entry,
     output reg         room,
@@ -52,15 +55,36 @@ module pifo_insert #(
     reg [63:0] buffer_q [0:2];
     reg        late_valid_q;
     reg [31:0] late_rank_q;
+    integer    i;
 
     // Array fill after this cycle. An insert of the next cycle can spill only when it is full.
     wire [8:0] fill = {1'b0, array_count} + {8'd0, ins_valid} - {8'd0, array_deq};
     wire       array_full = (fill >= DEPTH);
 
-    // Decision in the ALU 2 cycle
+    // Spill of this cycle's insert. A candidate that enters a full array pushes out the larger of
+    // its own rank and the array's tail (the candidate on a tie), so both registers stand in for
+    // that spill until it reaches the spill register. With a dequeue in the same cycle nothing
+    // spills, but the array stays full with that rank as its tail, so the bound still holds.
+    wire [31:0] candidate_rank = ins_entry[63:32];
+    wire        spill_now = ins_valid & array_tail_valid;
+    wire        candidate_below_tail = less(candidate_rank, array_tail_rank);
+    wire [31:0] spill_now_rank = candidate_below_tail ? array_tail_rank : candidate_rank;
+
+    // Decision in the ALU 2 cycle. The threshold covers everything in overflow or on its way
+    // there except this cycle's spill, and busy is low when it covers nothing at all.
+    //
+    // Flow order. Ranks rise strictly within a flow, so a later descriptor is never below an
+    // earlier one that waits in overflow (the threshold is at or below it) or spills now (the
+    // larger of candidate and tail). It fails the strict compare and joins the back of a bucket
+    // behind the earlier one, and a spill written at a bucket's front never passes an earlier
+    // descriptor of its own flow. An equal rank also goes to overflow behind the spill, so an
+    // equal-rank stream cannot pass it.
     wire below_threshold = less(desc_rank, threshold_q);
+    wire below_candidate = less(desc_rank, candidate_rank);
+    wire below_tail = less(desc_rank, array_tail_rank);
+    wire below_spill_now = below_candidate | below_tail | ~spill_now;
     wire below_floor = less(desc_rank, overflow_floor);
-    wire to_array = desc_valid & (~busy_q | below_threshold);
+    wire to_array = desc_valid & (~busy_q | below_threshold) & below_spill_now;
     wire to_overflow = desc_valid & ~to_array;
     wire take_refill = ~to_array & (buffer_count_q != 2'd0) & ~array_full;
     wire will_spill = to_array & array_full;
@@ -115,29 +139,34 @@ module pifo_insert #(
         end
     end
 
+    // Both outcomes of the late take are prepared from registers, so the take only picks one
+    reg [63:0] taken_next [0:2];
+    reg [63:0] kept_next [0:2];
+
+    always @(*) begin
+        taken_next[0] = (refill_valid && (buffer_count_q == 2'd1)) ? refill_entry : buffer_q[1];
+        taken_next[1] = (refill_valid && (buffer_count_q == 2'd2)) ? refill_entry : buffer_q[2];
+        taken_next[2] = (refill_valid && (buffer_count_q == 2'd3)) ? refill_entry : buffer_q[2];
+        kept_next[0] = (refill_valid && (buffer_count_q == 2'd0)) ? refill_entry : buffer_q[0];
+        kept_next[1] = (refill_valid && (buffer_count_q == 2'd1)) ? refill_entry : buffer_q[1];
+        kept_next[2] = (refill_valid && (buffer_count_q == 2'd2)) ? refill_entry : buffer_q[2];
+    end
+
     always @(posedge buffer_clk) begin
-        if (refill_valid && (buffer_kept == 2'd0)) begin
-            buffer_q[0] <= refill_entry;
-        end else if (take_refill) begin
-            buffer_q[0] <= buffer_q[1];
-        end
-        if (refill_valid && (buffer_kept == 2'd1)) begin
-            buffer_q[1] <= refill_entry;
-        end else if (take_refill) begin
-            buffer_q[1] <= buffer_q[2];
-        end
-        if (refill_valid && (buffer_kept == 2'd2)) begin
-            buffer_q[2] <= refill_entry;
+        for (i = 0; i < 3; i = i + 1) begin
+            if (take_refill) begin
+                buffer_q[i] <= taken_next[i];
+            end else begin
+                buffer_q[i] <= kept_next[i];
+            end
         end
     end
 
     // Threshold. The floor covers what overflow has filed into buckets and the refill buffer; the
-    // spill, the descriptor on its way in and a pending spill are added here. A pending spill is
-    // at least as large as the descriptor that caused it, so that descriptor's rank stands in for
-    // it until it arrives.
+    // spill, the descriptor on its way in and this cycle's spill are added here.
     wire [31:0] spill_rank = array_spill_entry[63:32];
     wire [31:0] write_rank = overflow_write_entry[63:32];
-    wire [31:0] pending_rank = ins_entry[63:32];
+    wire [31:0] pending_rank = spill_now_rank;
 
     // Overflow files a spill and a descriptor a cycle after they arrive there, and the floor covers
     // them only from the cycle after that. In between, the lower of the two (the late entry) is
@@ -145,18 +174,19 @@ module pifo_insert #(
     wire floor_use = overflow_floor_valid;
     wire spill_use = array_spill_valid;
     wire write_use = overflow_write_valid;
-    wire pending_use = pending_q;
+    wire pending_use = spill_now;
     wire late_use = late_valid_q;
 
-    // Minimum of five, with all ten compares side by side
+    // Minimum of five, with all compares side by side. The larger of two ranks lies below a third
+    // when both do.
     wire spill_below_floor = less(spill_rank, overflow_floor);
     wire write_below_floor = less(write_rank, overflow_floor);
-    wire pending_below_floor = less(pending_rank, overflow_floor);
+    wire pending_below_floor = less(candidate_rank, overflow_floor) & less(array_tail_rank, overflow_floor);
     wire late_below_floor = less(late_rank_q, overflow_floor);
     wire write_below_spill = less(write_rank, spill_rank);
-    wire pending_below_spill = less(pending_rank, spill_rank);
-    wire pending_below_write = less(pending_rank, write_rank);
-    wire pending_below_late = less(pending_rank, late_rank_q);
+    wire pending_below_spill = less(candidate_rank, spill_rank) & less(array_tail_rank, spill_rank);
+    wire pending_below_write = less(candidate_rank, write_rank) & less(array_tail_rank, write_rank);
+    wire pending_below_late = less(candidate_rank, late_rank_q) & less(array_tail_rank, late_rank_q);
     wire write_below_late = less(write_rank, late_rank_q);
     wire spill_below_late = less(spill_rank, late_rank_q);
 
@@ -206,18 +236,22 @@ module pifo_insert #(
         if (rst) begin
             busy_q <= 1'b0;
         end else begin
-            busy_q <= busy_next | will_spill | to_overflow;
+            busy_q <= busy_next | to_overflow;
         end
     end
 
-    // A descriptor sent to the array of a full array lowers the threshold to its own rank, since
-    // the spill it causes is no smaller. A descriptor sent to overflow below the floor keeps the
-    // old threshold for a cycle, until the bound includes it.
+    // A descriptor sent to overflow below the floor is not yet in the bound. The threshold then
+    // keeps its old value, lowered to this cycle's spill where that is smaller, since the
+    // descriptor lies at or above one of the two.
+    wire hold = desc_valid & (below_floor | ~overflow_floor_valid) & ~to_array;
+    wire spill_below_threshold = less(candidate_rank, threshold_q) & less(array_tail_rank, threshold_q);
+    wire hold_spill = spill_now & (~busy_q | spill_below_threshold);
+
     always @(posedge clk) begin
-        if (will_spill) begin
-            threshold_q <= desc_rank;
-        end else if (to_overflow && (below_floor || !overflow_floor_valid)) begin
-            threshold_q <= threshold_q;
+        if (hold) begin
+            if (hold_spill) begin
+                threshold_q <= spill_now_rank;
+            end
         end else begin
             threshold_q <= bound;
         end

@@ -21,6 +21,8 @@ module pifo_overflow_tb;
     reg        spill_valid = 1'b0;
     reg [63:0] spill_entry = 64'd0;
     reg        head_valid = 1'b0;
+    reg        tail_valid = 1'b0;
+    reg [31:0] tail_rank = 32'd0;
     reg        deq_enable = 1'b0;
     reg        offer_enable = 1'b0;
 
@@ -55,6 +57,8 @@ module pifo_overflow_tb;
         .array_deq            (array_deq),
         .array_spill_valid    (spill_valid),
         .array_spill_entry    (spill_entry),
+        .array_tail_valid     (tail_valid),
+        .array_tail_rank      (tail_rank),
         .ins_valid            (ins_valid),
         .ins_entry            (ins_entry),
         .room                 (room),
@@ -184,6 +188,7 @@ module pifo_overflow_tb;
             array_count <= 8'd0;
             spill_valid <= 1'b0;
             head_valid <= 1'b0;
+            tail_valid <= 1'b0;
         end else begin
             if (array_deq) begin
                 bit [63:0] leaving;
@@ -230,6 +235,10 @@ module pifo_overflow_tb;
             end
             array_count <= places.size();
             head_valid <= (places.size() != 0);
+            tail_valid <= (places.size() == DEPTH);
+            if (places.size() != 0) begin
+                tail_rank <= places[places.size() - 1][63:32];
+            end
         end
     end
 
