@@ -249,13 +249,15 @@ smallest first.
   rank order, and equal ranks leave in the order they were accepted.
 - Once the array is full, the larger ranks wait in an overflow calendar
   of 16 buckets, each 2^s rank units wide, and come back into the array
-  a bucket at a time. A descriptor can leave ahead of one with a smaller
-  rank only when the smaller one waited in overflow. Within the
-  calendar's reach (15 x 2^s above its lowest bucket) the two were then
-  written into the same bucket; entries written beyond the reach, or
-  below the lowest bucket while it was in use, come back in the order
-  they were written. Equal ranks of different flows that pass through
-  overflow leave in any order.
+  from its lowest buckets. A descriptor can leave ahead of one with a
+  smaller rank only when the smaller one waited in overflow. Within the
+  calendar's reach (15 x 2^s above its lowest bucket) their ranks then
+  differ by less than 4 x 2^s, because a refill may read the next
+  buckets while a write into a lower one is still on its way. Entries
+  written beyond the reach, or below the lowest bucket while it was in
+  use, come back in the order they were written, except that a spill
+  written later comes back ahead of them. Equal ranks of different flows
+  that pass through overflow leave in any order.
 - A flow's descriptors always leave in the order they were accepted.
 - Every accepted descriptor leaves exactly once, after reset aside.
 

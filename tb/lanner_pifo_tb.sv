@@ -72,6 +72,7 @@ module lanner_pifo_tb;
   localparam int REPLY_QUEUE = 4;
   localparam int BANK_READS = 512;
   localparam int REACH_BUCKETS = 15;
+  localparam int NEAR_BUCKETS = 4;
   localparam int OUTSIDE_ARRAY = 6;
 
   // ports
@@ -795,16 +796,25 @@ module lanner_pifo_tb;
     return !distance[31] && distance >= REACH_BUCKETS * width;
   endfunction
 
+  // below the calendar's lowest bucket when filed, judged against calendar_edge
+  function automatic bit below_lowest(input int slot);
+    bit [31:0] distance;
+    distance = d_lowest[slot] - d_low[slot];
+    return distance != 0 && !distance[31];
+  endfunction
+
   // A descriptor on the output. Once more than DEPTH have waited since the block was empty, a
   // smaller rank may still be waiting only if it went through overflow, and then only if the two
-  // were filed into one bucket, or either was filed beyond the calendar's reach or below its
-  // lowest bucket. The ports show neither overflow nor the bucket edges, so we approximate:
-  // - one bucket: the ranks are less than one width apart. This also passes a pair on both
-  //   sides of a bucket edge, and a pair whose smaller rank never entered overflow.
+  // are less than four bucket widths apart, or either was filed beyond the calendar's reach or
+  // below its lowest bucket. The ports show neither overflow nor the bucket edges, so we
+  // approximate:
+  // - near: the ranks are less than four widths apart. This also passes such a pair whose
+  //   smaller rank never entered overflow.
   // - beyond the reach: the rank lay 15 widths or more above calendar_edge at its rank stage.
   //   A spill filed later is judged as at its rank stage, and a rank beyond the true reach but
   //   within 15 widths of the estimate fails.
-  // - below the lowest bucket: never allowed, which is stricter than the text.
+  // - below the lowest bucket: the smaller rank lay below calendar_edge at its rank stage.
+  //   The estimate lies at or above the true edge, so this passes more pairs than the text.
   // While a BUCKET_SHIFT write may be pending, the first test takes the widest width the
   // calendar may be using and the second the narrowest.
   task automatic check_order(input int slot);
@@ -845,7 +855,8 @@ module lanner_pifo_tb;
         return;
       end
       gap = rank - d_low[other];
-      if (gap < wide || beyond_reach(other, narrow) || beyond_reach(slot, narrow)) begin
+      if (gap < NEAR_BUCKETS * wide || beyond_reach(other, narrow) || beyond_reach(slot, narrow) ||
+          below_lowest(other)) begin
         continue;
       end
       fail($sformatf("order through overflow: flow %0d handle %h rank %h left while flow %0d handle %h rank %h (accepted cycle %0d) waited, bucket width %0d, lowest bucket near %h",
