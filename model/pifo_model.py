@@ -967,6 +967,26 @@ def case_single_flow(program):
     p.read(FLOW_FINISH + 7)
     p.read(FLOW_FINISH + 13)
     p.read(ACCEPTED)
+
+    # Two banks in turn for more than 512 cycles leave no bank busy in every cycle, so in_ready
+    # must stay high. The flows charge a cost, so finish tags run ahead of virtual time and every
+    # rank depends on the tag read from the flow's own bank.
+    p.label("banks")
+    for flow in range(256, 320):
+        p.set_flow(flow, KIND_FAIR if flow % 3 else 3, 0x0400 + 0x0100 * (flow % 7), 0)
+    for first, second in ((2, 3), (0, 1), (0, 2), (1, 3), (0, 3), (1, 2)):
+        p.quiet()
+        for index in range(540):
+            bank = first if index % 2 == 0 else second
+            flow = 256 + bank + 4 * ((index // 2) % 16)
+            p.descriptor(flow, 64 + (index * 89) % 1400)
+            if index % 45 == 21:
+                p.read(FLOW_FINISH + 256 + first + 4 * (index % 16))
+            if index % 45 == 43:
+                p.read(FLOW_PARAM + 256 + second + 4 * (index % 16))
+    p.quiet()
+    for flow in range(256, 272):
+        p.read(FLOW_FINISH + flow)
     p.end()
 
 
@@ -1052,6 +1072,12 @@ def case_config(program):
     p.label("reserved")
     for _ in range(5):
         p.reserved()
+    p.quiet()
+    p.read(RESERVED_WORDS)
+    for index in range(70):
+        p.reserved()
+        if index % 9 == 4:
+            p.read(RESERVED_WORDS)
     p.quiet()
     p.read(RESERVED_WORDS)
 
@@ -1379,10 +1405,120 @@ def case_overflow(program):
     p.idle(8)
     p.credit(MODE_DEMAND)
     p.quiet()
+
+    # Spills below base. The array is refilled from one bucket until the pointer moves up to the
+    # next occupied one, and a low rank then pushes out the array's tail, which lies below the
+    # new base. Entries at the far end of the calendar, or a descriptor filed in the same cycle,
+    # must not end up ahead of the entries between them.
+    p.label("back")
+    p.credit(MODE_LOW)
+    p.quiet()
+    p.write(BUCKET_SHIFT, 3)
+    for back, far, beside, below in ((9, None, 10, False), (9, 12, None, False), (8, None, 8, False),
+                                     (3, None, None, False), (12, None, 3, False), (5, 11, None, False),
+                                     (10, None, 5, False), (14, None, 1, False), (6, 9, 9, False),
+                                     (11, 4, None, False), (9, 12, None, True), (12, 3, None, True)):
+        p.credit(MODE_LOW)
+        p.quiet()
+        params = [96 + index % 4 for index in range(96)] + [100 + index % 4 for index in range(40)]
+        params += [96 + 8 * back + index % 8 for index in range(30)]
+        if far is not None:
+            params += [96 + 8 * (back + far) + index % 8 for index in range(70)]
+        for flow, param in enumerate(params):
+            p.set_flow(flow, KIND_PRIORITY, 0, param)
+            p.write(FLOW_FINISH + flow, 0)
+        for flow in (250, 251):
+            p.set_flow(flow, KIND_PRIORITY, 0, 8 if flow == 250 else 96 + 8 * (back + (beside or 0)))
+            p.write(FLOW_FINISH + flow, 0)
+        if below:
+            for index in range(91):
+                p.set_flow(260 + index, KIND_PRIORITY, 0, 88 + 8 * back - (index % 24 if index else 0))
+                p.write(FLOW_FINISH + 260 + index, 0)
+        for flow in range(96):
+            p.descriptor(flow, 64, FLAG_BELOW_DEPTH, flow)
+        for flow in range(96, 166):
+            p.descriptor(flow)
+        p.idle(8)
+        p.pulse(0, 40)
+        p.idle(90)
+        for flow in range(166, len(params)):
+            p.descriptor(flow)
+        p.idle(8)
+        p.descriptor(250)
+        if beside is not None:
+            p.descriptor(251)
+        if below:
+            # Filed below base with the spill. A stream above the spill's rank must then go to
+            # overflow, or it takes every insert and leaves ahead of the spill.
+            p.descriptor(260)
+            p.idle(12)
+            p.credit(MODE_HIGH)
+            for flow in range(261, 351):
+                p.descriptor(flow)
+        p.idle(12)
+        p.credit(MODE_DEMAND)
+        p.quiet()
+
+    # Ranks beyond the calendar's reach wait in its last bucket until the pointer moves there and
+    # re-anchors base to their lowest rank. Later descriptors, some of them of flows that already
+    # wait, and spills are then filed from the new base.
+    p.label("reach")
+    for variant in range(4):
+        p.credit(MODE_LOW)
+        p.quiet()
+        params = [96 + index % 4 for index in range(96)] + [100 + index % 4 for index in range(20)]
+        params += [96 + 8 * (30 + 4 * variant) + p.random.randrange(160) for index in range(60)]
+        params += [96 + 8 * (30 + 4 * variant) + p.random.randrange(320) for index in range(40)]
+        for flow, param in enumerate(params):
+            p.set_flow(flow, KIND_PRIORITY, 0x0400 if flow >= 176 else 0, param)
+            p.write(FLOW_FINISH + flow, 0)
+        for flow in range(96):
+            p.descriptor(flow, 64, FLAG_BELOW_DEPTH, flow)
+        for flow in range(96, 176):
+            p.descriptor(flow, 64)
+        p.idle(8)
+        p.pulse(0, 24 + 6 * variant)
+        p.idle(60)
+        for flow in range(176, 216):
+            p.descriptor(flow, 64 + p.random.randrange(1400))
+            if flow % 4 == variant:
+                p.descriptor(250 + flow % 5, 64)
+        for flow in range(176, 216):
+            p.descriptor(flow, 64 + p.random.randrange(1400))
+        p.idle(12)
+        p.credit(MODE_RANDOM, 60)
+        p.idle(200)
+        p.credit(MODE_DEMAND)
+        p.quiet()
+
+    # Mixed traffic through narrow buckets: spills, moves, steps back and re-anchors in turn
+    p.label("churn")
+    p.credit(MODE_LOW)
+    p.quiet()
+    p.write(BUCKET_SHIFT, 2)
+    for flow in range(300):
+        if flow % 3 == 0:
+            p.set_flow(flow, KIND_FAIR, 0x0020 + 0x0010 * (flow % 11), 0)
+        elif flow % 3 == 1:
+            p.set_flow(flow, KIND_PRIORITY, 0x0008 * (flow % 5), 3 * (flow % 97))
+        else:
+            p.set_flow(flow, KIND_DEADLINE, 0x0010, 20 + 2 * (flow % 89))
+    for burst in range(12):
+        p.credit(MODE_RANDOM, (50, 80, 100, 30)[burst % 4])
+        for index in range(120):
+            flow = p.random.randrange(300)
+            if burst % 3 == 1 and index % 4 == 0:
+                flow = 1 + 3 * p.random.randrange(5)
+            p.descriptor(flow, 64 + p.random.randrange(1400))
+        p.idle(p.random.randrange(40))
+    p.credit(MODE_DEMAND)
+    p.quiet()
+
     p.write(BUCKET_SHIFT, SHIFT_RESET)
     p.read(BUCKET_SHIFT, MASK_SHIFT)
     p.read(ACCEPTED)
     p.read(DEPARTED)
+    p.read(SPILLS)
     p.end()
 
 
@@ -1431,6 +1567,31 @@ def case_wrap(program):
     for index in range(6):
         p.descriptor(50 + index % 3, 900)
     p.quiet()
+    p.read(CYCLE)
+    p.read(VTIME)
+
+    # Ranks on both sides of 2^31 and of 2^32 in the array and in overflow, with ties. A place
+    # compares ranks whose top bits differ only across such a boundary.
+    flows = list(range(200, 300))
+    for flow in flows:
+        p.set_flow(flow, KIND_PRIORITY, 0, 0)
+    for boundary in (0x80000000, 0x00000000):
+        p.label("rank2^%d" % (31 if boundary else 32))
+        start = (boundary - 0x800) & MASK32
+        p.timed_write(CYCLE, (start + 0x40) & MASK32)
+        p.timed_write(VTIME, start)
+        for count, low, step, choices in ((40, 0x700, 1, 0x200), (44, 0x7C0, 0x20, 5), (150, 0, 1, 0x1000)):
+            p.credit(MODE_LOW)
+            p.quiet()
+            for flow in flows:
+                p.write(FLOW_FINISH + flow, start)
+            for index in range(count):
+                param = low + step * p.random.randrange(choices)
+                p.set_flow(flows[index % len(flows)], KIND_PRIORITY, 0, param)
+                p.descriptor(flows[index % len(flows)], 64)
+            p.idle(12)
+            p.credit(MODE_DEMAND)
+            p.quiet()
     p.read(CYCLE)
     p.read(VTIME)
     p.end()
@@ -1579,12 +1740,12 @@ def case_reset(program):
 
 CASES = [
     ("workload", case_workload, "sustained rates, overflow in use, every arrival bound for overflow (R3)"),
-    ("single_flow", case_single_flow, "one flow offered every cycle"),
+    ("single_flow", case_single_flow, "one flow offered every cycle, two flow-state banks in turn"),
     ("latency", case_latency, "idle latency and the same-flow pair (R13)"),
     ("config", case_config, "registers, flow fields, reserved words, R8 sequences"),
     ("full", case_full, "full array inserts (R1), one-bucket burst (R4), back-pressure"),
-    ("overflow", case_overflow, "R2, R5, R6"),
-    ("wrap", case_wrap, "rank and counter wrap, idle flow across it (R7)"),
+    ("overflow", case_overflow, "R2, R5, R6, spills below base, the last bucket, mixed traffic"),
+    ("wrap", case_wrap, "rank and counter wrap, idle flow across it (R7), ranks across 2^31 and 2^32"),
     ("egress", case_egress, "credit limit, out_ready low and toggling (R11), replies first"),
     ("reset", case_reset, "reset in mid-traffic and at rest, first accesses after it (R12)"),
 ]
