@@ -103,7 +103,8 @@ in the specification, and the testbench run (``+test=NAME`` of
      - serious
      - Estimates per ``DEPTH``; the floorplan is computed for the chosen
        ``DEPTH`` from the synthesized area.
-     - Trial synthesis at each ``DEPTH`` tried (runs/)
+     - Trial synthesis at 64 and 48 (run 001): 48 is nearest the planned
+       size, which is corrected to about 59,000 cells
    * - R11
      - ``out_ready`` feeding the whole array's dequeue in the same cycle
        either halves the dequeue rate or crosses the array with about

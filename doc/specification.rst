@@ -9,7 +9,7 @@ smallest rank when the egress pipe grants a credit. Configuration writes
 and reads share the descriptor input, and read replies share the output.
 
 The block is one flat level in ASAP7 at 900 MHz (1.111 ns), with about
-50,000 standard cells and twelve 128x64 1R1W SRAMs (``fakeregfile_128x64``).
+59,000 standard cells and twelve 128x64 1R1W SRAMs (``fakeregfile_128x64``).
 What is seen at the ports and registers is specified in
 :doc:`interface`. This document is the plan behind it: how the block
 works, its pipeline, floorplan, clocking and power, and where its main
@@ -37,7 +37,7 @@ second), because a flow's next rank needs the previous finish tag.
 Quantity                      Value
 ============================  =========================================
 Flows                         512, state in four 128x64 SRAM banks
-Sorted array                  ``DEPTH`` places of 64 bits, blocks of 8
+Sorted array                  ``DEPTH`` = 48 places of 64 bits, blocks of 8
 Overflow                      1,024 entries in eight 128x64 SRAM banks
 Overflow buckets              16, each 2^s rank units wide
 Rank                          32 bits, serial-number order
@@ -45,9 +45,13 @@ Descriptor latency            6 cycles idle, 7 when held
 Credit counter                8 bits, saturating at 255
 ============================  =========================================
 
-``DEPTH`` is a parameter of the top (48 to 96 in steps of 8). It is set
-from the first synthesis so that the block comes nearest its planned
-50,000 cells; runs/ records the counts at each value tried.
+``DEPTH`` is a parameter of the top (48 to 96 in steps of 8), set from the
+first synthesis so that the block comes nearest its planned 50,000 cells.
+That synthesis (run 001) gave 66,646 cells at 64 and 58,647 at 48, buffers
+and ties aside: each block of eight places costs about 4,000 cells, and
+the overflow unit alone about 21,000, most of them the flip-flops of its
+chunk lists. Even the smallest accepted depth is above 50,000, so
+``DEPTH`` is 48 and the planned size is corrected to about 59,000 cells.
 
 Units
 -----
