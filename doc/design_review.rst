@@ -110,8 +110,9 @@ in the specification, and the testbench run (``+test=NAME`` of
        either halves the dequeue rate or crosses the array with about
        80 ps to spare.
      - moderate
-     - Two-entry output queue, ``out_ready`` registered at its pin,
-       dequeue by registered count.
+     - Output queue with ``out_ready`` used only at the output register,
+       dequeue decided a cycle ahead from registered counts (three
+       entries, so the conservative room rule keeps full rate).
      - ``egress`` (``out_ready`` toggling every cycle and held low)
    * - R12
      - A registered reset cannot lower ``in_ready`` in the first cycle

@@ -315,9 +315,13 @@ Egress
 
 Each cycle with ``credit`` high adds one to an 8-bit credit counter. A
 credit that arrives while the counter reads 255 is lost, even in a cycle
-with a dequeue, and CREDITS_LOST counts it. A dequeue takes the array's head into a two-entry output
-queue when the counter is non-zero, the head is valid and the queue has
-room; it uses one credit. Read replies wait in their own queue of four.
+with a dequeue, and CREDITS_LOST counts it. A dequeue takes the array's
+head into a three-entry output queue and uses one credit. It is decided
+at the end of the cycle before: the counter will be non-zero, the array
+will hold an entry, and the queue will have room even if ``out_ready``
+stays low. Up to three descriptors can therefore wait in the output
+queue, already out of the sorted list, while ``out_ready`` is low. Read
+replies wait in their own queue of four.
 When the output word is loaded, a waiting read reply goes ahead of a
 waiting descriptor. Replies use no credit.
 

@@ -193,11 +193,16 @@ Egress
 ------
 
 Each cycle with ``credit`` high adds one to an 8-bit credit counter. The
-output is a two-entry queue whose ``out_ready`` is registered at its
-pin, so nothing in the array depends on ``out_ready`` in the same cycle.
-A dequeue happens when credit is non-zero, the head is valid and the
-output queue has a free entry by its registered count. Read replies wait
-in a four-entry queue and take the output ahead of descriptors.
+output is a three-entry queue (the output register and two skid
+entries). ``out_ready`` reaches only the output register beside its pin.
+The dequeue is decided a cycle ahead and registered, with a copy of the
+register in each array block, so that no net fans out across the whole
+array: it is set when the credit counter, the array's count and the
+queue's registered occupancy show that the next cycle has a credit, a
+head and room even if ``out_ready`` stays low. With ``out_ready`` high
+the queue settles at one word and a dequeue goes ahead in every cycle.
+Read replies wait in a four-entry queue and take the output ahead of
+descriptors.
 
 Reset and clear
 ---------------

@@ -19,13 +19,6 @@ module lanner_pifo #(
     // Scan chains are stitched in the netlist.
     assign scan_out = 8'd0;
 
-    // Registered reset
-    reg rst_q;
-
-    always @(posedge clk) begin
-        rst_q <= ~rst_n;
-    end
-
     // Ingress
     wire        room;
     wire        reply_taken;
@@ -45,7 +38,6 @@ module lanner_pifo #(
 
     pifo_ingress u_ingress (
         .clk            (clk),
-        .rst            (rst_q),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .in_valid       (in_valid),
@@ -96,7 +88,7 @@ module lanner_pifo #(
 
     pifo_flow_state u_flow_state (
         .clk                 (clk),
-        .rst                 (rst_q),
+        .rst_n               (rst_n),
         .scan_en             (scan_en),
         .input_read          (input_read),
         .input_row           (input_row),
@@ -139,6 +131,8 @@ module lanner_pifo #(
     wire [31:0] register_data;
     wire        desc_valid;
     wire [31:0] desc_rank;
+    wire [31:0] desc_base;
+    wire [31:0] desc_finish;
     wire [31:0] desc_payload;
     wire        reply_valid;
     wire [13:0] reply_address;
@@ -150,7 +144,7 @@ module lanner_pifo #(
 
     pifo_rank u_rank (
         .clk                 (clk),
-        .rst                 (rst_q),
+        .rst_n               (rst_n),
         .scan_en             (scan_en),
         .state_valid         (state_valid),
         .state_held          (state_held),
@@ -177,6 +171,8 @@ module lanner_pifo #(
         .result_finish       (result_finish),
         .desc_valid          (desc_valid),
         .desc_rank           (desc_rank),
+        .desc_base           (desc_base),
+        .desc_finish         (desc_finish),
         .desc_payload        (desc_payload),
         .reply_valid         (reply_valid),
         .reply_address       (reply_address),
@@ -205,7 +201,7 @@ module lanner_pifo #(
 
     pifo_config u_config (
         .clk            (clk),
-        .rst            (rst_q),
+        .rst_n          (rst_n),
         .scan_en        (scan_en),
         .register_write (register_write),
         .write_address  (state_word[61:48]),
@@ -232,8 +228,9 @@ module lanner_pifo #(
     // Insert, overflow and the sorted array
     wire        ins_valid;
     wire [63:0] ins_entry;
+    wire        deq_ready;
+    wire        deq_next;
     wire        deq;
-    wire        head_valid;
     wire [63:0] head_entry;
     wire [7:0]  array_count;
     wire        tail_valid;
@@ -256,11 +253,13 @@ module lanner_pifo #(
         .DEPTH (DEPTH)
     ) u_insert (
         .clk                  (clk),
-        .rst                  (rst_q),
+        .rst_n                (rst_n),
         .scan_en              (scan_en),
         .desc_accepted        (desc_accepted),
         .desc_valid           (desc_valid),
         .desc_rank            (desc_rank),
+        .desc_base            (desc_base),
+        .desc_finish          (desc_finish),
         .desc_payload         (desc_payload),
         .array_count          (array_count),
         .array_deq            (deq),
@@ -287,7 +286,7 @@ module lanner_pifo #(
 
     pifo_overflow u_overflow (
         .clk              (clk),
-        .rst              (rst_q),
+        .rst_n            (rst_n),
         .scan_en          (scan_en),
         .bucket_shift     (bucket_shift),
         .spill_valid      (spill_valid),
@@ -310,12 +309,14 @@ module lanner_pifo #(
         .DEPTH (DEPTH)
     ) u_array (
         .clk         (clk),
-        .rst         (rst_q),
+        .rst_n       (rst_n),
         .scan_en     (scan_en),
         .ins_valid   (ins_valid),
         .ins_entry   (ins_entry),
+        .deq_ready   (deq_ready),
+        .deq_next    (deq_next),
         .deq         (deq),
-        .head_valid  (head_valid),
+        .head_valid  (),
         .head_entry  (head_entry),
         .count       (array_count),
         .spill_valid (spill_valid),
@@ -327,15 +328,14 @@ module lanner_pifo #(
     // Egress
     pifo_egress u_egress (
         .clk             (clk),
-        .rst             (rst_q),
         .rst_n           (rst_n),
         .credit          (credit),
         .out_ready       (out_ready),
         .out_valid       (out_valid),
         .out_data        (out_data),
-        .head_valid      (head_valid),
         .head_entry      (head_entry),
-        .deq             (deq),
+        .deq_ready       (deq_ready),
+        .deq_next        (deq_next),
         .reply_valid     (reply_valid),
         .reply_address   (reply_address),
         .reply_tag       (reply_tag),

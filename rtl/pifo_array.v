@@ -2,16 +2,19 @@
 // insert goes into the boundary register behind it, which is a second home of the next block's first
 // place (its open bit set) until a cycle that leaves that place where it is. The last block's
 // displaced tail goes to the spill register. Each block and its boundary register run on their own
-// gated clock, enabled on an insert, a dequeue, an open boundary or reset.
+// gated clock, enabled on an insert, a dequeue, an open boundary or reset. The dequeue is decided
+// a cycle ahead and registered once in every block and once here.
 module pifo_array #(
     parameter DEPTH = 64
 ) (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst_n,
     input  wire        scan_en,
     input  wire        ins_valid,
     input  wire [63:0] ins_entry,
-    input  wire        deq,
+    input  wire        deq_ready,
+    output wire        deq_next,
+    output wire        deq,
     output wire        head_valid,
     output wire [63:0] head_entry,
     output wire [7:0]  count,
@@ -24,12 +27,43 @@ module pifo_array #(
     localparam BLOCKS = DEPTH / 8;
 
     wire [BLOCKS-1:0]    gated_clk;
+    wire [BLOCKS-1:0]    block_rst;
+    wire [BLOCKS-1:0]    block_deq;
     wire [BLOCKS-1:0]    first_later;
     wire [BLOCKS-1:0]    last_later;
     wire [65*BLOCKS-1:0] first_place;
     wire [65*BLOCKS-1:0] last_place;
 
-    wire insert_only = ins_valid & ~deq;
+    // Local reset
+    reg rst;
+
+    always @(posedge clk) begin
+        rst <= ~rst_n;
+    end
+
+    // Dequeue a cycle ahead
+    // deq_ready brings the egress's credit and output room for the next cycle. The head is valid
+    // next cycle exactly when the count after this cycle is non-zero, which by the count update
+    // below means an insert (with a dequeue the count stays, into a full array it stays at DEPTH),
+    // two or more entries, or one entry and no dequeue. That reading needs this cycle's dequeue to
+    // have found an entry, and it did by induction: every dequeue copy is zero in the cycle after a
+    // reset cycle (rst clears it and rst_n gates deq_next), and while no dequeue has met an empty
+    // array the formula is exact, so no copy is ever set for a cycle that starts empty. All copies
+    // share deq_next and the reset timing, so they always agree.
+    reg       deq_q;
+    reg [7:0] count_q;
+
+    wire head_valid_next = ins_valid | (count_q[7:1] != 7'd0) | (count_q[0] & ~deq_q);
+
+    assign deq_next = rst_n & deq_ready & head_valid_next;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            deq_q <= 1'b0;
+        end else begin
+            deq_q <= deq_next;
+        end
+    end
 
     // Blocks and boundary registers
     genvar b;
@@ -51,10 +85,10 @@ module pifo_array #(
                 // The register takes the previous block's tail in every clocked cycle. It is read
                 // only while open, and open is set only in the cycle after the tail moved in.
                 always @(posedge gated_clk[b]) begin
-                    if (rst) begin
+                    if (block_rst[b]) begin
                         open_q <= 1'b0;
                     end else begin
-                        open_q <= insert_only & last_later[b-1];
+                        open_q <= ins_valid & ~block_deq[b] & last_later[b-1];
                     end
                 end
 
@@ -74,7 +108,7 @@ module pifo_array #(
                 assign tail_place = first_place[65*(b+1) +: 65];
             end
 
-            assign enable = rst | ins_valid | deq | boundary_open;
+            assign enable = block_rst[b] | ins_valid | block_deq[b] | boundary_open;
 
             pifo_clock_gate u_clock_gate (
                 .clk         (clk),
@@ -86,11 +120,14 @@ module pifo_array #(
             pifo_array_block #(
                 .HEAD (b == 0)
             ) u_block (
-                .clk            (gated_clk[b]),
-                .rst            (rst),
+                .clk            (clk),
+                .gated_clk      (gated_clk[b]),
+                .rst_n          (rst_n),
+                .deq_next       (deq_next),
+                .block_rst      (block_rst[b]),
+                .block_deq      (block_deq[b]),
                 .ins_valid      (ins_valid),
                 .ins_entry      (ins_entry),
-                .deq            (deq),
                 .boundary_open  (boundary_open),
                 .boundary_place (boundary_place),
                 .tail_later     (tail_later),
@@ -103,7 +140,7 @@ module pifo_array #(
         end
     endgenerate
 
-    // Spill register
+    // Spill register, on the last block's dequeue copy
     wire [64:0] list_tail = last_place[65*(BLOCKS-1) +: 65];
     wire        full      = list_tail[64];
 
@@ -114,7 +151,7 @@ module pifo_array #(
         if (rst) begin
             spill_valid_q <= 1'b0;
         end else begin
-            spill_valid_q <= insert_only & full;
+            spill_valid_q <= ins_valid & ~block_deq[BLOCKS-1] & full;
         end
     end
 
@@ -128,18 +165,17 @@ module pifo_array #(
     end
 
     // Occupancy
-    reg [7:0] count_q;
-
     always @(posedge clk) begin
         if (rst) begin
             count_q <= 8'd0;
-        end else if (insert_only & ~full) begin
+        end else if (ins_valid & ~deq_q & ~full) begin
             count_q <= count_q + 8'd1;
-        end else if (deq & ~ins_valid) begin
+        end else if (deq_q & ~ins_valid) begin
             count_q <= count_q - 8'd1;
         end
     end
 
+    assign deq         = deq_q;
     assign head_valid  = first_place[64];
     assign head_entry  = first_place[63:0];
     assign count       = count_q;

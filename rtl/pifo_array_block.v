@@ -2,14 +2,19 @@
 // broadcast rank, and its own compare bit and its neighbours' choose among hold, the new entry, the
 // head-side neighbour and the tail-side neighbour. While boundary_open is set, the first place lives
 // in the boundary register ahead of the block, and the next cycle that leaves it in place drops it in.
+// The block keeps its own copies of the reset and dequeue registers on the free-running clock, so
+// each copy drives only this block's selects.
 module pifo_array_block #(
     parameter HEAD = 0
 ) (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        gated_clk,
+    input  wire        rst_n,
+    input  wire        deq_next,
+    output wire        block_rst,
+    output wire        block_deq,
     input  wire        ins_valid,
     input  wire [63:0] ins_entry,
-    input  wire        deq,
     input  wire        boundary_open,
     input  wire [64:0] boundary_place,
     input  wire        tail_later,
@@ -19,6 +24,25 @@ module pifo_array_block #(
     output wire        last_later,
     output wire [64:0] last_place
 );
+
+    // Local reset and dequeue
+    reg rst;
+    reg deq;
+
+    always @(posedge clk) begin
+        rst <= ~rst_n;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            deq <= 1'b0;
+        end else begin
+            deq <= deq_next;
+        end
+    end
+
+    assign block_rst = rst;
+    assign block_deq = deq;
 
     // A place is {valid, rank[31:0], payload[31:0]}.
     wire [64:0] place_q [0:7];
@@ -100,7 +124,7 @@ module pifo_array_block #(
                            | ({65{take_head}} & head_source)
                            | ({65{take_tail}} & current[k+1]);
 
-            always @(posedge clk) begin
+            always @(posedge gated_clk) begin
                 if (rst) begin
                     valid_q <= 1'b0;
                 end else begin
@@ -108,7 +132,7 @@ module pifo_array_block #(
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge gated_clk) begin
                 entry_q <= next[k][63:0];
             end
 

@@ -3,7 +3,7 @@
 // departing descriptor moves virtual time.
 module pifo_config (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst_n,
     input  wire        scan_en,
     input  wire        register_write,
     input  wire [13:0] write_address,
@@ -26,6 +26,13 @@ module pifo_config (
     output wire [29:0] window,
     output wire [4:0]  bucket_shift
 );
+
+    // Local reset
+    reg rst;
+
+    always @(posedge clk) begin
+        rst <= ~rst_n;
+    end
 
     localparam [13:0] ADDRESS_CYCLE        = 14'h1000;
     localparam [13:0] ADDRESS_VTIME        = 14'h1001;

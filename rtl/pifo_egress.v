@@ -1,18 +1,18 @@
-// Credit counter, dequeue and the output stage. The output register and a skid entry form the
-// two-entry output queue, and read replies wait in their own queue of four and go out ahead of any
-// waiting descriptor. The array is dequeued from the registered occupancy of the output queue, so
-// out_ready reaches only the output-stage registers beside its pin, never the array.
+// Credit counter, dequeue room and the output stage. The output register and two skid entries form
+// the three-entry output queue, and read replies wait in their own queue of four and go out ahead of
+// any waiting descriptor. The array's dequeue is decided a cycle ahead from registers here and in
+// the array (deq_ready, then deq_next), so out_ready reaches only the output-stage registers beside
+// its pin, never the array.
 module pifo_egress (
     input  wire        clk,
-    input  wire        rst,
     input  wire        rst_n,
     input  wire        credit,
     input  wire        out_ready,
     output wire        out_valid,
     output wire [63:0] out_data,
-    input  wire        head_valid,
     input  wire [63:0] head_entry,
-    output wire        deq,
+    output wire        deq_ready,
+    input  wire        deq_next,
     input  wire        reply_valid,
     input  wire [13:0] reply_address,
     input  wire [7:0]  reply_tag,
@@ -26,6 +26,22 @@ module pifo_egress (
     output wire        credit_lost,
     output wire [7:0]  credit_count
 );
+
+    // Local reset and dequeue
+    reg rst;
+    reg deq;
+
+    always @(posedge clk) begin
+        rst <= ~rst_n;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            deq <= 1'b0;
+        end else begin
+            deq <= deq_next;
+        end
+    end
 
     // Credit counter
     reg       credit_q;
@@ -50,14 +66,24 @@ module pifo_egress (
 
     assign credit_count = credit_count_q;
 
-    // Dequeue by registered occupancy
+    // Dequeue room for the next cycle
+    // The counter is non-zero next cycle after a credit, with two or more, or with one and no
+    // dequeue (a dequeue never finds the counter at zero). Room counts the words held and this
+    // cycle's dequeue and assumes that none leaves, so a dequeue starts with at most two held and
+    // the three entries never overflow. A reply adds a word uncounted only to an empty queue. With
+    // out_ready high, one word held is the steady state and a dequeue goes ahead every cycle.
     reg        output_valid_q;
     reg [63:0] output_data_q;
     reg [1:0]  output_rank_high_q;
-    reg        skid_valid_q;
-    reg [63:0] skid_entry_q;
+    reg [1:0]  skid_count_q;
+    reg [63:0] skid_entry_q [0:1];
 
-    assign deq = ~rst & (credit_count_q != 8'd0) & head_valid & ~(output_valid_q & skid_valid_q);
+    wire [2:0] queued = {2'd0, output_valid_q} + {1'd0, skid_count_q} + {2'd0, deq};
+
+    wire credit_next = credit_q | (credit_count_q[7:1] != 7'd0) | (credit_count_q[0] & ~deq);
+    wire room_next   = queued <= 3'd2;
+
+    assign deq_ready = credit_next & room_next;
 
     // Reply queue
     reg [53:0] reply_entry [0:3];
@@ -70,8 +96,9 @@ module pifo_egress (
     // Output queue
     wire output_free = ~output_valid_q | out_ready;
     wire take_reply  = output_free & reply_waiting;
-    wire take_skid   = output_free & ~reply_waiting & skid_valid_q;
-    wire take_head   = output_free & ~reply_waiting & ~skid_valid_q & deq;
+    wire skid_valid  = skid_count_q != 2'd0;
+    wire take_skid   = output_free & ~reply_waiting & skid_valid;
+    wire take_head   = output_free & ~reply_waiting & ~skid_valid & deq;
     wire head_to_skid = deq & ~take_head;
 
     wire [53:0] reply_word = reply_entry[reply_head_q];
@@ -106,7 +133,7 @@ module pifo_egress (
         if (~rst_n | rst) begin
             output_valid_q <= 1'b0;
         end else if (output_free) begin
-            output_valid_q <= reply_waiting | skid_valid_q | deq;
+            output_valid_q <= reply_waiting | skid_valid | deq;
         end
     end
 
@@ -114,28 +141,34 @@ module pifo_egress (
         if (take_reply) begin
             output_data_q <= {2'b10, reply_word[53:40], reply_word[39:32], 8'd0, reply_word[31:0]};
         end else if (take_skid) begin
-            output_data_q      <= {2'b00, skid_entry_q[31:0], skid_entry_q[61:32]};
-            output_rank_high_q <= skid_entry_q[63:62];
+            output_data_q      <= {2'b00, skid_entry_q[0][31:0], skid_entry_q[0][61:32]};
+            output_rank_high_q <= skid_entry_q[0][63:62];
         end else if (take_head) begin
             output_data_q      <= {2'b00, head_entry[31:0], head_entry[61:32]};
             output_rank_high_q <= head_entry[63:62];
         end
     end
 
-    // Skid entry
+    // Skid entries, oldest first
+    // A dequeue never meets two skid entries, so entry 1 can take every dequeued head, and entry 0
+    // takes entry 1 only when both are full.
     always @(posedge clk) begin
         if (rst) begin
-            skid_valid_q <= 1'b0;
-        end else if (take_skid) begin
-            skid_valid_q <= deq;
-        end else if (head_to_skid) begin
-            skid_valid_q <= 1'b1;
+            skid_count_q <= 2'd0;
+        end else begin
+            skid_count_q <= skid_count_q - {1'b0, take_skid} + {1'b0, head_to_skid};
         end
     end
 
     always @(posedge clk) begin
-        if (head_to_skid) begin
-            skid_entry_q <= head_entry;
+        if (take_skid | (deq & ~skid_valid)) begin
+            skid_entry_q[0] <= skid_count_q[1] ? skid_entry_q[1] : head_entry;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (deq) begin
+            skid_entry_q[1] <= head_entry;
         end
     end
 

@@ -6,7 +6,7 @@
 // A scrub uses free read slots to raise stale finish tags to the counter or virtual time.
 module pifo_flow_state (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst_n,
     input  wire        scan_en,
     input  wire [3:0]  input_read,
     input  wire [6:0]  input_row,
@@ -44,6 +44,13 @@ module pifo_flow_state (
     input  wire [31:0] cycle_count,
     input  wire [31:0] virtual_time
 );
+
+    // Local reset
+    reg rst;
+
+    always @(posedge clk) begin
+        rst <= ~rst_n;
+    end
 
     localparam OP_DESC         = 0;
     localparam OP_PARAM_WRITE  = 1;

@@ -5,7 +5,6 @@
 // flow state is cleared, four flows a cycle, before the first word is taken.
 module pifo_ingress (
     input  wire        clk,
-    input  wire        rst,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        in_valid,
@@ -27,6 +26,13 @@ module pifo_ingress (
     output wire        clearing,
     output wire [6:0]  clear_row
 );
+
+    // Local reset
+    reg rst;
+
+    always @(posedge clk) begin
+        rst <= ~rst_n;
+    end
 
     localparam OP_DESC         = 0;
     localparam OP_PARAM_WRITE  = 1;

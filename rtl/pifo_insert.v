@@ -2,17 +2,20 @@
 // when its rank lies below the threshold, a registered lower bound on every rank held in overflow or
 // on its way there, and below the spill that this cycle's insert pushes out of a full array;
 // otherwise it goes to overflow and the port takes the oldest entry of the refill buffer, kept
-// filled from the lowest bucket. The late rank meets only parallel compares against registers
-// (threshold, candidate, array tail and floor) before the muxes.
+// filled from the lowest bucket. The rank also arrives as ALU 2's two operands, and each operand
+// meets its own parallel compares against registers (threshold, candidate, array tail and floor),
+// so ALU 2's select, formed again here, only picks between two finished decisions.
 module pifo_insert #(
     parameter DEPTH = 64
 ) (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst_n,
     input  wire        scan_en,
     input  wire        desc_accepted,
     input  wire        desc_valid,
     input  wire [31:0] desc_rank,
+    input  wire [31:0] desc_base,
+    input  wire [31:0] desc_finish,
     input  wire [31:0] desc_payload,
     input  wire [7:0]  array_count,
     input  wire        array_deq,
@@ -37,6 +40,13 @@ module pifo_insert #(
     input  wire [1:0]  overflow_backlog
 );
 
+    // Local copy of the reset register, so that no reset net spans the die
+    reg rst;
+
+    always @(posedge clk) begin
+        rst <= ~rst_n;
+    end
+
     function less;
         input [31:0] a;
         input [31:0] b;
@@ -52,10 +62,9 @@ module pifo_insert #(
     reg        busy_q;
     reg [2:0]  pipeline_q;
     reg [1:0]  buffer_count_q;
-    reg [63:0] buffer_q [0:2];
+    reg [1:0]  buffer_head_q;
     reg        late_valid_q;
     reg [31:0] late_rank_q;
-    integer    i;
 
     // Array fill after this cycle. An insert of the next cycle can spill only when it is full.
     wire [8:0] fill = {1'b0, array_count} + {8'd0, ins_valid} - {8'd0, array_deq};
@@ -79,12 +88,33 @@ module pifo_insert #(
     // behind the earlier one, and a spill written at a bucket's front never passes an earlier
     // descriptor of its own flow. An equal rank also goes to overflow behind the spill, so an
     // equal-rank stream cannot pass it.
-    wire below_threshold = less(desc_rank, threshold_q);
-    wire below_candidate = less(desc_rank, candidate_rank);
-    wire below_tail = less(desc_rank, array_tail_rank);
-    wire below_spill_now = below_candidate | below_tail | ~spill_now;
-    wire below_floor = less(desc_rank, overflow_floor);
-    wire to_array = desc_valid & (~busy_q | below_threshold) & below_spill_now;
+    //
+    // The rank is ALU 2's later of base and finish tag, so the decision is made for each of the two
+    // from registers alone and the select, which arrives last, only picks one. The outcomes are
+    // kept nets because logic synthesis otherwise folds the pick back into the compares, which puts
+    // the select's compare in series again. The select is formed here a second time because the
+    // rank unit's copy waits behind 64 rank and finish-tag muxes. desc_rank carries only the
+    // entry's data.
+    wire [31:0] finish_gap = desc_finish - desc_base;
+    wire        finish_later = ~finish_gap[31] & (finish_gap != 32'd0);
+
+    wire base_below_threshold = less(desc_base, threshold_q);
+    wire base_below_candidate = less(desc_base, candidate_rank);
+    wire base_below_tail = less(desc_base, array_tail_rank);
+    wire base_below_floor = less(desc_base, overflow_floor);
+    (* keep *) wire base_to_array = (~busy_q | base_below_threshold) &
+                                    (base_below_candidate | base_below_tail | ~spill_now);
+    (* keep *) wire base_hold = (base_below_floor | ~overflow_floor_valid) & ~base_to_array;
+
+    wire finish_below_threshold = less(desc_finish, threshold_q);
+    wire finish_below_candidate = less(desc_finish, candidate_rank);
+    wire finish_below_tail = less(desc_finish, array_tail_rank);
+    wire finish_below_floor = less(desc_finish, overflow_floor);
+    (* keep *) wire finish_to_array = (~busy_q | finish_below_threshold) &
+                                      (finish_below_candidate | finish_below_tail | ~spill_now);
+    (* keep *) wire finish_hold = (finish_below_floor | ~overflow_floor_valid) & ~finish_to_array;
+
+    wire to_array = desc_valid & (finish_later ? finish_to_array : base_to_array);
     wire to_overflow = desc_valid & ~to_array;
     wire take_refill = ~to_array & (buffer_count_q != 2'd0) & ~array_full;
     wire will_spill = to_array & array_full;
@@ -101,9 +131,56 @@ module pifo_insert #(
         end
     end
 
-    // Entry registers and refill buffer run only while a descriptor or refill is about
+    // Refill buffer, a ring of three slots. The late take moves only the head pointer, never the
+    // entries, to keep it off the 192 data flops. A refill lands behind the newest entry, which is
+    // the slot being taken in this cycle when all three are full.
+    wire [2:0] buffer_end = {1'b0, buffer_head_q} + {1'b0, buffer_count_q};
+    wire [2:0] buffer_wrap = buffer_end - 3'd3;
+    wire [1:0] buffer_tail = (buffer_end >= 3'd3) ? buffer_wrap[1:0] : buffer_end[1:0];
+    wire [2:0] buffer_write = {3{refill_valid}} & {buffer_tail == 2'd2, buffer_tail == 2'd1, buffer_tail == 2'd0};
+    wire [1:0] buffer_head_next = (buffer_head_q == 2'd2) ? 2'd0 : buffer_head_q + 2'd1;
+    wire [1:0] buffer_kept = buffer_count_q - {1'b0, take_refill};
+    wire [191:0] buffer_entries;
+    wire [63:0] buffer_oldest = (buffer_head_q == 2'd0) ? buffer_entries[63:0] :
+                                (buffer_head_q == 2'd1) ? buffer_entries[127:64] :
+                                buffer_entries[191:128];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            buffer_count_q <= 2'd0;
+            buffer_head_q <= 2'd0;
+        end else begin
+            buffer_count_q <= buffer_kept + {1'b0, refill_valid};
+            if (take_refill) begin
+                buffer_head_q <= buffer_head_next;
+            end
+        end
+    end
+
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 3; slot = slot + 1) begin : buffer_slot
+            wire       slot_clk;
+            reg [63:0] entry_q;
+
+            pifo_clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (buffer_write[slot]),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                entry_q <= refill_entry;
+            end
+
+            assign buffer_entries[64 * slot +: 64] = entry_q;
+        end
+    endgenerate
+
+    // Entry registers run only while a descriptor or refill is about
     wire entry_clk;
-    wire buffer_clk;
 
     pifo_clock_gate u_entry_gate (
         .clk         (clk),
@@ -112,54 +189,13 @@ module pifo_insert #(
         .gated_clk   (entry_clk)
     );
 
-    pifo_clock_gate u_buffer_gate (
-        .clk         (clk),
-        .enable      (refill_valid | (buffer_count_q != 2'd0)),
-        .test_enable (scan_en),
-        .gated_clk   (buffer_clk)
-    );
-
     always @(posedge entry_clk) begin
         if (to_array) begin
             ins_entry <= {desc_rank, desc_payload};
         end else begin
-            ins_entry <= buffer_q[0];
+            ins_entry <= buffer_oldest;
         end
         overflow_write_entry <= {desc_rank, desc_payload};
-    end
-
-    // Refill buffer, oldest at 0
-    wire [1:0] buffer_kept = buffer_count_q - {1'b0, take_refill};
-
-    always @(posedge clk) begin
-        if (rst) begin
-            buffer_count_q <= 2'd0;
-        end else begin
-            buffer_count_q <= buffer_kept + {1'b0, refill_valid};
-        end
-    end
-
-    // Both outcomes of the late take are prepared from registers, so the take only picks one
-    reg [63:0] taken_next [0:2];
-    reg [63:0] kept_next [0:2];
-
-    always @(*) begin
-        taken_next[0] = (refill_valid && (buffer_count_q == 2'd1)) ? refill_entry : buffer_q[1];
-        taken_next[1] = (refill_valid && (buffer_count_q == 2'd2)) ? refill_entry : buffer_q[2];
-        taken_next[2] = (refill_valid && (buffer_count_q == 2'd3)) ? refill_entry : buffer_q[2];
-        kept_next[0] = (refill_valid && (buffer_count_q == 2'd0)) ? refill_entry : buffer_q[0];
-        kept_next[1] = (refill_valid && (buffer_count_q == 2'd1)) ? refill_entry : buffer_q[1];
-        kept_next[2] = (refill_valid && (buffer_count_q == 2'd2)) ? refill_entry : buffer_q[2];
-    end
-
-    always @(posedge buffer_clk) begin
-        for (i = 0; i < 3; i = i + 1) begin
-            if (take_refill) begin
-                buffer_q[i] <= taken_next[i];
-            end else begin
-                buffer_q[i] <= kept_next[i];
-            end
-        end
     end
 
     // Threshold. The floor covers what overflow has filed into buckets and the refill buffer; the
@@ -243,7 +279,7 @@ module pifo_insert #(
     // A descriptor sent to overflow below the floor is not yet in the bound. The threshold then
     // keeps its old value, lowered to this cycle's spill where that is smaller, since the
     // descriptor lies at or above one of the two.
-    wire hold = desc_valid & (below_floor | ~overflow_floor_valid) & ~to_array;
+    wire hold = desc_valid & (finish_later ? finish_hold : base_hold);
     wire spill_below_threshold = less(candidate_rank, threshold_q) & less(array_tail_rank, threshold_q);
     wire hold_spill = spill_now & (~busy_q | spill_below_threshold);
 

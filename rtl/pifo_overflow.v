@@ -7,7 +7,7 @@
 // a lower bound on every rank held here, from which pifo_insert builds its threshold.
 module pifo_overflow (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst_n,
     input  wire        scan_en,
     input  wire [4:0]  bucket_shift,
     input  wire        spill_valid,
@@ -25,6 +25,13 @@ module pifo_overflow (
     output wire [7:0]  free_chunks,
     output wire [1:0]  write_backlog
 );
+
+    // Local copy of the reset register, so that no reset net spans the die
+    reg rst;
+
+    always @(posedge clk) begin
+        rst <= ~rst_n;
+    end
 
     integer i;
     integer j;
@@ -51,6 +58,11 @@ module pifo_overflow (
     wire [6:0]  back_chunk_q [0:16];
     wire [3:0]  back_offset_q [0:16];
     wire [6:0]  front_chunk_written [0:16];
+    wire [6:0]  front_link_all [0:16];
+    wire [16:0] empty_all;
+    wire [16:0] front_first_all;
+    wire [16:0] back_full_all;
+    wire [16:0] single_all;
     wire [16:0] read_here_all;
     wire [2:0]  front_offset_next [0:16];
     wire        last_next [0:16];
@@ -59,6 +71,10 @@ module pifo_overflow (
     wire [6:0]  next_chunk_q [0:127];
     reg  [6:0]  free_head_q;
     reg  [7:0]  free_count_q;
+
+    // Entries in stage A
+    reg        spill_valid_q;
+    reg        desc_valid_q;
 
     // Write queue, head at 0
     reg [2:0]  queue_valid_q;
@@ -105,10 +121,10 @@ module pifo_overflow (
 
     always @(*) begin
         for (j = 0; j < 16; j = j + 1) begin
-            readable[j] = (count_q[j] != 11'd0);
+            readable[j] = ~empty_all[j];
             occupied[j] = readable[j];
         end
-        low_occupied = (count_q[LOW] != 11'd0);
+        low_occupied = ~empty_all[LOW];
         for (i = 0; i < 3; i = i + 1) begin
             if (queue_valid_q[i]) begin
                 if (queue_list_q[i] == LOW) begin
@@ -135,7 +151,6 @@ module pifo_overflow (
     // The pointer stays on a bucket until its refills have left the refill buffer, so base never
     // passes an entry that is still on its way to the array.
     wire [15:0] held = occupied | in_pipe[15:0];
-    wire        low_readable = (count_q[LOW] != 11'd0);
     wire [31:0] occupied_twice = {held, held};
     wire [15:0] occupied_turned = occupied_twice[{1'b0, current_q} +: 16];
     wire [31:0] wide_twice = {wide_q, wide_q};
@@ -219,8 +234,6 @@ module pifo_overflow (
     wire [31:0] anchor_rank = threshold_lowest ? threshold_rank : arrival_lowest_rank;
 
     // Stage A registers
-    reg        spill_valid_q;
-    reg        desc_valid_q;
     reg        anchored_q;
     reg [63:0] spill_entry_q;
     reg [63:0] desc_entry_q;
@@ -592,14 +605,23 @@ module pifo_overflow (
     wire        write_go = queue_valid_q[0];
     wire [4:0]  write_bucket = queue_list_q[0];
     wire        write_front = queue_front_q[0];
-    wire [10:0] write_count = count_q[write_bucket];
     wire [6:0]  write_front_chunk = front_chunk_q[write_bucket];
     wire [2:0]  write_front_offset = front_offset_q[write_bucket];
     wire [6:0]  write_back_chunk = back_chunk_q[write_bucket];
     wire [3:0]  write_back_offset = back_offset_q[write_bucket];
-    wire        write_into_empty = (write_count == 11'd0);
-    wire        write_new_front = ~write_into_empty & write_front & (write_front_offset == 3'd0);
-    wire        write_new_back = ~write_into_empty & ~write_front & (write_back_offset == 4'd8);
+    reg  [16:0] write_hot;
+
+    always @(*) begin
+        for (j = 0; j < 17; j = j + 1) begin
+            write_hot[j] = (write_bucket == j[4:0]);
+        end
+    end
+
+    // Whether the head's list is empty, its front chunk starts at its first row or its back
+    // chunk is full, from flags each list keeps
+    wire        write_into_empty = |(write_hot & empty_all);
+    wire        write_new_front = ~write_into_empty & write_front & (|(write_hot & front_first_all));
+    wire        write_new_back = ~write_into_empty & ~write_front & (|(write_hot & back_full_all));
     wire        allocate = write_go & (write_into_empty | write_new_front | write_new_back);
     wire [6:0]  allocated = free_head_q;
 
@@ -646,49 +668,87 @@ module pifo_overflow (
     wire        read_same_bucket = write_go & (write_bucket == read_bucket);
     wire        chunk_free = read_go & (read_chunk_end | (read_last & ~read_same_bucket));
     wire [6:0]  freed_chunk = read_chunk;
-    wire [6:0]  read_next_chunk = (read_same_bucket & read_last) ? allocated : next_chunk_q[read_chunk];
+    wire [6:0]  read_link;
+    wire [6:0]  read_next_chunk = (read_same_bucket & read_last) ? allocated : read_link;
 
     // Lists readable after this cycle's read and write. Lists below the pointer are never
-    // readable, so the search starts there.
+    // readable, so the search takes the first list at or above the pointer and wraps round to
+    // the first list below it only when there is none. The choice is kept one-hot.
     wire        read_empties = read_go & read_last & ~read_same_bucket;
-    reg  [15:0] readable_after;
+    reg  [16:0] read_hot;
+    reg  [16:0] readable_after;
+    reg  [15:0] at_pointer;
+    reg  [15:0] above_pointer;
+    reg  [15:0] upper_seen;
+    reg  [15:0] lower_seen;
+    reg  [16:0] read_hot_next;
+    reg  [4:0]  read_bucket_next;
 
     always @(*) begin
-        for (j = 0; j < 16; j = j + 1) begin
-            readable_after[j] = (readable[j] & ~(read_empties & (read_bucket == j))) | (write_go & (write_bucket == j));
+        for (j = 0; j < 17; j = j + 1) begin
+            readable_after[j] = (~empty_all[j] & ~(read_empties & read_hot[j])) | (write_go & write_hot[j]);
         end
-    end
-
-    wire        low_after = (low_readable & ~(read_empties & (read_bucket == LOW))) | (write_go & (write_bucket == LOW));
-
-    wire [31:0] readable_twice = {readable_after, readable_after};
-    wire [15:0] readable_turned = readable_twice[{1'b0, current_q} +: 16];
-
-    reg [3:0] read_offset;
-
-    always @(*) begin
-        read_offset = 4'd0;
-        for (j = 15; j >= 0; j = j - 1) begin
-            if (readable_turned[j]) begin
-                read_offset = j[3:0];
+        for (j = 0; j < 16; j = j + 1) begin
+            at_pointer[j] = (current_q == j[3:0]);
+            above_pointer[j] = (current_q <= j[3:0]);
+        end
+        upper_seen[0] = 1'b0;
+        lower_seen[0] = 1'b0;
+        for (j = 1; j < 16; j = j + 1) begin
+            upper_seen[j] = upper_seen[j-1] | (readable_after[j-1] & above_pointer[j-1]);
+            lower_seen[j] = lower_seen[j-1] | readable_after[j-1];
+        end
+        read_hot_next = 17'd0;
+        if (readable_after[LOW]) begin
+            read_hot_next[LOW] = 1'b1;
+        end else if (|(readable_after[15:0] & above_pointer)) begin
+            read_hot_next[15:0] = readable_after[15:0] & above_pointer & ~upper_seen;
+        end else if (|readable_after[15:0]) begin
+            read_hot_next[15:0] = readable_after[15:0] & ~lower_seen;
+        end else begin
+            read_hot_next[15:0] = at_pointer;
+        end
+        read_bucket_next = 5'd0;
+        for (j = 0; j < 17; j = j + 1) begin
+            if (read_hot_next[j]) begin
+                read_bucket_next = read_bucket_next | j[4:0];
             end
         end
     end
 
+    wire low_after = readable_after[LOW];
+
     // A read that crosses into the next chunk of the list read again passes its link straight on
-    wire [4:0] read_bucket_next = low_after ? LOW : {1'b0, current_q + read_offset};
-    wire       read_crossing = read_chunk_end & read_here_all[read_bucket_next];
-    wire [6:0] read_chunk_next = read_crossing ? read_next_chunk : front_chunk_written[read_bucket_next];
-    wire [2:0] read_offset_next = front_offset_next[read_bucket_next];
-    wire       read_last_next = last_next[read_bucket_next];
+    reg        read_crossing;
+    reg  [6:0] read_chunk_next;
+    reg  [2:0] read_offset_next;
+    reg        read_last_next;
+    reg  [6:0] read_front_next;
+
+    always @(*) begin
+        read_crossing = read_chunk_end & (|(read_hot_next & read_here_all));
+        read_front_next = 7'd0;
+        read_offset_next = 3'd0;
+        read_last_next = 1'b0;
+        for (j = 0; j < 17; j = j + 1) begin
+            if (read_hot_next[j]) begin
+                read_front_next = read_front_next | front_chunk_written[j];
+                read_offset_next = read_offset_next | front_offset_next[j];
+                read_last_next = read_last_next | last_next[j];
+            end
+        end
+        read_chunk_next = read_crossing ? read_next_chunk : read_front_next;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             read_bucket <= 5'd0;
+            read_hot <= 17'd1;
             read_ready <= 1'b0;
         end else begin
             read_bucket <= read_bucket_next;
-            read_ready <= low_after | (|readable_after);
+            read_hot <= read_hot_next;
+            read_ready <= |readable_after;
         end
         read_chunk <= read_chunk_next;
         read_chunk_offset <= read_offset_next;
@@ -696,36 +756,101 @@ module pifo_overflow (
         read_last <= read_last_next;
     end
 
-    // Free list
-    wire [6:0] free_second = next_chunk_q[free_head_q];
+    // Free list. The second chunk of the list is held in a register, so an allocation never
+    // waits for a link read selected by the head.
+    reg  [6:0] free_second_q;
+    wire [6:0] free_link = allocate ? free_second_q : free_head_q;
+    wire [6:0] free_third;
 
     always @(posedge clk) begin
         if (rst) begin
             free_head_q <= 7'd0;
+            free_second_q <= 7'd1;
             free_count_q <= 8'd128;
         end else begin
             if (chunk_free) begin
                 free_head_q <= freed_chunk;
+                free_second_q <= free_link;
             end else if (allocate) begin
-                free_head_q <= free_second;
+                free_head_q <= free_second_q;
+                free_second_q <= free_third;
             end
             free_count_q <= free_count_q - {7'd0, allocate} + {7'd0, chunk_free};
         end
     end
 
-    // Chunk links in eight gated groups of sixteen. A freed_chunk chunk is pushed on the free list.
-    // When the same chunk was the full back of a one-entry bucket, the push takes its link.
-    wire       link_back = write_new_back & write_go & ~(chunk_free & (write_back_chunk == freed_chunk));
+    // Link writes. A freed chunk is pushed on the free list, and a new back or front chunk is
+    // joined to its list. When the freed chunk was also the full back of a one-entry bucket, the
+    // push takes its link. Both writes are registered here and reach the link flops a cycle
+    // later, so the link array is written only from flops. Link reads see the pending writes
+    // through a bypass.
+    wire       write_single = |(write_hot & single_all);
+    wire       link_back = write_new_back & write_go & ~(chunk_free & read_same_bucket & write_single);
     wire       link_front = write_new_front & write_go;
-    wire [6:0] free_link = allocate ? free_second : free_head_q;
+    reg        push_pending_q;
+    reg  [6:0] push_chunk_q;
+    reg  [6:0] push_link_q;
+    reg        join_pending_q;
+    reg  [6:0] join_chunk_q;
+    reg  [6:0] join_link_q;
 
+    always @(posedge clk) begin
+        if (rst) begin
+            push_pending_q <= 1'b0;
+            join_pending_q <= 1'b0;
+        end else begin
+            push_pending_q <= chunk_free;
+            join_pending_q <= link_back | link_front;
+        end
+        push_chunk_q <= freed_chunk;
+        push_link_q <= free_link;
+        join_chunk_q <= link_back ? write_back_chunk : allocated;
+        join_link_q <= link_back ? allocated : write_front_chunk;
+    end
+
+    function [6:0] link_of;
+        input [6:0] chunk;
+        input [6:0] stored;
+        begin
+            if (push_pending_q && (push_chunk_q == chunk)) begin
+                link_of = push_link_q;
+            end else if (join_pending_q && (join_chunk_q == chunk)) begin
+                link_of = join_link_q;
+            end else begin
+                link_of = stored;
+            end
+        end
+    endfunction
+
+    assign free_third = link_of(free_second_q, next_chunk_q[free_second_q]);
+
+    // Link of each list's front chunk. A read that crosses into the next chunk starts at its
+    // first row, so the new front's link is fetched from the link array over the next cycle,
+    // well before a read can reach the chunk's last row.
+    reg        fetch_valid_q;
+    reg  [4:0] fetch_bucket_q;
+    reg  [6:0] fetch_chunk_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fetch_valid_q <= 1'b0;
+        end else begin
+            fetch_valid_q <= read_go & read_chunk_end;
+        end
+        fetch_bucket_q <= read_bucket;
+        fetch_chunk_q <= read_next_chunk;
+    end
+
+    wire [6:0] fetched_link = link_of(fetch_chunk_q, next_chunk_q[fetch_chunk_q]);
+    assign read_link = front_link_all[read_bucket];
+
+    // Chunk links in eight gated groups of sixteen
     genvar g;
     genvar c;
     generate
         for (g = 0; g < 8; g = g + 1) begin : link_group
-            wire group_write = (chunk_free & (freed_chunk[6:4] == g)) |
-                               (link_back & (write_back_chunk[6:4] == g)) |
-                               (link_front & (allocated[6:4] == g));
+            wire group_write = (push_pending_q & (push_chunk_q[6:4] == g)) |
+                               (join_pending_q & (join_chunk_q[6:4] == g));
             wire group_clk;
 
             pifo_clock_gate u_gate (
@@ -743,12 +868,10 @@ module pifo_overflow (
                 always @(posedge group_clk) begin
                     if (rst) begin
                         link_q <= FOLLOWING;
-                    end else if (chunk_free && (freed_chunk == CHUNK)) begin
-                        link_q <= free_link;
-                    end else if (link_back && (write_back_chunk == CHUNK)) begin
-                        link_q <= allocated;
-                    end else if (link_front && (allocated == CHUNK)) begin
-                        link_q <= write_front_chunk;
+                    end else if (push_pending_q && (push_chunk_q == CHUNK)) begin
+                        link_q <= push_link_q;
+                    end else if (join_pending_q && (join_chunk_q == CHUNK)) begin
+                        link_q <= join_link_q;
                     end
                 end
 
@@ -761,14 +884,22 @@ module pifo_overflow (
     genvar b;
     generate
         for (b = 0; b < 17; b = b + 1) begin : bucket
-            wire read_here = read_go & (read_bucket == b);
-            wire write_here = write_go & (write_bucket == b);
+            wire read_here = read_go & read_hot[b];
+            wire write_here = write_go & write_hot[b];
             wire bucket_clk;
             reg [10:0] size_q;
             reg [6:0]  front_q;
             reg [2:0]  front_row_q;
             reg [6:0]  back_q;
             reg [3:0]  back_row_q;
+            reg [6:0]  front_link_q;
+            reg        empty_q;
+            reg        one_q;
+            reg        two_q;
+            reg        front_first_q;
+            reg        back_full_q;
+            reg        single_q;
+            reg [6:0]  front_link_next;
             reg [10:0] size_next;
             reg [6:0]  front_next;
             reg [6:0]  front_written;
@@ -781,6 +912,15 @@ module pifo_overflow (
                 .enable      (rst | read_here | write_here),
                 .test_enable (scan_en),
                 .gated_clk   (bucket_clk)
+            );
+
+            wire bucket_link_clk;
+
+            pifo_clock_gate u_link_gate (
+                .clk         (clk),
+                .enable      (write_here | (fetch_valid_q & (fetch_bucket_q == b))),
+                .test_enable (scan_en),
+                .gated_clk   (bucket_link_clk)
             );
 
             // Next state, also read by the refill planner
@@ -822,6 +962,25 @@ module pifo_overflow (
                 end
             end
 
+            // Front link. A chunk joined behind a one-chunk list becomes the front's link.
+            always @(*) begin
+                front_link_next = front_link_q;
+                if (fetch_valid_q && (fetch_bucket_q == b)) begin
+                    front_link_next = fetched_link;
+                end
+                if (write_here && write_into_empty) begin
+                    front_link_next = free_second_q;
+                end else if (write_here && write_new_front) begin
+                    front_link_next = front_q;
+                end else if (write_here && link_back && single_q) begin
+                    front_link_next = allocated;
+                end
+            end
+
+            always @(posedge bucket_link_clk) begin
+                front_link_q <= front_link_next;
+            end
+
             always @(posedge bucket_clk) begin
                 if (rst) begin
                     size_q <= 11'd0;
@@ -829,19 +988,36 @@ module pifo_overflow (
                     front_row_q <= 3'd0;
                     back_q <= 7'd0;
                     back_row_q <= 4'd0;
+                    empty_q <= 1'b1;
+                    one_q <= 1'b0;
+                    two_q <= 1'b0;
+                    front_first_q <= 1'b1;
+                    back_full_q <= 1'b0;
+                    single_q <= 1'b1;
                 end else begin
                     size_q <= size_next;
                     front_q <= front_next;
                     front_row_q <= front_row_next;
                     back_q <= back_next;
                     back_row_q <= back_row_next;
+                    empty_q <= (size_next == 11'd0);
+                    one_q <= (size_next == 11'd1);
+                    two_q <= (size_next == 11'd2);
+                    front_first_q <= (front_row_next == 3'd0);
+                    back_full_q <= (back_row_next == 4'd8);
+                    single_q <= (front_next == back_next);
                 end
             end
 
             assign front_chunk_written[b] = front_written;
+            assign front_link_all[b] = front_link_q;
+            assign empty_all[b] = empty_q;
+            assign front_first_all[b] = front_first_q;
+            assign back_full_all[b] = back_full_q;
+            assign single_all[b] = single_q;
             assign read_here_all[b] = read_here;
             assign front_offset_next[b] = front_row_next;
-            assign last_next[b] = (size_next == 11'd1);
+            assign last_next[b] = (empty_q & write_here & ~read_here) | (one_q & (write_here == read_here)) | (two_q & read_here & ~write_here);
             assign count_q[b] = size_q;
             assign front_chunk_q[b] = front_q;
             assign front_offset_q[b] = front_row_q;

@@ -5,7 +5,7 @@
 // Register writes to CYCLE and VTIME land at the end of the ALU-2 cycle, four cycles after acceptance.
 module pifo_rank (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst_n,
     input  wire        scan_en,
     input  wire        state_valid,
     input  wire        state_held,
@@ -32,6 +32,8 @@ module pifo_rank (
     output reg  [31:0] result_finish,
     output wire        desc_valid,
     output wire [31:0] desc_rank,
+    output wire [31:0] desc_base,
+    output wire [31:0] desc_finish,
     output wire [31:0] desc_payload,
     output wire        reply_valid,
     output wire [13:0] reply_address,
@@ -43,6 +45,13 @@ module pifo_rank (
     output wire [31:0] cycle_count,
     output wire [31:0] virtual_time
 );
+
+    // Local reset
+    reg rst;
+
+    always @(posedge clk) begin
+        rst <= ~rst_n;
+    end
 
     localparam OP_DESC         = 0;
     localparam OP_PARAM_WRITE  = 1;
@@ -132,8 +141,12 @@ module pifo_rank (
 
     wire operand_desc = operand_valid & operand_ops[OP_DESC];
 
+    // The insert unit tests both operands and applies the select last, so the operands go out
+    // beside the rank.
     assign desc_valid   = operand_desc;
     assign desc_rank    = finish_later ? operand_finish : operand_base;
+    assign desc_base    = operand_base;
+    assign desc_finish  = operand_finish;
     assign desc_payload = {operand_flow, operand_handle};
 
     // Write-back

@@ -20,6 +20,7 @@ module pifo_array_tb;
     logic [63:0] next_ins_entry = 64'd0;
     logic        next_deq_request = 1'b0;
 
+    wire        deq_next;
     wire        deq;
     wire        head_valid;
     wire [63:0] head_entry;
@@ -38,17 +39,18 @@ module pifo_array_tb;
         deq_request <= next_deq_request;
     end
 
-    // The egress asks for a dequeue from a register, qualified by head_valid.
-    assign deq = deq_request & head_valid;
-
+    // The array registers rst_n and decides each dequeue a cycle ahead, so both come from the next
+    // values: its reset then matches rst, and its dequeue is deq_request qualified by the head.
     pifo_array #(
         .DEPTH (DEPTH)
     ) dut (
         .clk         (clk),
-        .rst         (rst),
+        .rst_n       (~next_rst),
         .scan_en     (scan_en),
         .ins_valid   (ins_valid),
         .ins_entry   (ins_entry),
+        .deq_ready   (next_deq_request),
+        .deq_next    (deq_next),
         .deq         (deq),
         .head_valid  (head_valid),
         .head_entry  (head_entry),
@@ -132,6 +134,12 @@ module pifo_array_tb;
             end else if (head_valid && head_entry !== model[0]) begin
                 report($sformatf("head %h, reference %h", head_entry, model[0]));
             end
+            if (!rst && deq !== (deq_request && model.size() > 0)) begin
+                report($sformatf("deq %b, request %b, reference holds %0d", deq, deq_request, model.size()));
+            end
+            if (rst && deq !== 1'b0) begin
+                report("deq during reset");
+            end
             if (count !== 8'(model.size())) begin
                 report($sformatf("count %0d, reference %0d", count, model.size()));
             end
@@ -139,6 +147,18 @@ module pifo_array_tb;
                 report($sformatf("spill_valid %b, expected %b", spill_valid, expect_spill));
             end else if (spill_valid && spill_entry !== expect_spill_entry) begin
                 report($sformatf("spill %h, expected %h", spill_entry, expect_spill_entry));
+            end
+        end
+    end
+
+    // Every block's dequeue and reset copies match the array's own
+    for (genvar b = 0; b < DEPTH / 8; b++) begin : copy
+        always @(negedge clk) begin
+            if (started && dut.block[b].u_block.deq !== deq) begin
+                report($sformatf("block %0d dequeue copy %b, array %b", b, dut.block[b].u_block.deq, deq));
+            end
+            if (started && dut.block[b].u_block.rst !== rst) begin
+                report($sformatf("block %0d reset copy %b, expected %b", b, dut.block[b].u_block.rst, rst));
             end
         end
     end

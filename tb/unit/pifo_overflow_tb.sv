@@ -16,6 +16,8 @@ module pifo_overflow_tb;
     reg        desc_accepted = 1'b0;
     reg        desc_valid = 1'b0;
     reg [31:0] desc_rank = 32'd0;
+    reg [31:0] desc_base = 32'd0;
+    reg [31:0] desc_finish = 32'd0;
     reg [31:0] desc_payload = 32'd0;
     reg [7:0]  array_count = 8'd0;
     reg        spill_valid = 1'b0;
@@ -47,11 +49,13 @@ module pifo_overflow_tb;
         .DEPTH (DEPTH)
     ) u_insert (
         .clk                  (clk),
-        .rst                  (rst),
+        .rst_n                (~rst),
         .scan_en              (1'b0),
         .desc_accepted        (desc_accepted),
         .desc_valid           (desc_valid),
         .desc_rank            (desc_rank),
+        .desc_base            (desc_base),
+        .desc_finish          (desc_finish),
         .desc_payload         (desc_payload),
         .array_count          (array_count),
         .array_deq            (array_deq),
@@ -78,7 +82,7 @@ module pifo_overflow_tb;
 
     pifo_overflow u_overflow (
         .clk              (clk),
-        .rst              (rst),
+        .rst_n            (~rst),
         .scan_en          (1'b0),
         .bucket_shift     (bucket_shift),
         .spill_valid      (spill_valid),
@@ -130,6 +134,27 @@ module pifo_overflow_tb;
     int          source_flow [$];
     bit [31:0]   source_rank [$];
 
+    // ALU 2 stand-in: the rank leaves with its two operands, base and finish tag, and is the later
+    // of the two. The other operand is equal to it, or 1 to 2^30 earlier (often by a small step),
+    // so that both selects, ties and operands on the other side of every register compare are seen.
+    int split_count [3];
+
+    task automatic split_rank(input bit [31:0] rank);
+        bit [31:0] step;
+        bit [31:0] other;
+        int shape;
+        shape = $urandom_range(2);
+        step = ($urandom_range(1) == 0) ? 32'($urandom_range(1, 16)) : 32'($urandom_range(1, 32'h4000_0000));
+        other = (shape == 2) ? rank : rank - step;
+        if (less(rank, other)) begin
+            fail("rank stand-in: the rank is not the later operand");
+        end
+        desc_rank <= rank;
+        desc_base <= (shape == 0) ? other : rank;
+        desc_finish <= (shape == 0) ? rank : other;
+        split_count[shape] = split_count[shape] + 1;
+    endtask
+
     // Ingress and rank pipeline model: in_ready is room one cycle late, a flow accepted in one cycle
     // is not accepted in the next (the ingress hold), and the rank reaches ALU 2 three cycles later.
     reg [2:0]  stage_valid = 3'd0;
@@ -155,7 +180,7 @@ module pifo_overflow_tb;
             stage_payload[1] <= stage_payload[0];
             stage_payload[2] <= stage_payload[1];
             desc_valid <= stage_valid[2];
-            desc_rank <= stage_rank[2];
+            split_rank(stage_rank[2]);
             desc_payload <= stage_payload[2];
             if (take) begin
                 int f;
@@ -679,6 +704,12 @@ module pifo_overflow_tb;
 
         $display("coverage: moves %0d, steps back %0d, low list %0d, passed %0d, anchors into last %0d, capped spills %0d, held reads %0d, shared read+write %0d, front chunks %0d",
                  seen_move, seen_move_back, seen_low, seen_passed, seen_anchor_last, seen_capped, seen_blocked, seen_shared, seen_new_front);
+        $display("rank operands: finish later %0d, base later %0d, equal %0d", split_count[0], split_count[1], split_count[2]);
+        for (int shape = 0; shape < 3; shape++) begin
+            if (split_count[shape] == 0) begin
+                fail("an ALU 2 operand shape was never offered");
+            end
+        end
         $display("%s: %0d errors", (errors == 0) ? "PASS" : "FAIL", errors);
         $finish;
     end
