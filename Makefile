@@ -1,0 +1,140 @@
+# Lanner-PIFO build: RTL to layout on OpenROAD-flow-scripts, and sign-off
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD     ?= build
+DEPTH     ?=
+
+VARIANT := $(if $(DEPTH),depth$(DEPTH),base)
+ROOT    := $(CURDIR)
+WORK    := $(abspath $(BUILD))
+RESULTS := $(WORK)/results/asap7/lanner_pifo/$(VARIANT)
+LOGS    := $(WORK)/logs/asap7/lanner_pifo/$(VARIANT)
+REPORTS := $(WORK)/reports/asap7/lanner_pifo/$(VARIANT)
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can extend it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(if $(DEPTH),DEPTH=$(DEPTH))
+
+STAGES := synth floorplan globalplace place cts route final
+
+# Inputs of each stage, by content. Synthesis reads only some of the settings, so it hashes
+# their values as ORFS sees them rather than the whole of config.mk, which the floorplan takes.
+INPUTS_synth       = $(sort $(wildcard rtl/*.v)) constraints/func.sdc \
+                     $(FLOW_HOME)/scripts/synth*.tcl $(FLOW_HOME)/platforms/asap7/config.mk
+VARIABLES_synth    = DESIGN_NAME VERILOG_FILES VERILOG_TOP_PARAMS SDC_FILE CORNER LIB_FILES \
+                     DFF_LIB_FILE ADDER_MAP_FILE LATCH_MAP_FILE SYNTH_ARGS SYNTH_HIERARCHICAL \
+                     SYNTH_MINIMUM_KEEP_SIZE ABC_AREA DONT_USE_CELLS TIEHI_CELL_AND_PORT \
+                     TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS ABC_DRIVER_CELL ABC_LOAD_IN_FF
+INPUTS_floorplan   = flow/config.mk constraints/func.sdc flow/floorplan.tcl flow/post_floorplan.tcl \
+                     flow/scan_replace.tcl flow/pdn.tcl \
+                     $(FLOW_HOME)/scripts/floorplan.tcl $(FLOW_HOME)/scripts/macro_place*.tcl \
+                     $(FLOW_HOME)/scripts/tapcell.tcl $(FLOW_HOME)/scripts/pdn.tcl
+INPUTS_globalplace = flow/post_global_place.tcl flow/scan_stitch.tcl \
+                     $(FLOW_HOME)/scripts/global_place*.tcl $(FLOW_HOME)/scripts/io_placement.tcl
+INPUTS_place       = flow/place_repair.tcl $(FLOW_HOME)/scripts/resize.tcl \
+                     $(FLOW_HOME)/scripts/detail_place.tcl
+INPUTS_cts         = $(FLOW_HOME)/scripts/cts.tcl
+INPUTS_route       = $(FLOW_HOME)/scripts/global_route.tcl $(FLOW_HOME)/scripts/detail_route.tcl \
+                     $(FLOW_HOME)/scripts/fillcell.tcl
+INPUTS_final       = $(FLOW_HOME)/scripts/density_fill.tcl $(FLOW_HOME)/scripts/final_report.tcl
+
+# Results of each stage, as name patterns in the results, logs and reports folders
+OWNS_synth       = 1_* clock_period.txt mem*.json synth_*
+OWNS_floorplan   = 2_*
+OWNS_globalplace = 3_1_* 3_2_* 3_3_* 3_global_place*
+OWNS_place       = 3_4_* 3_5_* 3_place* 3_resizer* 3_detailed_place*
+OWNS_cts         = 4_*
+OWNS_route       = 5_* route.guide
+OWNS_final       = 6_*
+
+INDEX_synth       = 1
+INDEX_floorplan   = 2
+INDEX_globalplace = 3
+INDEX_place       = 4
+INDEX_cts         = 5
+INDEX_route       = 6
+INDEX_final       = 7
+
+from_stage = $(wordlist $(INDEX_$(1)),$(words $(STAGES)),$(STAGES))
+
+.NOTPARALLEL:
+.PHONY: all $(STAGES) signoff ci-flow ci-signoff ci-early ci-floorplan clean
+
+all: place
+
+# A stage runs again when the hash of its inputs, the previous stage's hash and the settings
+# differs from the one stored beside its results. A rerun first deletes the results of the
+# stage and of every later one, so nothing downstream is left from older inputs. A lock keeps
+# a second make out of the same results while a stage runs.
+# $(1) stage, $(2) previous stage, $(3) ORFS targets
+define run_stage
+	@mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	@set -e; \
+	exec 9> $(RESULTS)/.lock; \
+	flock -n 9 || { echo "$(1): another flow is running in $(RESULTS)"; exit 1; }; \
+	stamp=$$( { $(if $(2),cat $(RESULTS)/$(2).stamp;) sha256sum $(INPUTS_$(1)); \
+	            $(if $(VARIABLES_$(1)),$(ORFS) $(addprefix print-,$(VARIABLES_$(1)));) \
+	            echo "$(VARIANT) $(DEPTH)"; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(RESULTS)/$(1).stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "$(1): inputs unchanged, results kept"; \
+	else \
+	    for folder in $(RESULTS) $(LOGS) $(REPORTS); do \
+	        (cd $$folder && rm -rf $(foreach stage,$(call from_stage,$(1)),$(stage).stamp $(OWNS_$(stage)))); \
+	    done; \
+	    $(ORFS) $(3); \
+	    echo $$stamp > $(RESULTS)/$(1).stamp; \
+	fi
+endef
+
+synth:
+	$(call run_stage,synth,,$(RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call run_stage,floorplan,synth,do-floorplan)
+
+globalplace: floorplan
+	$(call run_stage,globalplace,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: globalplace
+	$(call run_stage,place,globalplace,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call run_stage,cts,place,do-cts)
+
+route: cts
+	$(call run_stage,route,cts,do-route)
+
+final: route
+	$(call run_stage,final,route,do-final do-gds)
+
+# Sign-off of every level
+signoff: final
+	signoff run signoff/lanner_pifo.toml
+
+# CI: the flow through global placement, then its constraints in each mode, its SRAMs and
+# its supplies are checked on the placed database
+ci-flow: globalplace
+	@for mode in func shift; do \
+	    LANNER_MODE=$$mode LANNER_SDC=$(ROOT)/constraints/$$mode.sdc \
+	    LANNER_ODB=$(RESULTS)/3_3_place_gp.odb \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_$$mode \
+	        > /dev/null || { tail -30 $(LOGS)/ci_check_$$mode.log; exit 1; }; \
+	    grep '^ci_check' $(LOGS)/ci_check_$$mode.log; \
+	done
+
+ci-signoff:
+	signoff run signoff/lanner_pifo.toml --only lock,design,bench,mutants,coverage --out $(WORK)/signoff/ci-sources
+
+ci-early: globalplace
+	signoff run signoff/lanner_pifo.toml --early $(RESULTS)/3_3_place_gp.odb --out $(WORK)/signoff/ci-early
+
+ci-floorplan: globalplace
+	LANNER_ODB=$(RESULTS)/3_3_place_gp.odb LANNER_LEGALIZED=0 $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan
+
+clean:
+	rm -rf $(WORK)

@@ -9,13 +9,35 @@ same ports. The block is one flat level in ASAP7 at 900 MHz with twelve 128x64 S
 
 ![Placed layout](doc/layout.png)
 
-LAYOUT_CAPTION
+The picture is the placed design at `DEPTH` = 48 (run 004, commit 85a107c), drawn by
+`flow/layout_picture.py` from `flow/layout_dump.tcl`: west, the four flow-state SRAMs with the
+ingress (blue) and rank unit (violet); middle, the eight overflow SRAMs in two rows with the
+overflow (green) and insert (yellow) logic between them; east, the sorted array (orange), with
+the egress (red) at the east pins. The die is 228.96 x 118.80 um.
 
 ## Targets and results
 
-RESULTS_TABLE
+| target | specification | result | from |
+|---|---|---|---|
+| insert rate, sustained, overflow in use | 100% | 100% | bench `workload`, commit 85a107c |
+| dequeue rate, sustained, overflow in use | 100% | 100% | bench `workload`, commit 85a107c |
+| single-flow rate | at least 50% | 50% | bench `single_flow`, commit 85a107c |
+| eligible latency, idle | at most 7 cycles | 7 (6 unheld) | bench `latency`, commit 85a107c |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants`, commit 85a107c |
+| coverage, lines and branches | 90% | passed | `signoff --only coverage`, commit 85a107c |
+| size | about 50,000 cells planned | 63,930 at `DEPTH` 48 (buffers and ties aside) | synthesis, commit 85a107c |
+| starting utilization | 48% | 47.3% (core 224.64 x 114.48 um, frozen) | floorplan, run 004 |
+| setup at SS, 1.111 ns, 5% OCV | no worse than -55 ps placed (sign-off: 0) | -40.8 ps, TNS -257 ps, after detailed placement | run 004 |
+| SLVT share of cells | at most 28% | 28.0% at synthesis | synthesis, commit 85a107c |
+| scan chains | 8, balanced | 8 of 974 or 975 flops, shift simulation passed | `tests/scan`, depth-48 trial database |
+| hold buffers, transition, IR drop, DRC, LVS | see the specification | not yet run | |
 
-STATUS_TEXT
+The design is not signed off. The RTL, the testbench (all nine runs pass) and the flow through
+placement are in place, and placed setup timing at SS is within 41 ps of the 1.111 ns clock
+with estimated parasitics. Clock tree, routing, GDS and the full sign-off run have not been
+done yet. The open items are listed in `signoff/pending` and in runs/: the block is above its
+planned size, and the placer folds the array so that other units' cells enter its band.
+The floorplan check lists a topic named in `signoff/pending` as open instead of failing it.
 
 ## Layout of the repository
 
