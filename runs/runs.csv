@@ -6,5 +6,3 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 5,004-first-placement.rst,base,global placement (stopped),,,,,,8745.4 at synthesis,63441 at synthesis,16361cc + uncommitted RTL,placer diverged at density 0.56
 6,004-first-placement.rst,base,detailed placement (check failed),-28.9 before legalization,,,,1504 row-check markers,,,85a107c,end caps under pin-zone blockages
 7,004-first-placement.rst,base,detailed placement,-40.8,-257.5,not timed (ideal clocks),,0,10443 (13814 with SRAMs),82021 after repair_design,85a107c,goal of -55 ps met; array folded and egress spread
-3,003-ci-checks.rst,depth48,globalplace,,,,,,,,85a107c,CI checks run by hand on the placed database
-4,004-first-placement.rst,base (DEPTH 48),place,-40.8,-257.5,,,,8801.6 at synthesis,71574 (63930 without buffers and ties),85a107c,after detailed placement with estimated parasitics
