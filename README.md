@@ -26,10 +26,10 @@ the egress (red) at the east pins. The die is 228.96 x 118.80 um.
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants`, commit 85a107c |
 | coverage, lines and branches | 90% | passed | `signoff --only coverage`, commit 85a107c |
 | size | about 50,000 cells planned | 63,930 at `DEPTH` 48 (buffers and ties aside) | synthesis, commit 85a107c |
-| starting utilization | 48% | 47.3% (core 224.64 x 114.48 um, frozen) | floorplan, run 004 |
+| starting utilization | 48% | 47.1% (core 224.64 x 114.48 um, frozen) | floorplan check, commit 85a107c |
 | setup at SS, 1.111 ns, 5% OCV | no worse than -55 ps placed (sign-off: 0) | -40.8 ps, TNS -257 ps, after detailed placement | run 004 (row 7 of runs/runs.csv) |
 | SLVT share of cells | at most 28% | 28.0% at synthesis | synthesis, commit 85a107c |
-| scan chains | 8, balanced | 8 of 974 or 975 flops, shift simulation passed | `tests/scan`, depth-48 trial database |
+| scan chains | 8, balanced | 8 of 1,020 or 1,021 flops at global placement; shift simulation passed on the earlier depth-48 trial database (974 or 975 flops) | floorplan check, commit 85a107c; `tests/scan` |
 | hold buffers, transition, IR drop, DRC, LVS | see the specification | not yet run | |
 
 The design is not signed off. The RTL, the testbench (all nine runs pass) and the flow through
