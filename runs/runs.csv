@@ -6,3 +6,5 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 5,004-first-placement.rst,base,global placement (stopped),,,,,,8745.4 at synthesis,63441 at synthesis,16361cc + uncommitted RTL,placer diverged at density 0.56
 6,004-first-placement.rst,base,detailed placement (check failed),-28.9 before legalization,,,,1504 row-check markers,,,85a107c,end caps under pin-zone blockages
 7,004-first-placement.rst,base,detailed placement,-40.8,-257.5,not timed (ideal clocks),,0,10443 (13814 with SRAMs),82021 after repair_design,85a107c,goal of -55 ps met; array folded and egress spread
+8,005-block-order.rst,base,global placement (failed),,,,,,,,85a107c,a region per array block and one for the egress; GPL-0307 divergence
+9,005-block-order.rst,base,detailed placement,-40.8,-257.5,not timed (ideal clocks),,0,10443 (13814 with SRAMs),,85a107c,run 7 repeated with the single array region restored; same figures
