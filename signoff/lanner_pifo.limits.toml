@@ -93,3 +93,8 @@ min = 50
 [[goal]]
 figure = "bench_eligible_latency_cycles"
 max = 7
+
+# Die outline, fixed at RTL freeze from 48% starting utilization near 2:1 (228.96 x 118.80 um)
+[[goal]]
+figure = "die_area_um2"
+max = 27201
