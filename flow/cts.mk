@@ -7,6 +7,9 @@ export POST_CTS_TCL = $(LANNER_FLOW)/post_cts.tcl
 # and above, and pre_cts.tcl estimates it with M5's resistance.
 export MIN_CLK_ROUTING_LAYER = M4
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
+# Buffers at most 30 um apart along the tree, so the long leaves of the gated overflow branches
+# are driven in steps rather than by one buffer across the middle band (run 014)
+export CTS_BUF_DISTANCE      = 30
 
 # Timing repair waits for post_cts.tcl, which reads the SDC again once the tree is built,
 # so that the port budgets count from the registers' mean clock arrival.

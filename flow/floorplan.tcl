@@ -245,17 +245,31 @@ place_sram [lindex $flow_state_banks 1] $left_x  $column_y MY
 place_sram [lindex $flow_state_banks 2] $right_x [expr {$column_y + $sram_height + $sram_gap}] R0
 place_sram [lindex $flow_state_banks 3] $right_x $column_y R0
 
-# Middle band: eight overflow banks in two rows of four along the north and south edges, pins
-# east, so every bank faces a channel that leads down into the overflow logic between the rows
-# and on to the insert register and the array's tail.
+# Middle band: eight overflow banks in two rows of four along the north and south edges. In
+# each row the banks stand in facing pairs (pins east, then pins west), so two banks share one
+# pin channel that leads down into the overflow logic between the rows, and the backs of the
+# middle two banks abut. With all four facing east (run 013), every gap carried pins and the
+# link table between the rows was the densest and most congested place in the block.
 lassign [dict get $band_x middle] middle_x0 middle_x1
 set overflow_banks [by_name [dict get $srams middle]]
-set slot [expr {($middle_x1 - $middle_x0) / 4.0}]
+set middle_center [expr {($middle_x0 + $middle_x1) / 2}]
+set bank_x [list [expr {$middle_x0 + $halo}] [expr {$middle_center - $halo - $sram_width}] \
+    [expr {$middle_center + $halo}] [expr {$middle_x1 - $halo - $sram_width}]]
+set bank_orientation {MY R0 MY R0}
 for {set i 0} {$i < 4} {incr i} {
-    set x [expr {$middle_x0 + $i * $slot + $halo}]
-    place_sram [lindex $overflow_banks $i]       $x [expr {$core_y1 - $sram_height}] MY
-    place_sram [lindex $overflow_banks [expr {$i + 4}]] $x $core_y0 MY
+    set x [lindex $bank_x $i]
+    set orientation [lindex $bank_orientation $i]
+    place_sram [lindex $overflow_banks $i]              $x [expr {$core_y1 - $sram_height}] $orientation
+    place_sram [lindex $overflow_banks [expr {$i + 4}]] $x $core_y0 $orientation
 }
+
+# The strip between the bank rows holds the overflow's chunk link table and its read muxes,
+# whose wiring needs more room than their cell area. A partial blockage holds the strip to
+# three quarters of the placement density elsewhere (about 40% at global placement, against
+# 55% in run 013). At 50% the strip emptied to 24-30% for 8% more wire (run 015).
+set strip_density 75
+create_blockage -region [list $middle_x0 [expr {$core_y0 + $sram_height + $halo}] \
+    $middle_x1 [expr {$core_y1 - $sram_height - $halo}]] -max_density $strip_density
 
 # Pins
 # Descriptors enter on the west edge, level with the flow-state banks, and dequeued words and

@@ -5,4 +5,6 @@
 # overflowed beside the north row of overflow banks.
 set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.25
+# Above M3 only 10% is held back. At 25%, clock leaves around the overflow strip detoured onto
+# M2 and M3 at up to five times their box, and the tree's insertion grew by 200 ps (run 014).
+set_global_routing_layer_adjustment M4-M7 0.10
