@@ -362,9 +362,9 @@ area). The data flows west to east in three bands.
 - West: the ingress at the west pins, the four flow-state banks in a
   column pair with their pin edges facing the rank unit between them.
 - Middle: the eight overflow banks in two rows of four along the north
-  and south edges, pin edges facing the channel that leads to the insert
-  register and the array's tail, with the overflow control and refill
-  buffer between the rows.
+  and south edges, with the overflow control and refill buffer in the
+  strip between the rows. In each row the banks stand in facing pairs,
+  so two banks share one pin channel that leads down into the strip.
 - East: the sorted array alone, a bit-sliced datapath with its tail
   block at the west end and its head block against the east edge beside
   ``out_*`` and ``credit``.
@@ -380,6 +380,13 @@ the middle band sized for 50%), and the array band routed clean with
 room to spare. The floorplan script computes the bands from the netlist,
 so the SRAMs' x positions follow the band widths inside the frozen
 outline.
+
+The strip between the overflow rows holds the chunk link table (896
+flops) and its read multiplexers, about 31 pins per square micron where
+run 013 placed it at 65% density. Its wiring needs more room than its
+cells, so a partial placement blockage holds the strip to 75% of the
+density elsewhere. Run 016 compares the layouts at global placement and
+global routing.
 
 RTL freeze
 ----------
