@@ -104,7 +104,8 @@ in the specification, and the testbench run (``+test=NAME`` of
      - Estimates per ``DEPTH``; the floorplan is computed for the chosen
        ``DEPTH`` from the synthesized area.
      - Trial synthesis at 64 and 48 (run 001): 48 is nearest the planned
-       size, which is corrected to about 59,000 cells
+       size, which is corrected to about 67,000 cells for the current
+       RTL (run 013's synthesis, the specification's Size section)
    * - R11
      - ``out_ready`` feeding the whole array's dequeue in the same cycle
        either halves the dequeue rate or crosses the array with about

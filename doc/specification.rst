@@ -9,7 +9,8 @@ smallest rank when the egress pipe grants a credit. Configuration writes
 and reads share the descriptor input, and read replies share the output.
 
 The block is one flat level in ASAP7 at 900 MHz (1.111 ns), with about
-59,000 standard cells and twelve 128x64 1R1W SRAMs (``fakeregfile_128x64``).
+67,000 standard cells at synthesis and twelve 128x64 1R1W SRAMs
+(``fakeregfile_128x64``).
 What is seen at the ports and registers is specified in
 :doc:`interface`. This document is the plan behind it: how the block
 works, its pipeline, floorplan, clocking and power, and where its main
@@ -46,12 +47,9 @@ Credit counter                8 bits, saturating at 255
 ============================  =========================================
 
 ``DEPTH`` is a parameter of the top (48 to 96 in steps of 8), set from the
-first synthesis so that the block comes nearest its planned 50,000 cells.
-That synthesis (run 001) gave 66,646 cells at 64 and 58,647 at 48, buffers
-and ties aside: each block of eight places costs about 4,000 cells, and
-the overflow unit alone about 21,000, most of them the flip-flops of its
-chunk lists. Even the smallest accepted depth is above 50,000, so
-``DEPTH`` is 48 and the planned size is corrected to about 59,000 cells.
+first synthesis so that the block comes nearest the 50,000 cells it was
+first planned at. Even the smallest accepted depth is well above that, so
+``DEPTH`` is 48 (see Size).
 
 Units
 -----
@@ -75,6 +73,74 @@ Module                 Job
 ``pifo_sram_128x64``   wrapper of ``fakeregfile_128x64``
 ``pifo_clock_gate``    wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
 =====================  ===========================================================
+
+Size
+----
+
+The planned size is about 67,000 standard cells at synthesis with
+``DEPTH`` = 48, and about 78,000 once placed with its clock tree. The
+first synthesis (run 001) showed that no accepted depth comes near the
+50,000 first planned: 58,647 cells at 48, buffers and ties aside, and
+about 4,000 more for every further block of eight places. The RTL has
+since gained the rank classes, the counter stop and the order of equal
+ranks at the refill buffer (R16 to R18 and R20 in the design review).
+Run 013's synthesis of the current RTL (commit 022e80c, netlist
+``1_2_yosys.v``) has 67,425 standard cells besides the twelve SRAMs, or
+60,146 with its 7,274 buffers and 5 tie cells left out, as the plan
+counted them.
+
+=============================  ======  ======  =====  =======  ======  ==========
+Unit                           Cells   Flops   ICGs   Buffers  Logic   Area (um2)
+=============================  ======  ======  =====  =======  ======  ==========
+``pifo_ingress``                  499     132      1       19     347        70.6
+``pifo_flow_state``             2,756     203      1      399   2,153       289.7
+``pifo_rank``                   3,816     305      2      305   3,204       447.6
+``pifo_config``                 1,168     166      0       74     928       146.9
+``pifo_insert``                 6,483     398      4      677   5,404       750.3
+``pifo_array`` (own cells)      1,179     436      6       21     716       175.7
+``pifo_array_block`` 0 (head)   4,206     522      0      534   3,150       553.2
+``pifo_array_block`` 1 to 5    19,865   2,610      0    2,350  14,905     2,600.3
+``pifo_overflow``              25,100   2,383     44    2,698  19,975     3,012.0
+``pifo_egress``                 2,343     465      0      189   1,689       301.6
+top level                          10       0      0        8       2         0.7
+Total                          67,425   7,620     58    7,274  52,473     8,348.6
+=============================  ======  ======  =====  =======  ======  ==========
+
+Buffers are those that synthesis put in, which global placement removes.
+Logic counts every other gate, inverters and ties included. Each block
+holds eight places of 65 bits (the entry and its valid bit), and the
+array's own flip-flops are the five boundary registers, the spill
+register, the count and the counter-stop search. A place therefore costs
+about 497 cells inside its block, and 526 with its share of the rest.
+In the overflow unit, 896 of the flip-flops are the chunk links, 765 the
+registers of the 17 lists and 260 the calendar (base, floor, bucket
+gaps). Counting the gates by the registers they feed, the calendar's
+arithmetic takes about 7,800 of them, the list registers 5,800 and the
+chunk links with the free list 5,700.
+
+The count is above the plan mostly outside the array. The plan allowed
+5,000 to 8,000 cells for every unit but the array, and the overflow unit
+alone has 25,100. The shared pool of chunks that replaced fixed buckets
+(R4 in the design review) keeps its 128 links and the pointers of its 17
+lists in flip-flops, which are written and read through wide selects,
+and four 30-bit serial differences with variable shifts give the bucket
+gaps of a spill and a descriptor in every cycle. The array costs 526
+cells a place against the plan's 330, about 9,400 cells more at 48
+places. Counted by the registers they feed, 15,100 of its gates serve
+the four-way select of the 3,072 entry bits, about five a bit.
+
+Placement and the clock tree change the count but not the function. By
+the clock-tree stage run 013 had 78,277 cells. The floorplan removed 6
+unused gates and made the tie cells one for each tied pin (663, of them
+512 on SRAM inputs). Scan replaced the 7,620 flip-flops one for one,
+added no cell and took away the 8 ties of ``scan_out``. Global placement
+removed the synthesized buffers and added 133 port buffers, and repair
+at placement added 12,115 cells (4,196 buffers in fanout trees, 7,890
+for slew and capacitance, 29 for setup). The clock-tree stage added
+1,417 tree cells (839 buffers, 18 delay buffers and 560 dummy loads) and
+3,945 hold buffers, replaced the 137 buffers of the SRAM input chains by
+5, and its setup repair added 4. These counts are by instance name in
+run 013's ``3_place.odb`` and ``4_cts.odb`` and its stage logs.
 
 Pipeline
 --------
