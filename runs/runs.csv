@@ -39,4 +39,4 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 38,013-grid-and-second-repair.rst,base,second repair round,-6.2,-6.2,+4.0,,,,,4adc9cd (flow/pre_detail_route.tcl),"192 s; 68 buffers, 476 resized, 132 hold buffers; detailed routing then started"
 39,014-clock-routing-study.rst,base,clock tree and global route study,,,,0,,,,copies of run 013's databases,"M4-M7 held back by 10% and CTS buffers 30 um apart: clock 396.9 ps at most, skew 93.8 ps at global routing (flow settings: 616.6 ps, 272.6 ps)"
 40,015-strip-blockage.rst,base,global placement (study),,,,,,,,df272b0 + a 50% partial blockage over the overflow strip (not committed),"strip 24 to 30% per 10 um bin (55% in run 013); wire length +8%"
-019,019-egress-placement.rst,base,measurement on the clock-tree database; global placement trials,,,,,,,,"run 013's databases (RTL 022e80c); trials in a scratch folder, not committed","1,585 of 2,704 egress cells in the middle band (reply queue, credit counter, control at x 146-152 um); out_ready to skid entries 56.5 ps; port registers fixed at their pins: wire 328,740 -> 319,249 um, 1,658 egress cells in the strip; a strip region diverged (GPL-0305)"
+41,020-egress-placement.rst,base,measurement on the clock-tree database; global placement trials,,,,,,,,"run 013's databases (RTL 022e80c); trials in a scratch folder, not committed","1,585 of 2,704 egress cells in the middle band (reply queue, credit counter, control at x 146-152 um); out_ready to skid entries 56.5 ps; port registers fixed at their pins: wire 328,740 -> 319,249 um, 1,658 egress cells in the strip; a strip region diverged (GPL-0305)"

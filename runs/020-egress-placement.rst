@@ -1,4 +1,4 @@
-019: Where the egress stands, and its port registers held at the east pins
+020: Where the egress stands, and its port registers held at the east pins
 ==========================================================================
 
 The plan puts the egress at the east edge beside ``out_*`` and ``credit``. Run 013 (RTL
