@@ -39,3 +39,4 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 38,013-grid-and-second-repair.rst,base,second repair round,-6.2,-6.2,+4.0,,,,,4adc9cd (flow/pre_detail_route.tcl),"192 s; 68 buffers, 476 resized, 132 hold buffers; detailed routing then started"
 39,014-clock-routing-study.rst,base,clock tree and global route study,,,,0,,,,copies of run 013's databases,"M4-M7 held back by 10% and CTS buffers 30 um apart: clock 396.9 ps at most, skew 93.8 ps at global routing (flow settings: 616.6 ps, 272.6 ps)"
 40,015-strip-blockage.rst,base,global placement (study),,,,,,,,df272b0 + a 50% partial blockage over the overflow strip (not committed),"strip 24 to 30% per 10 um bin (55% in run 013); wire length +8%"
+018,018-b0-work-list.rst,base (run 008's final database),measurement with the B0 figures (no flow stage),-355.5,-3323.7,"-79.0 (FF, 10 ps uncertainty)",,,,,eco/b0_work_list.tcl on run 008 (RTL 85a107c),"96 FF hold endpoints below 0 (48 new), none in the array band; 8,857 data pins at 90-120 ps at SS on 1,421 nets (2,713 in the array band); 36 clock pins at 91-119 ps"
