@@ -207,3 +207,6 @@ ci-floorplan: globalplace
 
 clean:
 	rm -rf $(WORK)
+
+# B0 and the hand-off views
+include eco/b0.mk

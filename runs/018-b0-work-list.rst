@@ -7,7 +7,9 @@ database there is, run 008's (RTL 85a107c, flow 1d87035), and where that work li
 
 ``eco/b0_work_list.tcl`` ran in OpenROAD through the flow's ``run`` target at 4 threads (1.7 GB,
 about a minute a corner) on the database that run 008's whole sign-off run exported, with that
-run's extracted SPEF for each corner. The constraints were A0's (``constraints/func.sdc`` and
+run's extracted SPEF for each corner. ``make b0-work-list``, pointed at that sign-off folder and
+run 008's floorplan log (``B0_WORK_SIGNOFF``, ``B0_WORK_LOG``), repeats the functional-mode runs
+at both corners and gave the same figures. The constraints were A0's (``constraints/func.sdc`` and
 ``shift.sdc``) sourced unchanged, followed by ``set_clock_uncertainty -hold 10`` and
 ``set_max_transition 90 [current_design]``. The band edges are the ones that run 008's floorplan
 logged (FLW-0705): west to x = 46.656 um, middle to 139.536 um, array to 220.752 um, egress

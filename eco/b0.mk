@@ -1,0 +1,84 @@
+# B0: the aging guidance's hold uncertainty and transition limit, as an ECO on A0's routed database
+
+# A0's final database is the routed flow's, or its timing ECO's (make b0 B0_FROM=base_eco).
+B0_FROM    ?= $(VARIANT)
+B0_VARIANT := $(B0_FROM)_b0
+A0_RESULTS := $(WORK)/results/asap7/lanner_pifo/$(B0_FROM)
+B0_RESULTS := $(WORK)/results/asap7/lanner_pifo/$(B0_VARIANT)
+B0_LOGS    := $(WORK)/logs/asap7/lanner_pifo/$(B0_VARIANT)
+B0_REPORTS := $(WORK)/reports/asap7/lanner_pifo/$(B0_VARIANT)
+
+B0_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(B0_VARIANT) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(if $(DEPTH),DEPTH=$(DEPTH))
+
+# Margins of the ECO stage over B0's own figures. B0's SDC already holds 10 ps of hold
+# uncertainty, and the stage reads the extracted SPEF at both corners, so 5 ps of hold margin
+# covers the gap to sign-off's extraction without buffering the array's short paths.
+B0_SETUP_MARGIN = 10
+B0_HOLD_MARGIN  = 5
+
+B0_INPUTS = eco/b0.mk eco/b0.tcl constraints/b0_func.sdc constraints/func.sdc \
+	flow/eco.tcl flow/eco.mk flow/pre_global_route.tcl
+
+.PHONY: b0 b0-signoff b0-check-macros-grid b0-check-scan b0-check-layout b0-work-list
+
+# The database is copied into the variant's folder, B0's constraints are written beside it,
+# and the ECO stage repairs and reroutes as it does for A0. ORFS then makes the final stage
+# and the GDS from the repaired database.
+b0: $(if $(filter $(ECO_VARIANT),$(B0_FROM)),eco,final)
+	@mkdir -p $(B0_RESULTS)
+	@set -e; \
+	stamp=$$( { sha256sum $(A0_RESULTS)/6_final.odb $(B0_INPUTS); \
+	            echo "$(B0_SETUP_MARGIN) $(B0_HOLD_MARGIN)"; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(B0_RESULTS)/b0.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "b0: inputs unchanged, results kept"; \
+	else \
+	    rm -rf $(B0_RESULTS)/* $(B0_LOGS) $(B0_REPORTS); \
+	    for suffix in odb spef; do \
+	        cp $(A0_RESULTS)/6_final.$$suffix $(B0_RESULTS)/6_0_routed.$$suffix; \
+	    done; \
+	    $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/eco/b0.tcl RUN_LOG_NAME_STEM=7_0_b0_constraints; \
+	    LANNER_ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) LANNER_ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
+	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco; \
+	    $(B0_ORFS) do-6_report do-gds; \
+	    echo $$stamp > $(B0_RESULTS)/b0.stamp; \
+	fi
+
+# Sign-off of B0: the command with its own configuration, and the project's checks on B0's
+# database. Every one of them runs, and the target fails if any failed.
+b0-signoff: b0
+	@status=0; \
+	signoff run signoff/lanner_pifo_b0.toml -D a0=$(B0_FROM) -D b0=$(B0_VARIANT) || status=1; \
+	for check in b0-check-macros-grid b0-check-scan b0-check-layout; do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# SRAM places and supply wires, which [frozen] does not cover
+b0-check-macros-grid:
+	LANNER_START=$(A0_RESULTS)/6_final.odb LANNER_FINAL=$(B0_RESULTS)/6_final.odb \
+	    openroad -no_init -no_splash -threads 1 -exit eco/check_macros_grid.tcl
+
+b0-check-scan:
+	python3 tests/scan/scan_shift.py $(B0_RESULTS)/6_final.odb --build $(WORK)/scan_check/$(B0_VARIANT)
+
+b0-check-layout:
+	LANNER_ODB=$(B0_RESULTS)/6_final.odb LANNER_SPEF=$(B0_RESULTS)/6_final.spef \
+	    $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/check_layout.tcl RUN_LOG_NAME_STEM=check_layout
+
+# Work list: what B0's figures add on a routed database, timed with sign-off's layout and
+# parasitics (its layout/ and parasitics/ folders) and the band edges of the floorplan log
+B0_WORK_SIGNOFF  ?= $(WORK)/signoff/lanner_pifo
+B0_WORK_LOG      ?= $(LOGS)/2_1_floorplan.log
+b0-work-list:
+	@set -e; \
+	bands="$$(awk '/FLW-0705/ { print $$9 }' $(B0_WORK_LOG) | head -3 | tr '\n' ' ')"; \
+	[ "$$(echo $$bands | wc -w)" -eq 3 ] || { echo "b0-work-list: no band edges in $(B0_WORK_LOG)"; exit 1; }; \
+	for corner in slow fast; do \
+	    spef=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+	    LANNER_ODB=$(B0_WORK_SIGNOFF)/layout/final.odb LANNER_SPEF=$(B0_WORK_SIGNOFF)/parasitics/$$spef.spef \
+	    LANNER_SDC=$(ROOT)/constraints/b0_func.sdc LANNER_CORNER=$$corner LANNER_BANDS="$$bands" \
+	    LANNER_OUT=$(WORK)/b0_work_list/$$spef \
+	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/eco/b0_work_list.tcl RUN_LOG_NAME_STEM=b0_work_list_$$spef; \
+	done
