@@ -208,5 +208,5 @@ ci-floorplan: globalplace
 clean:
 	rm -rf $(WORK)
 
-# B0 and the hand-off views
 include eco/b0.mk
+include flow/views.mk

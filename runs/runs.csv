@@ -40,3 +40,4 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 39,014-clock-routing-study.rst,base,clock tree and global route study,,,,0,,,,copies of run 013's databases,"M4-M7 held back by 10% and CTS buffers 30 um apart: clock 396.9 ps at most, skew 93.8 ps at global routing (flow settings: 616.6 ps, 272.6 ps)"
 40,015-strip-blockage.rst,base,global placement (study),,,,,,,,df272b0 + a 50% partial blockage over the overflow strip (not committed),"strip 24 to 30% per 10 um bin (55% in run 013); wire length +8%"
 018,018-b0-work-list.rst,base (run 008's final database),measurement with the B0 figures (no flow stage),-355.5,-3323.7,"-79.0 (FF, 10 ps uncertainty)",,,,,eco/b0_work_list.tcl on run 008 (RTL 85a107c),"96 FF hold endpoints below 0 (48 new), none in the array band; 8,857 data pins at 90-120 ps at SS on 1,421 nets (2,713 in the array band); 36 clock pins at 91-119 ps"
+019,019-b0-checks.rst,base (run 008's final database),"B0 checks without a B0 database, and A0's views (no flow stage)",,,,,,,,eco/check_macros_grid.tcl and flow/views.tcl on run 008 (RTL 85a107c),"the SRAM and grid comparison passes on the database against itself and fails with one M7 strap or one SRAM moved; signoff validate, lock and --early pass on lanner_pifo_b0; A0's views built in 4.5 min"
