@@ -57,6 +57,15 @@ electrical read. The configuration as committed then ran ``--early`` on the same
 judge, with one note that ``design.json`` names ``constraints/func.sdc`` as the flow's SDC.
 No other check ran.
 
+B0's constraints on a routed database
+-------------------------------------
+
+``eco/b0.tcl``, the first step of ``make b0``, ran once through the flow's ``run`` target on a
+scratch copy of run 008's final database, its SDC and SPEF (variant ``b0_trial``, 4 threads,
+136 s, 2.6 GB). It wrote ``6_0_routed.sdc`` with 10 ps of hold uncertainty, 90 ps on the design
+and on the clock, and the false path from ``scan_en``, and with both corners loaded it read
+setup -355.52 ps and hold -79.02 ps, as run 018 did. The ECO stage did not run after it.
+
 Views on run 008's database
 ---------------------------
 
