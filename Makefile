@@ -207,3 +207,6 @@ ci-floorplan: globalplace
 
 clean:
 	rm -rf $(WORK)
+
+include eco/b0.mk
+include flow/views.mk
