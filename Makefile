@@ -135,7 +135,7 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 eco: final
 	@mkdir -p $(ECO_RESULTS)
 	@set -e; \
-	stamp=$$( { cat $(RESULTS)/final.stamp; sha256sum flow/eco.tcl flow/eco.mk flow/pre_global_route.tcl; } | sha256sum | cut -d' ' -f1 ); \
+	stamp=$$( { cat $(RESULTS)/final.stamp; sha256sum flow/eco*.tcl flow/eco.mk flow/pre_global_route.tcl; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "eco: inputs unchanged, results kept"; \
 	else \

@@ -1,0 +1,48 @@
+# Routed database opened for an ECO: fill removed, extracted parasitics read, cells and nets recorded
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Fill cells go first: removing them after the estimate leaves the estimator with edits it
+# has not seen, and the repair then stops (EST-0104).
+remove_fillers
+
+# Parasitics
+# Nets that the edits change are estimated from placement. Every other net keeps its extracted
+# values, which are read after the estimate so that they replace it.
+estimate_parasitics -placement
+read_spef -corner slow $::env(LANNER_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(LANNER_ECO_SPEF_FAST)
+puts "eco: before the edits"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Cells and nets before the edits
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+
+set eco_cells {}
+foreach inst [$block getInsts] {
+    dict set eco_cells [$inst getName] \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set eco_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set eco_nets [$net getName] [net_pins $net]
+}
+
+# Incremental global routing
+# Every net keeps its guides. The router marks the nets that the edits touch and routes only
+# those when the increment ends.
+source $::env(FASTROUTE_TCL)
+source $::env(LANNER_FLOW)/pre_global_route.tcl
+global_route -start_incremental
