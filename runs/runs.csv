@@ -39,3 +39,4 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 38,013-grid-and-second-repair.rst,base,second repair round,-6.2,-6.2,+4.0,,,,,4adc9cd (flow/pre_detail_route.tcl),"192 s; 68 buffers, 476 resized, 132 hold buffers; detailed routing then started"
 39,014-clock-routing-study.rst,base,clock tree and global route study,,,,0,,,,copies of run 013's databases,"M4-M7 held back by 10% and CTS buffers 30 um apart: clock 396.9 ps at most, skew 93.8 ps at global routing (flow settings: 616.6 ps, 272.6 ps)"
 40,015-strip-blockage.rst,base,global placement (study),,,,,,,,df272b0 + a 50% partial blockage over the overflow strip (not committed),"strip 24 to 30% per 10 um bin (55% in run 013); wire length +8%"
+41,017-eco-incremental.rst,base_eco,timing ECO on the routed database (stopped in the first detailed-route iteration),+10.1 (placement estimate on changed nets),0,+10.0,57 (increment only),,,,7f4d2a9 on run 008's routed database,"403 cells added, 2 removed, 181 resized (92 VT swaps kept in place), 59 existing cells moved (0.06%); 1053 nets rerouted, 851 with new guides; first iteration 14.2 GB at 10%, stopped at 16.3 GB for memory"
