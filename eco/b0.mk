@@ -18,8 +18,12 @@ B0_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 B0_SETUP_MARGIN = 10
 B0_HOLD_MARGIN  = 5
 
+# A0's own extraction, or sign-off's at each corner where it is given
+B0_SPEF_SLOW ?= $(B0_RESULTS)/6_0_routed.spef
+B0_SPEF_FAST ?= $(B0_RESULTS)/6_0_routed.spef
+
 B0_INPUTS = eco/b0.mk eco/b0.tcl constraints/b0_func.sdc constraints/func.sdc \
-	flow/eco.tcl flow/eco.mk flow/pre_global_route.tcl
+	flow/eco*.tcl flow/eco.mk flow/pre_global_route.tcl
 
 .PHONY: b0 b0-signoff b0-check-macros-grid b0-check-scan b0-check-layout b0-work-list
 
@@ -40,6 +44,7 @@ b0: $(if $(filter $(ECO_VARIANT),$(B0_FROM)),eco,final)
 	    done; \
 	    $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/eco/b0.tcl RUN_LOG_NAME_STEM=7_0_b0_constraints; \
 	    LANNER_ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) LANNER_ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
+	    LANNER_ECO_SPEF_SLOW=$(B0_SPEF_SLOW) LANNER_ECO_SPEF_FAST=$(B0_SPEF_FAST) \
 	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco; \
 	    $(B0_ORFS) do-6_report do-gds; \
 	    echo $$stamp > $(B0_RESULTS)/b0.stamp; \
