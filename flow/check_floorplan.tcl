@@ -283,15 +283,51 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# The routed wires are read from the DEF that the final stage writes beside the database, since
+# this OpenROAD gives no Tcl access to a wire's shapes.
+set routed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-            lappend faults "layers: net [$net getName] is routed on [[$shape getTechLayer] getName]"
-            break
+}
+if {$routed} {
+    set def_file [file rootname $::env(LANNER_ODB)].def
+    if {![file readable $def_file]} {
+        lappend faults "layers: the database is routed and $def_file, to read its wires from, is missing"
+    } else {
+        set def [open $def_file]
+        set in_nets 0
+        set segments 0
+        set high_nets {}
+        while {[gets $def line] >= 0} {
+            if {!$in_nets} {
+                set in_nets [regexp {^NETS\s} $line]
+                continue
+            }
+            if {[string match "END NETS*" $line]} {
+                break
+            }
+            if {[regexp {^\s*-\s+(\S+)} $line -> net_name]} {
+                continue
+            }
+            if {[regexp {(?:ROUTED|NEW)\s+(\S+)} $line -> layer_name]} {
+                incr segments
+                set layer [[ord::get_db_tech] findLayer $layer_name]
+                if {$layer eq "NULL" || [$layer getRoutingLevel] > 7} {
+                    dict set high_nets $net_name $layer_name
+                }
+            }
         }
+        close $def
+        if {$segments == 0} {
+            lappend faults "layers: no routed segment was read from $def_file"
+        }
+        dict for {net_name layer_name} $high_nets {
+            lappend faults "layers: net $net_name is routed on $layer_name"
+        }
+        puts "layers: $segments routed segments read from the DEF"
     }
 }
 

@@ -2,7 +2,7 @@
 
 # Margins over the extracted slack, at SS for setup and at SS and FF for hold
 export LANNER_ECO_SETUP_MARGIN = 10
-export LANNER_ECO_HOLD_MARGIN  = 10
+export LANNER_ECO_HOLD_MARGIN  = 5
 
 # Extracted parasitics of the routed database at each corner. The routed stage writes one SPEF,
 # so both corners read it unless sign-off's own extraction is given.

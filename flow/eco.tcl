@@ -6,7 +6,10 @@ source $::env(LANNER_FLOW)/eco_start.tcl
 # Slew, capacitance and fanout first: the long nets that miss setup also break the SDC's slew
 # limit, and buffering them changes the paths that timing repair then sees.
 repair_design -max_utilization 70
+# Buffer removal and gate cloning move existing loads onto other nets, whose old routes the
+# incremental global router then can't find (GRT-0703 on run 016's database).
 repair_timing -setup -setup_margin $::env(LANNER_ECO_SETUP_MARGIN) -skip_last_gasp \
+    -skip_buffer_removal -skip_gate_cloning \
     -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $::env(LANNER_ECO_HOLD_MARGIN) -max_utilization 70
 
