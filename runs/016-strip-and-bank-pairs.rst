@@ -91,3 +91,62 @@ The tree's own insertion and skew still miss the plan's 300 ps and 30 ps. A tree
 buffers (BUFx12_ASAP7_75t_SL, the rest as run 016) was built from run 016's placed database in
 a study of its own: 353.9 ps at most and 304.2 ps mean, with 81.6 ps of skew (63.4 ps among the
 flops), setup -14.8 ps after the tree. It is not in the flow.
+
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing ended with no marker after 17 iterations in 1 h 42 min at 12 threads (32.2 GB
+at most), against 3 h 36 min and 32 iterations in run 008. From the fifth iteration on, every
+marker lay in one 20 um square, x 60 to 80 um and y 80 to 100 um, the pin channel that the
+usage map had marked:
+
+========== ======== ======== ======== ======== ======== ======== ====== ======
+iteration  0        1        2        3        4        5        10     16
+========== ======== ======== ======== ======== ======== ======== ====== ======
+run 013    41,202   13,076   12,645   3,599    2,657    1,963    (stopped)
+run 016    34,099   8,899    7,911    1,012    403      249      22     0
+========== ======== ======== ======== ======== ======== ======== ====== ======
+
+The routed wire is 583.8 mm with 919,308 vias (run 008: 615.2 mm, 1,017,329). The final
+report gives -9.06 ps of setup (TNS -19.66 ps) and no hold violation.
+
+The whole sign-off run (``signoff run signoff/lanner_pifo.toml -j 14 --record``, 14 min):
+
+.. code-block:: text
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 652 pins over; worst u_array/block[0].u_block/_3783_/A1 0.3996 ns (at most 0.12)
+            fail slew/func/TT: 39 pins over; ...
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.009065 ns (at least 0), u_overflow/queue_list_q[0][3]$_DFF_P_/QN
+                 to u_overflow/bank[4].u_sram/u_macro/waddr_in[5]; 4 of 16514 endpoints miss
+    FAIL  clocks       10 of 11 items passed
+            fail pending/*: nothing fails under the pending row lanner_pifo:clocks: remove the row
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row lanner_pifo:ir: remove the row
+    SIGNOFF FAIL lanner_pifo (not signed off): 24 passed; failed: ir, clocks; open: slack, electrical
+
+=========================== ============================== ==============================
+check                       run 008 (RTL 85a107c)          run 016
+=========================== ============================== ==============================
+setup at SS                 -355.6 ps, 131 endpoints       -9.1 ps, 4 endpoints
+hold at FF                  -74.0 ps, 48 endpoints         +3.6 ps
+data slew over 120 ps (SS)  959 pins, worst 516.8 ps       652 pins, worst 399.6 ps
+clock slew at TT (60 ps)    327.4 ps on 202 pins           55.6 ps, none over
+port skew at SS             passed                         28.1 ps (at most 55.6 ps)
+IR drop VDD / VSS (3%)      8.46% / 8.24%                  2.67% / 2.09%
+DRC, LVS, routing           pass                           pass
+power at TT (estimate)      102.77 mW                      101.34 mW
+=========================== ============================== ==============================
+
+IR drop and the clock now pass, so their pending rows are gone. The IR figure and the power
+rest on the SRAM's typical-only Liberty and the locked 2 mW per bank, and are estimates. The
+own checks on the final database: scan shift through all eight chains (952 and 953 flops),
+the four-state check, ``flow/check_layout.tcl`` (53.6% utilization, 23.7% SLVT, hold buffers
+2.86%, insertion 389.8 ps at most and skew 90.3 ps at SS with the flow's SPEF, both against
+the plan's aims) and the floorplan check (only the listed items open). The floorplan check's
+routing-layer test stopped on this OpenROAD, whose wires have no shape list in Tcl, and now
+reads the routes from the DEF beside the database. It was seen to fail on a copy of the DEF
+with one net moved to M8 and on a missing DEF.
+
+The remaining setup and slew misses are left to the timing ECO on this database.
