@@ -16,7 +16,7 @@ Outline and pins
 
 The die starts at (0, 0), and the core is 224.64 x 114.48 um from (2.16, 2.16). Every signal
 pin is a 0.024 x 0.084 um shape at the die edge. The positions below were read from run 008's
-database, and the LEF abstract gives the exact shapes.
+database (run 016 places them alike), and the LEF abstract gives the exact shapes.
 
 ==================  =====  =====  =====  =====================================================
 Port                Dir    Edge   Layer  Position (um)
@@ -58,8 +58,8 @@ Scan
 ----
 
 Every register is a scan flip-flop on one of eight chains: ``scan_in[i]`` feeds chain *i*, whose
-last flip-flop drives ``scan_out[i]``. Run 008's database has 8,167 flip-flops, so each chain
-holds 1,020 or 1,021. Each flip-flop's inverted output feeds the next scan input, so a chain's
+last flip-flop drives ``scan_out[i]``. Run 016's database has 7,620 flip-flops, so each chain
+holds 952 or 953. Each flip-flop's inverted output feeds the next scan input, so a chain's
 polarity depends on its length and on any inverters in it. ``make check-scan`` traces every
 chain of a database, prints each chain's length and polarity, and flushes it in simulation.
 
@@ -75,7 +75,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, and no power switch. Its pin
 straps of the grid, 1.6 um wide, running north to south over the whole core height, VDD and VSS
 alternating 1.6 um apart with each net repeating every 7.2 um. M8 carries straps of the same
 width and pitch east to west. Both layers belong to the chip's grid, so the chip continues them at
-the same pitch. Run 008's database still has the earlier grid, with M8 and M9 every 21.6 um.
+the same pitch.
 Below them the block has its own M7, M6 and M5 straps every 5.4 um, M1 and M2
 rails, and M5 straps over each SRAM.
 
