@@ -150,3 +150,44 @@ reads the routes from the DEF beside the database. It was seen to fail on a copy
 with one net moved to M8 and on a missing DEF.
 
 The remaining setup and slew misses are left to the timing ECO on this database.
+
+Timing ECO on the final database
+--------------------------------
+
+``make eco`` ran on run 016's final database with sign-off's SPEF at SS and FF
+(``LANNER_ECO_SPEF_SLOW``, ``LANNER_ECO_SPEF_FAST``), 12 threads. Its first attempt stopped in
+timing repair with GRT-0703: buffer removal moved loads onto nets whose old routes the
+incremental global router then could not find. The stage now repairs without buffer removal and
+gate cloning, and holds hold to 5 ps over the SDC's own 5 ps of uncertainty.
+
+.. code-block:: text
+
+    eco: before the edits     worst slack max -9.06, min 3.57, tns max -19.66
+    [INFO RSZ-0034] Found 139 slew violations.   (196 buffers in 139 nets, 47 resized)
+    repair_timing -setup:     -9.06 -> +11.11 ps (4 buffers, 12 resized, 3 pin swaps)
+    repair_timing -hold:      2 endpoints, 2 hold buffers, +5.42 ps
+    eco: cells added 202, removed 0, resized 58 (10 kept their footprint)
+    eco: cells moved 18 of 84169 placed (0.02%)
+    eco: nets rerouted 498
+
+The stage's slack before the edits equals sign-off's (-9.065 ps and +3.566 ps), so it reads the
+same parasitics. Its detailed route did not finish inside the session:
+
+============ ================================== ===========================================
+attempt      markers by iteration               end
+============ ================================== ===========================================
+1            3,182                              DRT-1231 on the SE pin of
+                                                ``u_overflow/bucket[12].size_q[2]``
+2            6,372, 3,972                       DRT-1231 on the SE pin of
+                                                ``u_overflow/bucket[9].single_q``
+3            7,137, 4,736, ...                  stopped with the session
+============ ================================== ===========================================
+
+Each restart destroys the wire of the net named by DRT-1231 (both were scan-enable branches
+of flops the ECO did not touch) and routes again. Every first iteration takes 11 to 14 minutes
+and 28 to 32 GB at 12 threads, since the router visits every tile of the die. The markers are
+many because the incremental global route places the 498 new guides without counting the
+existing wires, so they cross regions that are already full. The next attempt should give the
+changed nets' guides the existing usage (a global route of all nets with the untouched nets'
+guides kept), or route only the changed nets' guide regions, before the ECO closes setup and
+slew on this database.
