@@ -43,3 +43,9 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 42,018-b0-work-list.rst,base (run 008's final database),measurement with the B0 figures (no flow stage),-355.5,-3323.7,"-79.0 (FF, 10 ps uncertainty)",,,,,eco/b0_work_list.tcl on run 008 (RTL 85a107c),"96 FF hold endpoints below 0 (48 new), none in the array band; 8,857 data pins at 90-120 ps at SS on 1,421 nets (2,713 in the array band); 36 clock pins at 91-119 ps"
 43,019-b0-checks.rst,base (run 008's final database),"B0 checks without a B0 database, and A0's views (no flow stage)",,,,,,,,eco/check_macros_grid.tcl and flow/views.tcl on run 008 (RTL 85a107c),"the SRAM and grid comparison passes on the database against itself and fails with one M7 strap or one SRAM moved; signoff validate, lock and --early pass on lanner_pifo_b0; A0's views built in 4.5 min"
 44,017-eco-incremental.rst,base_eco,timing ECO on the routed database (stopped in the first detailed-route iteration),+10.1 (placement estimate on changed nets),0,+10.0,57 (increment only),,,,7f4d2a9 on run 008's routed database,"403 cells added, 2 removed, 181 resized (92 VT swaps kept in place), 59 existing cells moved (0.06%); 1053 nets rerouted, 851 with new guides; first iteration 14.2 GB at 10%, stopped at 16.3 GB for memory"
+45,016-strip-and-bank-pairs.rst,base,global placement and global route (study),,,,0,,,,"01a7bd3's floorplan, env switches in a study checkout","variant b (facing pairs, strip at 75%): strip 38 to 45% per bin, HPWL 339.5 mm, global-route wire 597.3 mm (run 013: 326.2 and 569.3 mm); variant a (strip only): 353.6 and 617.3 mm"
+46,016-strip-and-bank-pairs.rst,base,clock tree,-11.0,-279.8,+14.4 (15 ps margin),,,10325.8,78687,01a7bd3 (RTL 022e80c),"placement parasitics; insertion 410.6 ps at most, skew 100.2 ps; SLVT 23.2%, hold buffers 2.70%"
+47,016-strip-and-bank-pairs.rst,base,global route,-9.0,,+3.1,0,,10406.8,79575,01a7bd3,"13 min; 722.4 mm; insertion 424.1 ps, skew 98.7 ps with global routes; second round before detailed routing +1.8 ps setup"
+48,016-strip-and-bank-pairs.rst,base,final,-9.06,-19.66,0 violations,,0,10407.2,79581,01a7bd3,"no router marker after 17 iterations (1 h 42 min, 32.2 GB); 583.8 mm, 919,308 vias"
+49,016-strip-and-bank-pairs.rst,base,whole sign-off run,-9.1,-19.7,+3.6,,0,10407,,5d6fb35 (flow 01a7bd3),"SIGNOFF FAIL: 24 passed; ir and clocks pass (pending rows removed); slack and electrical open (652 slew pins at SS); IR 2.67%/2.09%; 101.34 mW"
+50,016-strip-and-bank-pairs.rst,base_eco,timing ECO (detailed route unfinished),+11.1,,+5.4,,,,,9c668b4,"repair on sign-off's SPEF: 202 cells added, 58 resized, 18 moved (0.02%), 498 nets to route; detailed route restarted twice on DRT-1231, 4,736 markers at the session's end"
