@@ -119,7 +119,7 @@ at every corner, with 10% of derate on each side, and it has no layout: the bloc
 the twelve SRAMs as empty cells of that name, and the chip takes their layout from the memory's
 own views. Everything that passes through an SRAM therefore rests on the typical view and is an
 estimate: the read address path from ``in_data``, the read data into the flow-state and overflow
-registers, hold at the SRAM inputs, the block's power (83.7 mW of the 102.8 mW in run 008 are the
+registers, hold at the SRAM inputs, the block's power (83.7 mW of the 101.3 mW in run 016 are the
 SRAMs'), and its IR drop. The Liberty views are written with the derates set aside, so their arcs
 through an SRAM carry its typical delays alone.
 
@@ -155,34 +155,31 @@ layout, so their port delays name the register at the clock's mean arrival as re
 Open items
 ----------
 
-A0 is not signed off, and B0 has not been built. The figures below come from the run records,
-named in each row. Run 008 is the last database that was routed and read by a whole sign-off
-run, from the RTL frozen at commit 85a107c. The current RTL (rank classes and the order of equal ranks) and
-flow have not reached a routed database yet, so every figure will change.
+A0 is not signed off, and B0 has not been built on a current A0 database. The figures below
+come from the run records, named in each row. Run 016 is the current RTL and flow, routed and
+read by a whole sign-off run (commit 5d6fb35).
 
 ==============================  =====================  ============================================  ======
 Item                            Requirement            Figure                                        Run
 ==============================  =====================  ============================================  ======
-setup at SS                     0 ps                   -355.6 ps on 131 of 17,609 endpoints,         008
-                                                       all in the overflow control
-hold at FF                      0 ps                   -74.0 ps on 48 endpoints, 47 of them scan     008,
-                                                       inputs of the overflow unit, in both modes    018
-data transition at SS           120 ps                 959 pins over, the worst 516.8 ps             008
-clock transition at TT          60 ps (sign-off)       327.4 ps on 202 overflow clock pins           008
-static IR drop                  3% per rail            8.46% on VDD and 8.24% on VSS; the present    008,
-                                                       grid estimates 2.52% and 2.49%                013
-clock insertion and skew at SS  300 ps and 30 ps       577.3 ps at most and 262.3 ps of skew         008
+setup at SS                     0 ps                   -9.1 ps on 4 of 16,514 endpoints, in the      016
+                                                       overflow's write address path
+data transition at SS           120 ps                 652 pins over, the worst 399.6 ps              016
+clock insertion and skew at SS  300 ps and 30 ps       389.8 ps at most and 90.3 ps of skew          016
                                 (aims)
-size                            about 50,000 cells     71,574 cells in the synthesized netlist       008
+size                            about 50,000 cells     67,425 cells in the synthesized netlist       016
 B0 hold at FF, 10 ps            0 ps                   96 endpoints below 0, the worst -79.0 ps,     018
                                                        on run 008's database before any ECO
 B0 data transition at SS        90 ps                  8,857 pins between 90 and 120 ps on 1,421     018
                                                        nets, on run 008's database before any ECO
-clock pins from 90 to 120 ps    90 ps                  36 pins at SS, which A0's SDC holds to        018
-                                                       120 ps and B0 may not change
-views of B0                     built                  not built; A0's built from run 008's          019
-                                                       database in 4.5 min
+clock pins from 90 to 120 ps    90 ps                  36 pins at SS on run 008's database, which    018
+                                                       A0's SDC holds to 120 ps
+views of B0                     built                  not built; A0's built from run 016's          016
+                                                       database in 5.4 min
 ==============================  =====================  ============================================  ======
 
-The power figure (102.8 mW at TT at the sustained workload, run 008) and every SRAM figure are
+Hold (+3.6 ps), the clock's transition (55.6 ps at TT) and port skew (28.1 ps), static IR drop
+(2.67% on VDD and 2.09% on VSS), DRC and LVS pass on run 016's database.
+
+The power figure (101.3 mW at TT at the sustained workload, run 016) and every SRAM figure are
 estimates, for the reason given above.
