@@ -130,3 +130,27 @@ SS and FF). These figures are of run 008's database and RTL. A0's next database 
 the RTL with rank classes) will move them, and the list should be measured again on it before
 B0 runs. The SRAMs' timing rests on their typical-only Liberty, derated by 10%, so the figures on
 SRAM pins are estimates (none of the 96 hold endpoints is an SRAM pin).
+
+On run 016's database
+---------------------
+
+The same measurement (``make b0-work-list B0_WORK_SIGNOFF=...`` on the layout and SPEF of run
+016's whole sign-off run, B0's SDC, 2 threads, 2 min) on the current RTL and flow:
+
+================================================ ===================== =====================
+Item                                             run 008               run 016
+================================================ ===================== =====================
+FF hold endpoints below 0 ps (10 ps uncertainty) 96, worst -79.0 ps    1, worst -1.4 ps
+FF hold endpoints from 0 to 5 ps                 not counted           2
+SS data pins from 90 to 120 ps                   8,857 on 1,421 nets   12,610 on 1,813 nets
+... in the array / middle / west / egress        2,713 / 5,137 / 997   6,474 / 5,005 / 1,042
+                                                 / 10                  / 89
+SS data pins over 120 ps (A0's own misses)       959                   651
+clock pins over 90 ps at SS                      36                    0
+free area in the array band (BUFx2 slots)        5,115 um2             3,825.7 um2 (44,815)
+================================================ ===================== =====================
+
+With the current tree and hold repair, B0's hold work is a few endpoints. Its work is the data
+transition: about 1,800 nets to buffer or resize, half of their pins in the array band. The
+move budget (2% of A0's placed cells, about 1,600) therefore favours resizing in place and new
+buffers over moving cells.
