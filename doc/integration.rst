@@ -168,12 +168,10 @@ data transition at SS           120 ps                 652 pins over, the worst 
 clock insertion and skew at SS  300 ps and 30 ps       389.8 ps at most and 90.3 ps of skew          016
                                 (aims)
 size                            about 50,000 cells     67,425 cells in the synthesized netlist       016
-B0 hold at FF, 10 ps            0 ps                   96 endpoints below 0, the worst -79.0 ps,     018
-                                                       on run 008's database before any ECO
-B0 data transition at SS        90 ps                  8,857 pins between 90 and 120 ps on 1,421     018
-                                                       nets, on run 008's database before any ECO
-clock pins from 90 to 120 ps    90 ps                  36 pins at SS on run 008's database, which    018
-                                                       A0's SDC holds to 120 ps
+B0 hold at FF, 10 ps            0 ps                   1 endpoint below 0, -1.4 ps, on run 016's     018
+                                                       database before any ECO
+B0 data transition at SS        90 ps                  12,610 pins between 90 and 120 ps on 1,813    018
+                                                       nets, on run 016's database before any ECO
 views of B0                     built                  not built; A0's built from run 016's          016
                                                        database in 5.4 min
 ==============================  =====================  ============================================  ======

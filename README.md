@@ -64,8 +64,10 @@ level, so there is no flat timing across a hierarchy to check.
 
 B0, the revision for the updated aging guidance (10 ps of hold uncertainty, 90 ps of data
 transition), is a script on A0's routed database (`make b0`, configuration
-`signoff/lanner_pifo_b0.toml`). Its work list was measured on run 008's database (run 018), and
-it has not been built on a current A0 database yet. `doc/integration.rst` describes the block
+`signoff/lanner_pifo_b0.toml`). Its work list on run 016's database (run 018's record) is one hold
+endpoint at FF (-1.4 ps) and 12,610 data pins between 90 and 120 ps at SS on 1,813 nets. B0
+has not been built on a current A0 database yet, since the timing ECO that it runs has not
+finished a detailed route there. `doc/integration.rst` describes the block
 for chip integration and the views that `make views` builds.
 
 ## Layout of the repository
