@@ -150,12 +150,12 @@ eco: final
 	fi
 
 # Sign-off
-# The command judges the layout; the project's own checks cover what it doesn't measure. Every
-# one of them runs, and the target fails if any failed.
+# The command judges the layout; the project's own checks cover what it doesn't measure. B0 is
+# built and signed off after A0. Every one of them runs, and the target fails if any failed.
 signoff: final
 	@status=0; \
 	signoff run signoff/lanner_pifo.toml || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) b0-signoff; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
 	done; \
 	exit $$status
