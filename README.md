@@ -101,7 +101,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make eco` | the timing ECO on the routed database, into the flow variant `base_eco` (`signoff run ... -D layout=base_eco` judges it); it reads sign-off's SPEF when `LANNER_ECO_SPEF_SLOW` and `LANNER_ECO_SPEF_FAST` name it |
 | `make b0`, `make b0-signoff` | the B0 revision as an ECO on A0's final database (`B0_FROM=base_eco` starts from A0's timing ECO), and its sign-off with the B0 configuration and own checks |
 | `make views` | hand-off views of A0 and B0 into `build/views/` (see `doc/integration.rst`) |
-| `make signoff` | every stage from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | every stage from a clean checkout to GDS, then `signoff run` and the project's own checks, then B0 and its sign-off (`make b0-signoff`) |
 | `make check-scan`, `make check-xcheck`, `make check-layout`, `make check-floorplan-final` | one of the own checks, on the final database where it needs one |
 | `make power-sources` | writes the IR-drop feed points from the power grid into `signoff/power_sources.toml` |
 | `flow/routed_picture.tcl` | the routed-layout picture in `doc/layout.png` (`openroad -no_init -exit` with `LANNER_ODB` and `LANNER_PICTURE`) |
