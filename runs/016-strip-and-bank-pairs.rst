@@ -180,7 +180,7 @@ attempt      markers by iteration               end
                                                 ``u_overflow/bucket[12].size_q[2]``
 2            6,372, 3,972                       DRT-1231 on the SE pin of
                                                 ``u_overflow/bucket[9].single_q``
-3            7,137, 4,736, ...                  stopped with the session
+3            7,137, 4,736, 4,584, ...           stopped with the session
 ============ ================================== ===========================================
 
 Each restart destroys the wire of the net named by DRT-1231 (both were scan-enable branches

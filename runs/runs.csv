@@ -48,5 +48,5 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 47,016-strip-and-bank-pairs.rst,base,global route,-9.0,,+3.1,0,,10406.8,79575,01a7bd3,"13 min; 722.4 mm; insertion 424.1 ps, skew 98.7 ps with global routes; second round before detailed routing +1.8 ps setup"
 48,016-strip-and-bank-pairs.rst,base,final,-9.06,-19.66,0 violations,,0,10407.2,79581,01a7bd3,"no router marker after 17 iterations (1 h 42 min, 32.2 GB); 583.8 mm, 919,308 vias"
 49,016-strip-and-bank-pairs.rst,base,whole sign-off run,-9.1,-19.7,+3.6,,0,10407,,5d6fb35 (flow 01a7bd3),"SIGNOFF FAIL: 24 passed; ir and clocks pass (pending rows removed); slack and electrical open (652 slew pins at SS); IR 2.67%/2.09%; 101.34 mW"
-50,016-strip-and-bank-pairs.rst,base_eco,timing ECO (detailed route unfinished),+11.1,,+5.4,,,,,9c668b4,"repair on sign-off's SPEF: 202 cells added, 58 resized, 18 moved (0.02%), 498 nets to route; detailed route restarted twice on DRT-1231, 4,736 markers at the session's end"
+50,016-strip-and-bank-pairs.rst,base_eco,timing ECO (detailed route unfinished),+11.1,,+5.4,,,,,9c668b4,"repair on sign-off's SPEF: 202 cells added, 58 resized, 18 moved (0.02%), 498 nets to route; detailed route restarted twice on DRT-1231, 4,584 markers after the third iteration of its last attempt"
 51,018-b0-work-list.rst,base (run 016's final database),measurement with the B0 figures (no flow stage),-9.1,-19.7,"-1.4 (FF, 10 ps uncertainty)",,,,,cecf5b8 (eco/b0_work_list.tcl on run 016),"1 FF hold endpoint below 0 and 2 within 5 ps; 12,610 data pins at 90-120 ps at SS on 1,813 nets (6,474 in the array band); no clock pin over 90 ps"
