@@ -171,7 +171,7 @@ gate cloning, and holds hold to 5 ps over the SDC's own 5 ps of uncertainty.
     eco: nets rerouted 498
 
 The stage's slack before the edits equals sign-off's (-9.065 ps and +3.566 ps), so it reads the
-same parasitics. Its detailed route did not finish inside the session:
+same parasitics. Its detailed route did not finish:
 
 ============ ================================== ===========================================
 attempt      markers by iteration               end
@@ -180,7 +180,7 @@ attempt      markers by iteration               end
                                                 ``u_overflow/bucket[12].size_q[2]``
 2            6,372, 3,972                       DRT-1231 on the SE pin of
                                                 ``u_overflow/bucket[9].single_q``
-3            7,137, 4,736, 4,584, ...           stopped with the session
+3            7,137, 4,736, 4,584, ...           stopped unfinished
 ============ ================================== ===========================================
 
 Each restart destroys the wire of the net named by DRT-1231 (both were scan-enable branches
