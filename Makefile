@@ -71,12 +71,13 @@ INDEX_final       = 8
 from_stage = $(wordlist $(INDEX_$(1)),$(words $(STAGES)),$(STAGES))
 
 .NOTPARALLEL:
-.PHONY: all $(STAGES) eco signoff $(OWN_CHECKS) power-sources ci-flow ci-signoff ci-early ci-floorplan clean
+.PHONY: all $(STAGES) eco-parasitics eco-edit eco signoff $(OWN_CHECKS) power-sources ci-flow ci-signoff ci-early ci-floorplan clean
 
 all: place
 
 # A stage runs again when the hash of its inputs, the previous stage's hash and the settings
-# differs from the one stored beside its results. A rerun first deletes the results of the
+# differs from the one stored beside its results. The settings are hashed with the checkout's
+# and the build's paths taken out, so a new checkout of the same files keeps the results. A rerun first deletes the results of the
 # stage and of every later one, so nothing downstream is left from older inputs. A lock keeps
 # a second make out of the same results while a stage runs.
 # $(1) stage, $(2) previous stage, $(3) ORFS targets
@@ -86,7 +87,8 @@ define run_stage
 	exec 9> $(RESULTS)/.lock; \
 	flock -n 9 || { echo "$(1): another flow is running in $(RESULTS)"; exit 1; }; \
 	stamp=$$( { $(if $(2),cat $(RESULTS)/$(2).stamp;) sha256sum $(INPUTS_$(1)); \
-	            $(if $(VARIABLES_$(1)),$(ORFS) $(addprefix print-,$(VARIABLES_$(1)));) \
+	            $(if $(VARIABLES_$(1)),$(ORFS) $(addprefix print-,$(VARIABLES_$(1))) \
+	                | sed -e 's|$(ROOT)|<root>|g' -e 's|$(WORK)|<work>|g';) \
 	            echo "$(VARIANT) $(DEPTH)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(RESULTS)/$(1).stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "$(1): inputs unchanged, results kept"; \
@@ -132,36 +134,77 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(if $(DEPTH),DEPTH=$(DEPTH))
 
-eco: final
+# Sign-off's own extraction of a routed database, which an ECO reads. Sign-off takes its files
+# from build/, so that link must lead to this build.
+# $(1) layout variant, $(2) stamp of its final database, $(3) output folder
+define signoff_parasitics
+	@set -e; \
+	[ "$$(realpath build)" = "$$(realpath $(WORK))" ] || \
+	    { echo "parasitics: build/ does not lead to $(WORK)"; exit 1; }; \
+	stamp=$$( { cat $(2); signoff --version; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(3)/parasitics.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "parasitics of $(1): inputs unchanged, results kept"; \
+	else \
+	    rm -f $(3)/parasitics.stamp; \
+	    signoff run signoff/lanner_pifo.toml --only parasitics -D layout=$(1) --out $(3); \
+	    test -s $(3)/parasitics/SS.spef && test -s $(3)/parasitics/FF.spef; \
+	    echo $$stamp > $(3)/parasitics.stamp; \
+	fi
+endef
+
+ECO_PARASITICS := $(WORK)/eco_parasitics
+eco-parasitics: final
+	$(call signoff_parasitics,$(VARIANT),$(RESULTS)/final.stamp,$(ECO_PARASITICS))
+
+# The edits and their guides are kept in 6_0_edited.odb, so a new detailed route starts there.
+# A SPEF is hashed without its date line.
+spef_hash = grep -v '^\*DATE' $(1) | sha256sum
+eco-edit: $(if $(filter $(ECO_PARASITICS)/%,$(LANNER_ECO_SPEF_SLOW)),eco-parasitics,final)
 	@mkdir -p $(ECO_RESULTS)
 	@set -e; \
-	stamp=$$( { cat $(RESULTS)/final.stamp; sha256sum flow/eco*.tcl flow/eco.mk flow/pre_global_route.tcl; } | sha256sum | cut -d' ' -f1 ); \
-	if [ "$$(cat $(ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	    echo "eco: inputs unchanged, results kept"; \
+	stamp=$$( { cat $(RESULTS)/final.stamp; sha256sum flow/eco.tcl flow/eco_start.tcl flow/eco_place.tcl \
+	            flow/eco.mk flow/pre_global_route.tcl; \
+	            $(call spef_hash,$(LANNER_ECO_SPEF_SLOW)); $(call spef_hash,$(LANNER_ECO_SPEF_FAST)); } \
+	          | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(ECO_RESULTS)/edit.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "eco-edit: inputs unchanged, results kept"; \
 	else \
 	    rm -rf $(ECO_RESULTS)/* $(WORK)/logs/asap7/lanner_pifo/$(ECO_VARIANT) \
 	        $(WORK)/reports/asap7/lanner_pifo/$(ECO_VARIANT); \
 	    for suffix in odb sdc spef; do \
 	        cp $(RESULTS)/6_final.$$suffix $(ECO_RESULTS)/6_0_routed.$$suffix; \
 	    done; \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco; \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_edit; \
+	    echo $$stamp > $(ECO_RESULTS)/edit.stamp; \
+	fi
+
+eco: eco-edit
+	@set -e; \
+	stamp=$$( { cat $(ECO_RESULTS)/edit.stamp; sha256sum flow/eco_route.tcl; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "eco: inputs unchanged, results kept"; \
+	else \
+	    rm -f $(ECO_RESULTS)/eco.stamp $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final*; \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route; \
 	    $(ECO_ORFS) do-6_report do-gds; \
 	    echo $$stamp > $(ECO_RESULTS)/eco.stamp; \
 	fi
 
 # Sign-off
-# The command judges the layout; the project's own checks cover what it doesn't measure. B0 is
-# built and signed off after A0. Every one of them runs, and the target fails if any failed.
-signoff: final
+# A0's final database is the timing ECO's. The command judges the layout; the project's own
+# checks cover what it doesn't measure. B0 is built and signed off after A0. Every one of them
+# runs, and the target fails if any failed.
+A0_FINAL := $(ECO_RESULTS)
+signoff: eco
 	@status=0; \
-	signoff run signoff/lanner_pifo.toml || status=1; \
+	signoff run signoff/lanner_pifo.toml -D layout=$(ECO_VARIANT) || status=1; \
 	for check in $(OWN_CHECKS) b0-signoff; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
 check-scan:
-	python3 tests/scan/scan_shift.py $(RESULTS)/6_final.odb --build $(WORK)/scan_check/final
+	python3 tests/scan/scan_shift.py $(A0_FINAL)/6_final.odb --build $(WORK)/scan_check/final
 
 check-xcheck:
 	@mkdir -p $(WORK)/xcheck
@@ -172,8 +215,8 @@ check-xcheck:
 	@grep -q '^XCHECK PASS' $(WORK)/xcheck/xcheck.log
 
 check-layout:
-	LANNER_ODB=$(RESULTS)/6_final.odb LANNER_SPEF=$(RESULTS)/6_final.spef \
-	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/check_layout.tcl \
+	LANNER_ODB=$(A0_FINAL)/6_final.odb LANNER_SPEF=$(A0_FINAL)/6_final.spef \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/check_layout.tcl \
 	    RUN_LOG_NAME_STEM=check_layout
 
 # Feed points for the IR-drop check, from the power grid
@@ -181,7 +224,7 @@ power-sources: floorplan
 	LANNER_ODB=$(RESULTS)/2_floorplan.odb openroad -no_init -exit flow/power_sources.tcl
 
 check-floorplan-final:
-	LANNER_ODB=$(RESULTS)/6_final.odb LANNER_LEGALIZED=1 $(ORFS) run \
+	LANNER_ODB=$(A0_FINAL)/6_final.odb LANNER_LEGALIZED=1 $(ECO_ORFS) run \
 	    RUN_SCRIPT=$(ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final
 
 # CI: the flow through global placement, then its constraints in each mode, its SRAMs and

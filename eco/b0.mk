@@ -1,7 +1,7 @@
 # B0: the aging guidance's hold uncertainty and transition limit, as an ECO on A0's routed database
 
-# A0's final database is the routed flow's, or its timing ECO's (make b0 B0_FROM=base_eco).
-B0_FROM    ?= $(VARIANT)
+# A0's final database is the timing ECO's, or the routed flow's (make b0 B0_FROM=base).
+B0_FROM    ?= $(ECO_VARIANT)
 B0_VARIANT := $(B0_FROM)_b0
 A0_RESULTS := $(WORK)/results/asap7/lanner_pifo/$(B0_FROM)
 B0_RESULTS := $(WORK)/results/asap7/lanner_pifo/$(B0_VARIANT)
@@ -18,25 +18,31 @@ B0_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 B0_SETUP_MARGIN = 10
 B0_HOLD_MARGIN  = 5
 
-# A0's own extraction, or sign-off's at each corner where it is given
-B0_SPEF_SLOW ?= $(B0_RESULTS)/6_0_routed.spef
-B0_SPEF_FAST ?= $(B0_RESULTS)/6_0_routed.spef
+# Parasitics of A0's final database: sign-off's own extraction unless named
+B0_PARASITICS := $(WORK)/b0_parasitics
+B0_SPEF_SLOW ?= $(B0_PARASITICS)/parasitics/SS.spef
+B0_SPEF_FAST ?= $(B0_PARASITICS)/parasitics/FF.spef
+A0_STAMP     := $(if $(filter $(ECO_VARIANT),$(B0_FROM)),$(ECO_RESULTS)/eco.stamp,$(RESULTS)/final.stamp)
 
 B0_INPUTS = eco/b0.mk eco/b0.tcl constraints/b0_func.sdc constraints/func.sdc \
-	flow/eco*.tcl flow/eco.mk flow/pre_global_route.tcl
+	flow/eco.tcl flow/eco_start.tcl flow/eco_place.tcl flow/eco.mk flow/pre_global_route.tcl
 
-.PHONY: b0 b0-signoff b0-check-macros-grid b0-check-scan b0-check-layout b0-work-list
+.PHONY: b0-parasitics b0-edit b0 b0-signoff b0-check-macros-grid b0-check-scan b0-check-layout b0-work-list
+
+b0-parasitics: $(if $(filter $(ECO_VARIANT),$(B0_FROM)),eco,final)
+	$(call signoff_parasitics,$(B0_FROM),$(A0_STAMP),$(B0_PARASITICS))
 
 # The database is copied into the variant's folder, B0's constraints are written beside it,
-# and the ECO stage repairs and reroutes as it does for A0. ORFS then makes the final stage
-# and the GDS from the repaired database.
-b0: $(if $(filter $(ECO_VARIANT),$(B0_FROM)),eco,final)
+# and the ECO stage repairs, legalizes and routes as it does for A0. ORFS then makes the final
+# stage and the GDS from the repaired database.
+b0-edit: $(if $(filter $(B0_PARASITICS)/%,$(B0_SPEF_SLOW)),b0-parasitics,$(if $(filter $(ECO_VARIANT),$(B0_FROM)),eco,final))
 	@mkdir -p $(B0_RESULTS)
 	@set -e; \
 	stamp=$$( { sha256sum $(A0_RESULTS)/6_final.odb $(B0_INPUTS); \
+	            $(call spef_hash,$(B0_SPEF_SLOW)); $(call spef_hash,$(B0_SPEF_FAST)); \
 	            echo "$(B0_SETUP_MARGIN) $(B0_HOLD_MARGIN)"; } | sha256sum | cut -d' ' -f1 ); \
-	if [ "$$(cat $(B0_RESULTS)/b0.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	    echo "b0: inputs unchanged, results kept"; \
+	if [ "$$(cat $(B0_RESULTS)/edit.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "b0-edit: inputs unchanged, results kept"; \
 	else \
 	    rm -rf $(B0_RESULTS)/* $(B0_LOGS) $(B0_REPORTS); \
 	    for suffix in odb spef; do \
@@ -45,7 +51,18 @@ b0: $(if $(filter $(ECO_VARIANT),$(B0_FROM)),eco,final)
 	    $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/eco/b0.tcl RUN_LOG_NAME_STEM=7_0_b0_constraints; \
 	    LANNER_ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) LANNER_ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
 	    LANNER_ECO_SPEF_SLOW=$(B0_SPEF_SLOW) LANNER_ECO_SPEF_FAST=$(B0_SPEF_FAST) \
-	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco; \
+	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_edit; \
+	    echo $$stamp > $(B0_RESULTS)/edit.stamp; \
+	fi
+
+b0: b0-edit
+	@set -e; \
+	stamp=$$( { cat $(B0_RESULTS)/edit.stamp; sha256sum flow/eco_route.tcl; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(B0_RESULTS)/b0.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "b0: inputs unchanged, results kept"; \
+	else \
+	    rm -f $(B0_RESULTS)/b0.stamp $(B0_RESULTS)/6_1_* $(B0_RESULTS)/6_final*; \
+	    $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route; \
 	    $(B0_ORFS) do-6_report do-gds; \
 	    echo $$stamp > $(B0_RESULTS)/b0.stamp; \
 	fi

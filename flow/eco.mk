@@ -4,12 +4,12 @@
 export LANNER_ECO_SETUP_MARGIN = 10
 export LANNER_ECO_HOLD_MARGIN  = 5
 
-# Extracted parasitics of the routed database at each corner. The routed stage writes one SPEF,
-# so both corners read it unless sign-off's own extraction is given.
-export LANNER_ECO_SPEF_SLOW ?= $(ECO_RESULTS)/6_0_routed.spef
-export LANNER_ECO_SPEF_FAST ?= $(ECO_RESULTS)/6_0_routed.spef
+# Parasitics of the routed database at each corner: sign-off's own extraction unless named
+export LANNER_ECO_SPEF_SLOW ?= $(ECO_PARASITICS)/parasitics/SS.spef
+export LANNER_ECO_SPEF_FAST ?= $(ECO_PARASITICS)/parasitics/FF.spef
 
-# Detailed routing of the changed nets: its last iteration, and how many times it may start
-# again after DRT-1231 on an untouched net
+# Detailed routing: which nets lose their wires (all data nets, or only the changed ones), its
+# last iteration, and how many times it may start again after DRT-1231 on an untouched net
+export LANNER_ECO_REROUTE      ?= all
 export LANNER_ECO_ROUTE_END_ITER = 30
 export LANNER_ECO_ROUTE_RESTARTS = 3

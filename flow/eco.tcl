@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: repair against extracted parasitics, then route the changes
+# Timing ECO on the routed database: repair against extracted parasitics, legalize, new guides
 
 source $::env(LANNER_FLOW)/eco_start.tcl
 
@@ -13,20 +13,6 @@ repair_timing -setup -setup_margin $::env(LANNER_ECO_SETUP_MARGIN) -skip_last_ga
     -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $::env(LANNER_ECO_HOLD_MARGIN) -max_utilization 70
 
-source $::env(LANNER_FLOW)/eco_route.tcl
+source $::env(LANNER_FLOW)/eco_place.tcl
 
-# Figures
-# The flow's own extraction of the new wiring, as in the final report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_fill.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
-}
-puts "eco: after the repair, extracted again"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_edited.odb

@@ -1,122 +1,34 @@
-# Edited cells legalized around the locked ones, and only their nets routed again
+# Detailed routing of the timing ECO, and its figures
 
-# Footprints
-# A swap between threshold-voltage flavours keeps the outline and the shapes on the metal and
-# cut layers, so such a cell stays where it is and its wires stay as they are. The flavours
-# differ only in their implant obstructions (RVTN, LVTN and the like), which are left out.
-proc footprint {master} {
-    set shapes [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shapes [list [$mterm getName] [$box getTechLayer] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    foreach box [$master getObstructions] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
-        lappend shapes [list obstruction $layer \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    return [lsort $shapes]
-}
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_edited.odb 6_0_routed.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
-set db [ord::get_db]
-set added 0
-set resized 0
-set same_footprint 0
-set reshaped {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $eco_cells $name]} {
-        incr added
-        continue
-    }
-    set master [lindex [dict get $eco_cells $name] 0]
-    if {$master eq [[$inst getMaster] getName]} continue
-    incr resized
-    if {[footprint [$db findMaster $master]] eq [footprint [$inst getMaster]]} {
-        incr same_footprint
-    } else {
-        dict set reshaped $name 1
-    }
-}
-set placed [dict size $eco_cells]
-set removed 0
-dict for {name record} $eco_cells {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
-    }
-}
-
-# Legalization
-# New cells and cells with a new outline may move. Every other placed cell is locked while the
-# detailed placer runs, and released after it.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $eco_cells $name] || [dict exists $reshaped $name]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets to route again
-# A net is routed again when it lost or gained a pin, or when one of its cells is new, has a
-# new outline or moved.
-set moved 0
-set reroute {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $eco_cells $name]} {
-        lassign [dict get $eco_cells $name] master location orient
-        set shifted [expr {[$inst getLocation] ne $location || [$inst getOrient] ne $orient}]
-        if {$shifted} {
-            incr moved
-        }
-        if {!$shifted && ![dict exists $reshaped $name]} continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set reroute [$net getName] 1
-        }
-    }
-}
+# Wires to route again
+# With LANNER_ECO_REROUTE=changed only the edited nets lack wires, and the router's first
+# iterations route just those around the kept wires. On run 016 that left thousands of markers
+# in the dense overflow strip and twice stopped on DRT-1231, so by default every data net
+# loses its wire here and keeps its guide. The router then starts as the flow's own routing
+# stage did on the same guides. Clock nets keep their wires, so the tree's routing stays as
+# built.
+set unwired 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $eco_nets $name] || [dict get $eco_nets $name] ne [net_pins $net]} {
-        dict set reroute $name 1
-    }
-}
-foreach name [dict keys $reroute] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        incr unwired
+    } elseif {$::env(LANNER_ECO_REROUTE) eq "all" && [$net getSigType] ne "CLOCK"} {
         odb::dbWire_destroy $wire
+        incr unwired
     }
 }
-puts "eco: cells added $added"
-puts "eco: cells removed $removed"
-puts "eco: cells resized $resized ($same_footprint kept their footprint)"
-puts [format "eco: cells moved %d of %d placed (%.2f%%)" $moved $placed [expr {100.0 * $moved / $placed}]]
-puts "eco: nets rerouted [dict size $reroute]"
-
-# A guide over capacity only steers a net that has no wire yet, so congestion is allowed here.
-global_route -end_incremental -allow_congestion -verbose
+puts "eco: signal nets to route $unwired ($::env(LANNER_ECO_REROUTE))"
 
 # Detailed routing
-# Only the nets without wires are routed at first. A new cell next to an untouched one can
-# take that cell's last pin access, and the router then stops with DRT-1231 on a net that kept
-# its wire. That net loses its wire too, keeps its guide, and the router starts again.
+# A new cell next to an untouched one can take that cell's last pin access, and the router
+# then stops with DRT-1231 on a net that kept its wire. That net loses its wire too, keeps its
+# guide, and the router starts again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(LANNER_ECO_ROUTE_END_ITER)]
 set restarts 0
@@ -133,11 +45,27 @@ while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} rou
     }
     set net [$iterm getNet]
     odb::dbWire_destroy [$net getWire]
-    dict set reroute [$net getName] 1
-    puts "eco: nets rerouted [dict size $reroute] ([$net getName] added for $pin)"
+    incr unwired
+    puts "eco: signal nets to route $unwired ([$net getName] added for $pin)"
 }
 unset route_log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# Figures
+# The flow's own extraction of the new wiring, as in the final report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
+}
+puts "eco: after the repair, extracted again"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
