@@ -98,11 +98,11 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `bash .ci/run` | the test command: sign-off of sources and bench, the four-state check, the flow through global placement, early sign-off on the placed database, the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | one stage and those before it; a stage is redone when the content of its inputs changes |
-| `make eco` | the timing ECO on the routed database, into the flow variant `base_eco` (`signoff run ... -D layout=base_eco` judges it); it reads sign-off's SPEF when `LANNER_ECO_SPEF_SLOW` and `LANNER_ECO_SPEF_FAST` name it |
-| `make b0`, `make b0-signoff` | the B0 revision as an ECO on A0's final database (`B0_FROM=base_eco` starts from A0's timing ECO), and its sign-off with the B0 configuration and own checks |
+| `make eco` | A0's timing ECO on the routed database, into the flow variant `base_eco`, which is A0's final database: sign-off's extraction of the routed database (`make eco-parasitics`), the repair with its new guides (`make eco-edit`, kept in `6_0_edited.odb`), and a detailed route of every data net on the kept guides |
+| `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead) |
 | `make views` | hand-off views of A0 and B0 into `build/views/` (see `doc/integration.rst`) |
-| `make signoff` | every stage from a clean checkout to GDS, then `signoff run` and the project's own checks, then B0 and its sign-off (`make b0-signoff`) |
-| `make check-scan`, `make check-xcheck`, `make check-layout`, `make check-floorplan-final` | one of the own checks, on the final database where it needs one |
+| `make signoff` | every stage from a clean checkout to GDS and A0's timing ECO, then `signoff run` and the project's own checks on A0, then B0 and its sign-off (`make b0-signoff`) |
+| `make check-scan`, `make check-xcheck`, `make check-layout`, `make check-floorplan-final` | one of the own checks, on A0's final database where it needs one |
 | `make power-sources` | writes the IR-drop feed points from the power grid into `signoff/power_sources.toml` |
 | `flow/routed_picture.tcl` | the routed-layout picture in `doc/layout.png` (`openroad -no_init -exit` with `LANNER_ODB` and `LANNER_PICTURE`) |
 
