@@ -162,7 +162,8 @@ spef_hash = grep -v '^\*DATE' $(1) | sha256sum
 eco-edit: $(if $(filter $(ECO_PARASITICS)/%,$(LANNER_ECO_SPEF_SLOW)),eco-parasitics,final)
 	@mkdir -p $(ECO_RESULTS)
 	@set -e; \
-	stamp=$$( { cat $(RESULTS)/final.stamp; sha256sum flow/eco.tcl flow/eco_start.tcl flow/eco_place.tcl \
+	stamp=$$( { cat $(RESULTS)/final.stamp; \
+	            sha256sum flow/eco.tcl flow/eco_start.tcl flow/eco_constants.tcl flow/eco_place.tcl \
 	            flow/eco.mk flow/pre_global_route.tcl; \
 	            $(call spef_hash,$(LANNER_ECO_SPEF_SLOW)); $(call spef_hash,$(LANNER_ECO_SPEF_FAST)); } \
 	          | sha256sum | cut -d' ' -f1 ); \
@@ -180,12 +181,15 @@ eco-edit: $(if $(filter $(ECO_PARASITICS)/%,$(LANNER_ECO_SPEF_SLOW)),eco-parasit
 
 eco: eco-edit
 	@set -e; \
-	stamp=$$( { cat $(ECO_RESULTS)/edit.stamp; sha256sum flow/eco_route.tcl; } | sha256sum | cut -d' ' -f1 ); \
+	stamp=$$( { cat $(ECO_RESULTS)/edit.stamp; sha256sum flow/eco_route.tcl flow/eco_swap.tcl; } \
+	          | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "eco: inputs unchanged, results kept"; \
 	else \
 	    rm -f $(ECO_RESULTS)/eco.stamp $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final*; \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route; \
+	    LANNER_SWAP_SPEF_SLOW=$(ECO_RESULTS)/6_1_fill.spef LANNER_SWAP_SPEF_FAST=$(ECO_RESULTS)/6_1_fill.spef \
+	        $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=7_3_eco_swap; \
 	    $(ECO_ORFS) do-6_report do-gds; \
 	    echo $$stamp > $(ECO_RESULTS)/eco.stamp; \
 	fi

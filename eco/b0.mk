@@ -25,7 +25,8 @@ B0_SPEF_FAST ?= $(B0_PARASITICS)/parasitics/FF.spef
 A0_STAMP     := $(if $(filter $(ECO_VARIANT),$(B0_FROM)),$(ECO_RESULTS)/eco.stamp,$(RESULTS)/final.stamp)
 
 B0_INPUTS = eco/b0.mk eco/b0.tcl constraints/b0_func.sdc constraints/func.sdc \
-	flow/eco.tcl flow/eco_start.tcl flow/eco_place.tcl flow/eco.mk flow/pre_global_route.tcl
+	flow/eco.tcl flow/eco_start.tcl flow/eco_constants.tcl flow/eco_place.tcl flow/eco.mk \
+	flow/pre_global_route.tcl
 
 .PHONY: b0-parasitics b0-edit b0 b0-signoff b0-check-macros-grid b0-check-scan b0-check-layout b0-work-list
 

@@ -15,10 +15,6 @@ set ::clock_tree_built 1
 set ::env(LANNER_SCAN_FREE) 1
 source $::env(LANNER_ROOT)/constraints/b0_func.sdc
 set_false_path -from [get_ports scan_en]
-
-# The repair aims 10% under B0's 90 ps, because every data net is routed again after it and
-# its slew moves with the new wire. Sign-off reads B0's own SDC with 90 ps.
-set_max_transition 81 [current_design]
 set_propagated_clock [all_clocks]
 
 puts "B0: A0's database with B0's constraints"

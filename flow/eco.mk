@@ -1,8 +1,10 @@
 # Timing ECO on the routed database
 
-# Margins over the extracted slack, at SS for setup and at SS and FF for hold
+# Margins over the extracted slack, at SS for setup and at SS and FF for hold, and under the
+# slew limit in percent
 export LANNER_ECO_SETUP_MARGIN = 10
 export LANNER_ECO_HOLD_MARGIN  = 5
+export LANNER_ECO_SLEW_MARGIN  = 10
 
 # Parasitics of the routed database at each corner: sign-off's own extraction unless named
 export LANNER_ECO_SPEF_SLOW ?= $(ECO_PARASITICS)/parasitics/SS.spef
@@ -12,4 +14,7 @@ export LANNER_ECO_SPEF_FAST ?= $(ECO_PARASITICS)/parasitics/FF.spef
 # last iteration, and how many times it may start again after DRT-1231 on an untouched net
 export LANNER_ECO_REROUTE      ?= all
 export LANNER_ECO_ROUTE_END_ITER = 30
-export LANNER_ECO_ROUTE_RESTARTS = 3
+export LANNER_ECO_ROUTE_RESTARTS = 6
+
+# Threshold-voltage swaps after the route: the aim under the slew limit, in percent
+export LANNER_SWAP_MARGIN = 5

@@ -12,13 +12,26 @@ set block [ord::get_db_block]
 # loses its wire here and keeps its guide. The router then starts as the flow's own routing
 # stage did on the same guides. Clock nets keep their wires, so the tree's routing stays as
 # built.
+# In the incremental mode the router stopped with DRT-1231 at the scan-enable pin of an
+# untouched flop three times in four starts on this design, so the scan-enable nets lose their
+# wires there too.
+proc scan_enable_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set unwired 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         incr unwired
-    } elseif {$::env(LANNER_ECO_REROUTE) eq "all" && [$net getSigType] ne "CLOCK"} {
+    } elseif {($::env(LANNER_ECO_REROUTE) eq "all" && [$net getSigType] ne "CLOCK")
+              || [scan_enable_net $net]} {
         odb::dbWire_destroy $wire
         incr unwired
     }
@@ -54,6 +67,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before extract_parasitics, which drops the router's patches for
+# minimum area. Run 021 lost them so, and sign-off then found 25,017 minimum-area and 8,090
+# corner-spacing markers on a route that the router had closed with none.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # Figures
 # The flow's own extraction of the new wiring, as in the final report
 define_process_corner -ext_model_index 0 X
@@ -66,6 +85,3 @@ puts "eco: after the repair, extracted again"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

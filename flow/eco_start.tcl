@@ -9,17 +9,6 @@ set block [ord::get_db_block]
 # has not seen, and the repair then stops (EST-0104).
 remove_fillers
 
-# Parasitics
-# Nets that the edits change are estimated from placement. Every other net keeps its extracted
-# values, which are read after the estimate so that they replace it.
-estimate_parasitics -placement
-read_spef -corner slow $::env(LANNER_ECO_SPEF_SLOW)
-read_spef -corner fast $::env(LANNER_ECO_SPEF_FAST)
-puts "eco: before the edits"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
 # Cells and nets before the edits
 proc net_pins {net} {
     set pins {}
@@ -46,3 +35,18 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 source $::env(LANNER_FLOW)/pre_global_route.tcl
 global_route -start_incremental
+
+# Constant nets go before the estimate, which accepts no edits that it has not seen
+# (EST-0104).
+source $::env(LANNER_FLOW)/eco_constants.tcl
+
+# Parasitics
+# Nets that the edits change are estimated from placement. Every other net keeps its extracted
+# values, which are read after the estimate so that they replace it.
+estimate_parasitics -placement
+read_spef -corner slow $::env(LANNER_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(LANNER_ECO_SPEF_FAST)
+puts "eco: before the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
