@@ -58,12 +58,16 @@ b0-edit: $(if $(filter $(B0_PARASITICS)/%,$(B0_SPEF_SLOW)),b0-parasitics,$(if $(
 
 b0: b0-edit
 	@set -e; \
-	stamp=$$( { cat $(B0_RESULTS)/edit.stamp; sha256sum flow/eco_route.tcl; } | sha256sum | cut -d' ' -f1 ); \
+	stamp=$$( { cat $(B0_RESULTS)/edit.stamp; sha256sum flow/eco_route.tcl flow/eco_swap.tcl; } \
+	          | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(B0_RESULTS)/b0.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "b0: inputs unchanged, results kept"; \
 	else \
 	    rm -f $(B0_RESULTS)/b0.stamp $(B0_RESULTS)/6_1_* $(B0_RESULTS)/6_final*; \
 	    $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route; \
+	    LANNER_SWAP_LIMIT=90 \
+	    LANNER_SWAP_SPEF_SLOW=$(B0_RESULTS)/6_1_fill.spef LANNER_SWAP_SPEF_FAST=$(B0_RESULTS)/6_1_fill.spef \
+	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=7_3_eco_swap; \
 	    $(B0_ORFS) do-6_report do-gds; \
 	    echo $$stamp > $(B0_RESULTS)/b0.stamp; \
 	fi

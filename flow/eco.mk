@@ -16,5 +16,7 @@ export LANNER_ECO_REROUTE      ?= all
 export LANNER_ECO_ROUTE_END_ITER = 30
 export LANNER_ECO_ROUTE_RESTARTS = 6
 
-# Threshold-voltage swaps after the route: the aim under the slew limit, in percent
-export LANNER_SWAP_MARGIN = 5
+# Threshold-voltage swaps after the route: the SDC's data transition limit in ps, and the aim
+# under it in percent
+export LANNER_SWAP_LIMIT  ?= 120
+export LANNER_SWAP_MARGIN  = 5

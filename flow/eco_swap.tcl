@@ -30,8 +30,9 @@ proc faster_master {name} {
 
 # Swaps
 # Each pass takes the pins over the aim at the slow corner, and speeds up their drivers by one
-# flavour. The aim lies under the SDC's limit, because sign-off's extraction differs a little.
-set limit 120.0
+# flavour. The aim lies under the SDC's data limit (LANNER_SWAP_LIMIT), because sign-off's
+# extraction differs a little.
+set limit $::env(LANNER_SWAP_LIMIT)
 set aim [expr {$limit * (1.0 - $::env(LANNER_SWAP_MARGIN) / 100.0)}]
 set swapped 0
 for {set pass 1} {$pass <= 2} {incr pass} {

@@ -91,10 +91,11 @@ TNS. The whole sign-off run on it (``signoff run signoff/lanner_pifo.toml -j 14 
     slew/func/SS: 138 pins over; worst u_array/block[0].u_block/_3783_/A1 0.4072 ns
 
 The route step extracted the new wiring before it wrote the database, and the extraction drops
-the router's patches for minimum area. The route was clean, as the router's own count of zero
-said, and the database that was written was not. The step now writes the database first.
-Setup passed at sign-off (+1.4 ps), and so did hold (+6.6 ps), DRC aside everything else that
-passed on run 016 passed again. ``runs/signoff.csv`` holds this run's figures.
+the router's patches for minimum area. The router's count of zero held for the wiring in its
+own session, not for the database that was written. The step now writes the database first.
+The four shapes missing from the GDS were not traced. Setup (+1.4 ps) and hold (+6.6 ps) passed
+at sign-off, and every check that passed on run 016 passed again apart from routing, DRC and
+LVS. ``runs/signoff.csv`` holds this run's figures.
 
 Slew
 ----
@@ -117,4 +118,40 @@ Three changes follow, all in the ECO's scripts:
   Tried on this database with sign-off's SPEF, it swapped 163 drivers and left 41 pins over
   120 ps at SS (the two constant nets and one overflow net at 148 ps), with setup at +6.45 ps.
 
-ROUND2
+Attempts to mend the database
+-----------------------------
+
+Two attempts to restore the patches on this database without a full route both failed, and
+neither is in the flow:
+
+- A detailed route of the whole database with every wire kept stopped after 3 minutes with
+  DRT-1231 at the scan-enable pin of ``u_array/block[0].u_block/select[5].entry_q[8]``. With
+  every net already routed, the router works in its incremental mode, where the same fault hit
+  twice in run 016's ECO.
+- A second ECO round on it, with the three changes above and the scan-enable nets routed again
+  (2,063 nets), counted 1,749,012 markers at 60% of its first iteration and was stopped. Routing
+  in the incremental mode around wires that lack their patches is not a way to mend them.
+
+The edit step with all changes
+------------------------------
+
+``make eco-edit`` at the current scripts on run 016's database (4 min) gave::
+
+    eco: constant trees removed 19 cells, tie cells added 168
+    eco: before the repair    worst slack max -9.06, min 3.57, tns max -19.66
+    [INFO RSZ-0034] Found 582 slew violations.   (614 buffers in 385 nets, 319 resized)
+    repair_timing -setup:     -40.12 -> +10.76 ps (4 buffers, 14 resized, 3 pin swaps)
+    repair_timing -hold:      5 hold buffers, +5.42 ps
+    eco: cells added 791, removed 19, resized 331 (11 kept their footprint)
+    eco: cells moved 122 of 84169 placed (0.14%)
+    eco: nets rerouted 2260
+
+Its database is kept in the build folder, and the route step (``make eco``) starts from it.
+
+What was not run
+----------------
+
+The route, swap and final steps of the ECO with these changes have not run, so A0 has no
+signed-off database yet. A full route of the data nets took 2 h 22 min here. The views, B0 and
+its sign-off were not built on an ECO database. ``flow/eco_swap.tcl`` has run once, on a copy of
+this run's database outside the flow, and B0's use of it (at 90 ps) has not run.
