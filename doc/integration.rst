@@ -157,14 +157,20 @@ Open items
 
 A0 is not signed off, and B0 has not been built on a current A0 database. The figures below
 come from the run records, named in each row. Run 016 is the current RTL and flow, routed and
-read by a whole sign-off run (commit 5d6fb35).
+read by a whole sign-off run (commit 5d6fb35). Run 021 is A0's timing ECO on it, whose database
+lost the router's patches before it was written, so its routing, DRC and LVS fail.
 
 ==============================  =====================  ============================================  ======
 Item                            Requirement            Figure                                        Run
 ==============================  =====================  ============================================  ======
 setup at SS                     0 ps                   -9.1 ps on 4 of 16,514 endpoints, in the      016
-                                                       overflow's write address path
-data transition at SS           120 ps                 652 pins over, the worst 399.6 ps              016
+                                                       overflow's write address path; +1.4 ps
+                                                       after the ECO                                 021
+data transition at SS           120 ps                 652 pins over, the worst 399.6 ps; 138        016
+                                                       after the ECO, 38 of them on two constant     021
+                                                       nets of array block 0
+routing, DRC and LVS            pass                   pass on run 016; fail on the ECO's database   021
+                                                       without its patches
 clock insertion and skew at SS  300 ps and 30 ps       389.8 ps at most and 90.3 ps of skew          016
                                 (aims)
 size                            about 50,000 cells     67,425 cells in the synthesized netlist       016

@@ -1,9 +1,9 @@
 # Constant nets behind buffers and inverters, given a tie cell at each load
 
 # Array block 0 takes constant shift inputs, which synthesis keeps across the block's boundary
-# as a tie cell driving an inverter or a buffer tree. The repair treats such a net like any
-# other, and in run 021 it drove 31 loads at 407 ps and 12 buffers at 169 ps at SS. Each load
-# of such a tree gets a tie cell of its own, and the tree goes.
+# as a tie cell driving an inverter or a buffer tree. Neither the flow's repair nor the ECO's
+# mended those nets, and in run 021 they drove 31 loads at 407 ps and 12 buffers at 169 ps at
+# SS. Each load of such a tree gets a tie cell of its own, and the tree goes.
 proc constant_leaves {net value} {
     set leaves {}
     set cells {}

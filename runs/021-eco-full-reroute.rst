@@ -100,12 +100,12 @@ LVS. ``runs/signoff.csv`` holds this run's figures.
 Slew
 ----
 
-Of the 138 pins over 120 ps at SS, 46 are on two constant nets in array block 0. A tie-low
+Of the 138 pins over 120 ps at SS, 38 are on two constant nets in array block 0. A tie-low
 cell drives an inverter with 31 loads (407 ps at SS), and another drives a tree of 12 fanout
 buffers (155 to 169 ps at their inputs). Block 0 takes the array's constant shift inputs, and
-synthesis keeps the constants across the block's boundary as such trees. The repair never
-buffers a net whose value is constant, so they were in run 016 too (its worst pin, 399.6 ps,
-was this one). The other 92 pins lie between 120 and 208 ps, most under 130 ps, on nets that
+synthesis keeps the constants across the block's boundary as such trees. Neither the flow's
+repair nor the ECO's mended them, so they were in run 016 too (its worst pin, 399.6 ps, was
+one of them). The other 100 pins lie between 120 and 208 ps, most under 130 ps, on nets that
 the repair had brought to exactly 120 ps before the route.
 
 Three changes follow, all in the ECO's scripts:
@@ -115,7 +115,7 @@ Three changes follow, all in the ECO's scripts:
 - ``repair_design`` aims 10% under the limit (``LANNER_ECO_SLEW_MARGIN``).
 - ``flow/eco_swap.tcl`` runs after the route on the flow's extraction and swaps the driver of
   every pin over 95% of the limit to a faster threshold-voltage flavour, which keeps every wire.
-  Tried on this database with sign-off's SPEF, it swapped 163 drivers and left 41 pins over
+  Tried on this database with sign-off's SPEF, it swapped 163 drivers and left 40 pins over
   120 ps at SS (the two constant nets and one overflow net at 148 ps), with setup at +6.45 ps.
 
 Attempts to mend the database
@@ -146,7 +146,7 @@ The edit step with all changes
     eco: cells moved 122 of 84169 placed (0.14%)
     eco: nets rerouted 2260
 
-Its database is kept in the build folder, and the route step (``make eco``) starts from it.
+Its database is kept in the build folder.
 
 What was not run
 ----------------

@@ -51,8 +51,8 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 50,016-strip-and-bank-pairs.rst,base_eco,timing ECO (detailed route unfinished),+11.1,,+5.4,,,,,9c668b4,"repair on sign-off's SPEF: 202 cells added, 58 resized, 18 moved (0.02%), 498 nets to route; detailed route restarted twice on DRT-1231, 4,584 markers after the third iteration of its last attempt"
 51,018-b0-work-list.rst,base (run 016's final database),measurement with the B0 figures (no flow stage),-9.1,-19.7,"-1.4 (FF, 10 ps uncertainty)",,,,,cecf5b8 (eco/b0_work_list.tcl on run 016),"1 FF hold endpoint below 0 and 2 within 5 ps; 12,610 data pins at 90-120 ps at SS on 1,813 nets (6,474 in the array band); no clock pin over 90 ps"
 52,021-eco-full-reroute.rst,base_eco,timing ECO with every data net routed again (flow's extraction),+1.35,0,+6.07,,0 (router),,,62cc31f,"run 016's database, sign-off's SPEF; 202 cells added, 58 resized, 18 moved (0.02%); 79,153 nets routed on kept guides, clock nets kept; 14 iterations, 2 h 22 min, 30.4 GB at 12 threads; the extraction before writing dropped the patches"
-53,021-eco-full-reroute.rst,base_eco,whole sign-off run,+1.4,0,+6.6,,"fail (25,017 min-area and 8,090 corner-spacing markers; V1.M2.EN.2 17,435)",10424,,18fe3f9 (flow 62cc31f),"SIGNOFF FAIL: 23 passed; routing, drc, lvs fail (patches lost), slack fails only on its pending row; electrical 138 pins at SS (46 on two constant nets in array block 0, worst 407.2 ps)"
-54,021-eco-full-reroute.rst,base_eco (copy),threshold-voltage swap trial (no flow stage),+6.45,0,+6.07,,,,,715ce66 (flow/eco_swap.tcl),"sign-off's SPEF; 163 drivers swapped; 41 pins over 120 ps at SS left (two constant nets, one overflow net at 148 ps)"
+53,021-eco-full-reroute.rst,base_eco,whole sign-off run,+1.4,0,+6.6,,"fail (25,017 min-area and 8,090 corner-spacing markers; V1.M2.EN.2 17,435)",10424,,18fe3f9 (flow 62cc31f),"SIGNOFF FAIL: 23 passed; routing, drc, lvs fail (patches lost), slack fails only on its pending row; electrical 138 pins at SS (38 on two constant nets in array block 0, worst 407.2 ps)"
+54,021-eco-full-reroute.rst,base_eco (copy),threshold-voltage swap trial (no flow stage),+6.45,0,+6.07,,,,,715ce66 (flow/eco_swap.tcl),"sign-off's SPEF; 163 drivers swapped; 40 pins over 120 ps at SS left (two constant nets, one overflow net at 148 ps)"
 55,021-eco-full-reroute.rst,base_eco,route of the whole database with every wire kept (stopped),,,,,,,,script outside the flow,"DRT-1231 at an SE pin after 3 minutes, incremental mode"
 56,021-eco-full-reroute.rst,base_eco2,second ECO round (stopped),+1.35 before,,,,,,,715ce66,"constant trees to tie cells, 10% slew margin; 2,063 nets in the incremental mode; 1,749,012 markers at 60% of the first iteration"
-57,021-eco-full-reroute.rst,base_eco,ECO edit step at the current scripts,+10.76,0,+5.42,,,,,see record,"run 016's database; 168 tie cells for 19 constant-tree cells; 791 added, 19 removed, 331 resized, 122 moved (0.14%); 2,260 nets to route; not routed"
+57,021-eco-full-reroute.rst,base_eco,ECO edit step at the current scripts,+10.76,0,+5.42,,,,,90c606a,"run 016's database; 168 tie cells for 19 constant-tree cells; 791 added, 19 removed, 331 resized, 122 moved (0.14%); 2,260 nets to route; not routed"

@@ -22,7 +22,16 @@ the order of equal ranks at the refill buffer) through every stage to a routed d
 router marker, and the whole `signoff run` in both modes read it (commit 5d6fb35, 14 min at
 `-j 14`): 24 checks passed, among them DRC, LVS, IR drop, the clock, power, gatesim, rtl and
 equiv. Setup (-9.1 ps on 4 endpoints) and data transition (652 pins over 120 ps at SS) are
-open. The timing ECO on that database is described in runs/016-strip-and-bank-pairs.rst.
+open there.
+
+A0's final database is the timing ECO's (`make eco`). Its first full run on run 016's database
+(run 021) routed every data net again with no router marker, and sign-off passed setup
+(+1.4 ps) and hold (+6.6 ps) on it. That database failed routing, DRC and LVS, because the route
+step extracted before it wrote the database and so dropped the router's patches, and 138 pins
+were still over 120 ps at SS. The step now writes first, gives the constant nets of array
+block 0 a tie cell at each load, repairs 10% under the limit and swaps drivers to faster
+threshold-voltage flavours after the route. The ECO with these changes has not been routed yet,
+so the table below still gives run 016's figures where run 021 did not improve on them.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -35,9 +44,9 @@ open. The timing ECO on that database is described in runs/016-strip-and-bank-pa
 | size | about 50,000 cells planned | 67,425 cells at synthesis (the specification's Size section gives them by unit) | run 016 whole sign-off run (size) |
 | die outline | at most 27,201 um2 | 27,200 um2 (228.96 x 118.80 um, frozen) | run 016 whole sign-off run (goals) |
 | starting utilization | 48% | 47.1% at the freeze; 45.3% for the current RTL (open) | floorplan check at the freeze; run 016 floorplan check |
-| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | -9.1 ps on 4 of 16,514 endpoints (open) | run 016 whole sign-off run |
-| hold at SS and FF, 5 ps uncertainty | 0 at sign-off | +3.6 ps | run 016 whole sign-off run |
-| data transition | 120 ps | 652 pins over at SS, 39 at TT and FF, the worst 399.6 ps (open) | run 016 whole sign-off run |
+| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | -9.1 ps on 4 of 16,514 endpoints; +1.4 ps after the ECO, on a database that fails routing | run 016 and run 021 whole sign-off runs |
+| hold at SS and FF, 5 ps uncertainty | 0 at sign-off | +3.6 ps; +6.6 ps after the ECO | run 016 and run 021 whole sign-off runs |
+| data transition | 120 ps | 652 pins over at SS, 39 at TT and FF, the worst 399.6 ps; 138 at SS after the ECO, the worst 407.2 ps on a constant net (open) | run 016 and run 021 whole sign-off runs |
 | clock transition, port skew | sign-off's bars | 55.6 ps at TT (at most 60), port skew 28.1 ps at SS | run 016 whole sign-off run |
 | clock insertion and skew at SS | 300 ps and 30 ps (aims) | 389.8 ps at most and 90.3 ps of skew (open) | run 016, `flow/check_layout.tcl` on the final database |
 | SLVT share of cells | at most 28% | 23.7% | run 016, `flow/check_layout.tcl` |
@@ -45,8 +54,8 @@ open. The timing ECO on that database is described in runs/016-strip-and-bank-pa
 | scan chains | 8, balanced | 8 of 952 or 953 flops; the shift simulation passes through all of them | `make check-scan` on run 016's final database |
 | four-state check | no unknown control output after reset | passes | `make check-xcheck`, run 016 |
 | static IR drop | at most 3% per rail, SRAMs at 2 mW | 2.67% (VDD) and 2.09% (VSS), an estimate | run 016 whole sign-off run |
-| detailed routing | no marker | none after 17 iterations (1 h 42 min at 12 threads) | run 016 |
-| DRC and LVS | no class of error beyond a stock block's | both pass (DRC on 56 of 276 windows; LVS by tracing the GDS's metal to the cells' pins) | run 016 whole sign-off run |
+| detailed routing | no marker | none after 17 iterations (1 h 42 min at 12 threads); the ECO's route none after 14 (2 h 22 min), but its database lost the patches (open) | run 016, run 021 |
+| DRC and LVS | no class of error beyond a stock block's | both pass (DRC on 56 of 276 windows; LVS by tracing the GDS's metal to the cells' pins); both fail on the ECO's database without its patches (open) | run 016 and run 021 whole sign-off runs |
 | power at the workload | reported | 101.34 mW at TT, 83.7 mW of it in the SRAMs (an estimate) | run 016 whole sign-off run |
 
 Figures that rest on the SRAM's typical-only Liberty (power, IR drop and every path through an
@@ -66,8 +75,8 @@ B0, the revision for the updated aging guidance (10 ps of hold uncertainty, 90 p
 transition), is a script on A0's routed database (`make b0`, configuration
 `signoff/lanner_pifo_b0.toml`). Its work list on run 016's database (run 018's record) is one hold
 endpoint at FF (-1.4 ps) and 12,610 data pins between 90 and 120 ps at SS on 1,813 nets. B0
-has not been built on a current A0 database yet, since the timing ECO that it runs has not
-finished a detailed route there. `doc/integration.rst` describes the block
+runs the same ECO scripts as A0's timing ECO, at 90 ps, and has not been built yet, since A0
+has no signed-off database. `doc/integration.rst` describes the block
 for chip integration and the views that `make views` builds.
 
 ## Layout of the repository
@@ -98,7 +107,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `bash .ci/run` | the test command: sign-off of sources and bench, the four-state check, the flow through global placement, early sign-off on the placed database, the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | one stage and those before it; a stage is redone when the content of its inputs changes |
-| `make eco` | A0's timing ECO on the routed database, into the flow variant `base_eco`, which is A0's final database: sign-off's extraction of the routed database (`make eco-parasitics`), the repair with its new guides (`make eco-edit`, kept in `6_0_edited.odb`), and a detailed route of every data net on the kept guides |
+| `make eco` | A0's timing ECO on the routed database, into the flow variant `base_eco`, which is A0's final database: sign-off's extraction of the routed database (`make eco-parasitics`), the repair with its new guides (`make eco-edit`, kept in `6_0_edited.odb`), a detailed route of every data net on the kept guides, and threshold-voltage swaps for the slew left after it |
 | `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead) |
 | `make views` | hand-off views of A0 and B0 into `build/views/` (see `doc/integration.rst`) |
 | `make signoff` | every stage from a clean checkout to GDS and A0's timing ECO, then `signoff run` and the project's own checks on A0, then B0 and its sign-off (`make b0-signoff`) |
