@@ -64,7 +64,8 @@ b0: b0-edit
 	    echo "b0: inputs unchanged, results kept"; \
 	else \
 	    rm -f $(B0_RESULTS)/b0.stamp $(B0_RESULTS)/6_1_* $(B0_RESULTS)/6_final*; \
-	    $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route; \
+	    LANNER_ECO_REROUTE=data \
+	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route; \
 	    LANNER_SWAP_LIMIT=90 \
 	    LANNER_SWAP_SPEF_SLOW=$(B0_RESULTS)/6_1_fill.spef LANNER_SWAP_SPEF_FAST=$(B0_RESULTS)/6_1_fill.spef \
 	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=7_3_eco_swap; \

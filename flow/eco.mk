@@ -10,8 +10,8 @@ export LANNER_ECO_SLEW_MARGIN  = 10
 export LANNER_ECO_SPEF_SLOW ?= $(ECO_PARASITICS)/parasitics/SS.spef
 export LANNER_ECO_SPEF_FAST ?= $(ECO_PARASITICS)/parasitics/FF.spef
 
-# Detailed routing: which nets lose their wires (all data nets, or only the changed ones), its
-# last iteration, and how many times it may start again after DRT-1231 on an untouched net
+# Detailed routing: which nets lose their wires (all, data nets only, or only the changed ones),
+# its last iteration, and how many times it may start again after DRT-1231 on an untouched net
 export LANNER_ECO_REROUTE      ?= all
 export LANNER_ECO_ROUTE_END_ITER = 30
 export LANNER_ECO_ROUTE_RESTARTS = 6

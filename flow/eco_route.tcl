@@ -8,10 +8,9 @@ set block [ord::get_db_block]
 # Wires to route again
 # With LANNER_ECO_REROUTE=changed only the edited nets lack wires, and the router's first
 # iterations route just those around the kept wires. On run 016 that left thousands of markers
-# in the dense overflow strip and twice stopped on DRT-1231, so by default every data net
-# loses its wire here and keeps its guide. The router then starts as the flow's own routing
-# stage did on the same guides. Clock nets keep their wires, so the tree's routing stays as
-# built.
+# in the dense overflow strip and twice stopped on DRT-1231, so A0 routes every signal net
+# again (all), on the kept guides, as the flow's own routing stage did. B0 keeps the clock
+# nets' wires (data), so that its clock tree stays as A0 built it.
 # In the incremental mode the router stopped with DRT-1231 at the scan-enable pin of an
 # untouched flop three times in four starts on this design, so the scan-enable nets lose their
 # wires there too.
@@ -30,7 +29,8 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         incr unwired
-    } elseif {($::env(LANNER_ECO_REROUTE) eq "all" && [$net getSigType] ne "CLOCK")
+    } elseif {$::env(LANNER_ECO_REROUTE) eq "all"
+              || ($::env(LANNER_ECO_REROUTE) eq "data" && [$net getSigType] ne "CLOCK")
               || [scan_enable_net $net]} {
         odb::dbWire_destroy $wire
         incr unwired
