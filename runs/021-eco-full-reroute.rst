@@ -148,10 +148,29 @@ The edit step with all changes
 
 Its database is kept in the build folder.
 
+The route with all changes
+--------------------------
+
+``make eco`` then ran the route step on that database with every signal net routed again, the
+clock nets too (``LANNER_ECO_REROUTE = all``, 80,644 nets, 12 threads). B0 keeps the clock
+wires (``data``). The route had not finished when the session ended and was stopped:
+
+========================== ========= ===== ===== ===== ===== ===== =====
+iteration                  0         1     2     3     4     5     6
+========================== ========= ===== ===== ===== ===== ===== =====
+markers                    34,247    9,016 8,017 1,131 395   181   72
+minutes                    16        21    17    13    7     5     5
+========================== ========= ===== ===== ===== ===== ===== =====
+
+Run 016's own route had 34,099, 8,899, 7,911, 1,012, 403 and 249 markers in its first six
+iterations, and this route kept that pace, ahead of run 021's (125 markers after the seventh).
+Memory stayed under 27 GB.
+
 What was not run
 ----------------
 
-The route, swap and final steps of the ECO with these changes have not run, so A0 has no
-signed-off database yet. A full route of the data nets took 2 h 22 min here. The views, B0 and
+The swap and final steps of the ECO with these changes have not run, and its route did not
+finish, so A0 has no signed-off database yet. A full route of the data nets took 2 h 22 min in
+the first round. The views, B0 and
 its sign-off were not built on an ECO database. ``flow/eco_swap.tcl`` has run once, on a copy of
 this run's database outside the flow, and B0's use of it (at 90 ps) has not run.

@@ -30,8 +30,8 @@ A0's final database is the timing ECO's (`make eco`). Its first full run on run 
 step extracted before it wrote the database and so dropped the router's patches, and 138 pins
 were still over 120 ps at SS. The step now writes first, gives the constant nets of array
 block 0 a tie cell at each load, repairs 10% under the limit and swaps drivers to faster
-threshold-voltage flavours after the route. The ECO with these changes has not been routed yet,
-so the table below still gives run 016's figures where run 021 did not improve on them.
+threshold-voltage flavours after the route. The ECO with these changes has not finished a route
+yet, so the table below still gives run 016's figures where run 021 did not improve on them.
 
 | target | specification | result | from |
 |---|---|---|---|
