@@ -153,7 +153,7 @@ The route with all changes
 
 ``make eco`` then ran the route step on that database with every signal net routed again, the
 clock nets too (``LANNER_ECO_REROUTE = all``, 80,644 nets, 12 threads). B0 keeps the clock
-wires (``data``). The route had not finished when the session ended and was stopped:
+wires (``data``). The route was stopped before it finished:
 
 ========================== ========= ===== ===== ===== ===== ===== =====
 iteration                  0         1     2     3     4     5     6

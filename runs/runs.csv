@@ -56,4 +56,4 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 55,021-eco-full-reroute.rst,base_eco,route of the whole database with every wire kept (stopped),,,,,,,,script outside the flow,"DRT-1231 at an SE pin after 3 minutes, incremental mode"
 56,021-eco-full-reroute.rst,base_eco2,second ECO round (stopped),+1.35 before,,,,,,,715ce66,"constant trees to tie cells, 10% slew margin; 2,063 nets in the incremental mode; 1,749,012 markers at 60% of the first iteration"
 57,021-eco-full-reroute.rst,base_eco,ECO edit step at the current scripts,+10.76,0,+5.42,,,,,90c606a,"run 016's database; 168 tie cells for 19 constant-tree cells; 791 added, 19 removed, 331 resized, 122 moved (0.14%); 2,260 nets to route; not routed"
-58,021-eco-full-reroute.rst,base_eco,ECO route with all changes (stopped at the session's end),+10.76 before the route,,+5.42 before the route,,72 router markers after the 7th iteration,,,d3c613f,"every signal net routed again (80,644), 12 threads; 34,247, 9,016, 8,017, 1,131, 395, 181, 72 markers; 83 min to that point"
+58,021-eco-full-reroute.rst,base_eco,ECO route with all changes (stopped unfinished),+10.76 before the route,,+5.42 before the route,,72 router markers after the 7th iteration,,,d3c613f,"every signal net routed again (80,644), 12 threads; 34,247, 9,016, 8,017, 1,131, 395, 181, 72 markers; 83 min to that point"
