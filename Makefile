@@ -21,8 +21,11 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGES := synth floorplan globalplace place cts grt route final
 ECO_VARIANT := $(VARIANT)_eco
+ECO2_VARIANT := $(VARIANT)_eco2
 include flow/eco.mk
+include flow/eco_swap.mk
 ECO_RESULTS := $(WORK)/results/asap7/lanner_pifo/$(ECO_VARIANT)
+ECO2_RESULTS := $(WORK)/results/asap7/lanner_pifo/$(ECO2_VARIANT)
 OWN_CHECKS := check-scan check-xcheck check-layout check-floorplan-final
 
 # Inputs of each stage, by content. Synthesis reads only some of the settings, so it hashes
@@ -71,7 +74,7 @@ INDEX_final       = 8
 from_stage = $(wordlist $(INDEX_$(1)),$(words $(STAGES)),$(STAGES))
 
 .NOTPARALLEL:
-.PHONY: all $(STAGES) eco-parasitics eco-edit eco signoff $(OWN_CHECKS) power-sources ci-flow ci-signoff ci-early ci-floorplan clean
+.PHONY: all $(STAGES) eco-parasitics eco-edit eco-route eco-swap eco2-edit eco2-route eco2 eco signoff $(OWN_CHECKS) power-sources ci-flow ci-signoff ci-early ci-floorplan clean
 
 all: place
 
@@ -133,6 +136,9 @@ final: route
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(if $(DEPTH),DEPTH=$(DEPTH))
+ECO2_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO2_VARIANT) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(if $(DEPTH),DEPTH=$(DEPTH))
 
 # Sign-off's own extraction of a routed database, which an ECO reads. Sign-off takes its files
 # from build/, so that link must lead to this build.
@@ -179,29 +185,91 @@ eco-edit: $(if $(filter $(ECO_PARASITICS)/%,$(LANNER_ECO_SPEF_SLOW)),eco-parasit
 	    echo $$stamp > $(ECO_RESULTS)/edit.stamp; \
 	fi
 
-eco: eco-edit
+# The route and the swaps are steps of their own: the routed database is kept as
+# 6_1_route.odb with its extraction, so a change to the swaps starts there.
+# $(1) results folder, $(2) ORFS command, $(3) name of the step in messages, $(4) its settings
+define eco_route_step
 	@set -e; \
-	stamp=$$( { cat $(ECO_RESULTS)/edit.stamp; sha256sum flow/eco_route.tcl flow/eco_swap.tcl; } \
-	          | sha256sum | cut -d' ' -f1 ); \
-	if [ "$$(cat $(ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	    echo "eco: inputs unchanged, results kept"; \
+	stamp=$$( { cat $(1)/edit.stamp; sha256sum flow/eco_route.tcl; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(1)/route.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "$(3)-route: inputs unchanged, results kept"; \
 	else \
-	    rm -f $(ECO_RESULTS)/eco.stamp $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final*; \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route; \
-	    LANNER_SWAP_SPEF_SLOW=$(ECO_RESULTS)/6_1_fill.spef LANNER_SWAP_SPEF_FAST=$(ECO_RESULTS)/6_1_fill.spef \
-	        $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=7_3_eco_swap; \
-	    $(ECO_ORFS) do-6_report do-gds; \
-	    echo $$stamp > $(ECO_RESULTS)/eco.stamp; \
+	    rm -f $(1)/route.stamp $(1)/swap.stamp $(1)/6_1_* $(1)/6_final*; \
+	    $(4) $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route; \
+	    mv $(1)/6_1_fill.odb $(1)/6_1_route.odb; \
+	    mv $(1)/6_1_fill.spef $(1)/6_1_route.spef; \
+	    echo $$stamp > $(1)/route.stamp; \
 	fi
+endef
+
+define eco_swap_step
+	@set -e; \
+	stamp=$$( { cat $(1)/route.stamp; sha256sum flow/eco_swap.tcl flow/eco_swap.mk; echo "$(4)"; } \
+	          | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(1)/swap.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "$(3): inputs unchanged, results kept"; \
+	else \
+	    rm -f $(1)/swap.stamp $(1)/6_1_fill.odb $(1)/6_1_merged.gds $(1)/6_final*; \
+	    $(4) LANNER_SWAP_SPEF_SLOW=$(1)/6_1_route.spef LANNER_SWAP_SPEF_FAST=$(1)/6_1_route.spef \
+	        $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=7_3_eco_swap; \
+	    $(2) do-6_report do-gds; \
+	    cp $(1)/6_1_fill.sdc $(1)/6_final.sdc; \
+	    echo $$stamp > $(1)/swap.stamp; \
+	fi
+endef
+
+eco-route: eco-edit
+	$(call eco_route_step,$(ECO_RESULTS),$(ECO_ORFS),eco,)
+
+eco-swap: eco-route
+	$(call eco_swap_step,$(ECO_RESULTS),$(ECO_ORFS),eco-swap,)
+
+# Second round
+# The first round's route makes detours of its own, so a few nets end over the slew aim that
+# its repair had met (run 022: 2 pins at 126.7 ps at SS, on a net with 27 fF of wire). The
+# second round repairs the routed, swapped database against the flow's extraction of it, at
+# margins that leave alone what the first round closed, and routes only the nets it changed.
+ECO2_SETTINGS = LANNER_ECO_SETUP_MARGIN=5 LANNER_ECO_HOLD_MARGIN=2 \
+	LANNER_ECO_SPEF_SLOW=$(ECO2_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(ECO2_RESULTS)/6_0_routed.spef
+eco2-edit: eco-swap
+	@mkdir -p $(ECO2_RESULTS)
+	@set -e; \
+	stamp=$$( { cat $(ECO_RESULTS)/swap.stamp; \
+	            sha256sum flow/eco.tcl flow/eco_start.tcl flow/eco_constants.tcl flow/eco_place.tcl \
+	            flow/eco.mk flow/pre_global_route.tcl; \
+	            $(call spef_hash,$(ECO_RESULTS)/6_final.spef); echo "$(ECO2_SETTINGS)"; } \
+	          | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(ECO2_RESULTS)/edit.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "eco2-edit: inputs unchanged, results kept"; \
+	else \
+	    rm -rf $(ECO2_RESULTS)/* $(WORK)/logs/asap7/lanner_pifo/$(ECO2_VARIANT) \
+	        $(WORK)/reports/asap7/lanner_pifo/$(ECO2_VARIANT); \
+	    for suffix in odb sdc spef; do \
+	        cp $(ECO_RESULTS)/6_final.$$suffix $(ECO2_RESULTS)/6_0_routed.$$suffix; \
+	    done; \
+	    $(ECO2_SETTINGS) $(ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_edit; \
+	    echo $$stamp > $(ECO2_RESULTS)/edit.stamp; \
+	fi
+
+eco2-route: eco2-edit
+	$(call eco_route_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,LANNER_ECO_REROUTE=changed)
+
+eco2: eco2-route
+	$(call eco_swap_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,)
+
+# The whole timing ECO
+eco: eco2
 
 # Sign-off
 # A0's final database is the timing ECO's. The command judges the layout; the project's own
 # checks cover what it doesn't measure. B0 is built and signed off after A0. Every one of them
 # runs, and the target fails if any failed.
-A0_FINAL := $(ECO_RESULTS)
+A0_VARIANT := $(ECO2_VARIANT)
+A0_FINAL := $(ECO2_RESULTS)
+A0_ORFS = $(ECO2_ORFS)
 signoff: eco
 	@status=0; \
-	signoff run signoff/lanner_pifo.toml -D layout=$(ECO_VARIANT) || status=1; \
+	signoff run signoff/lanner_pifo.toml -D layout=$(A0_VARIANT) || status=1; \
 	for check in $(OWN_CHECKS) b0-signoff; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
 	done; \
@@ -220,7 +288,7 @@ check-xcheck:
 
 check-layout:
 	LANNER_ODB=$(A0_FINAL)/6_final.odb LANNER_SPEF=$(A0_FINAL)/6_final.spef \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/check_layout.tcl \
+	    $(A0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/check_layout.tcl \
 	    RUN_LOG_NAME_STEM=check_layout
 
 # Feed points for the IR-drop check, from the power grid
@@ -228,7 +296,7 @@ power-sources: floorplan
 	LANNER_ODB=$(RESULTS)/2_floorplan.odb openroad -no_init -exit flow/power_sources.tcl
 
 check-floorplan-final:
-	LANNER_ODB=$(A0_FINAL)/6_final.odb LANNER_LEGALIZED=1 $(ECO_ORFS) run \
+	LANNER_ODB=$(A0_FINAL)/6_final.odb LANNER_LEGALIZED=1 $(A0_ORFS) run \
 	    RUN_SCRIPT=$(ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final
 
 # CI: the flow through global placement, then its constraints in each mode, its SRAMs and

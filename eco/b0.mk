@@ -1,7 +1,7 @@
 # B0: the aging guidance's hold uncertainty and transition limit, as an ECO on A0's routed database
 
 # A0's final database is the timing ECO's, or the routed flow's (make b0 B0_FROM=base).
-B0_FROM    ?= $(ECO_VARIANT)
+B0_FROM    ?= $(A0_VARIANT)
 B0_VARIANT := $(B0_FROM)_b0
 A0_RESULTS := $(WORK)/results/asap7/lanner_pifo/$(B0_FROM)
 B0_RESULTS := $(WORK)/results/asap7/lanner_pifo/$(B0_VARIANT)
@@ -22,21 +22,21 @@ B0_HOLD_MARGIN  = 5
 B0_PARASITICS := $(WORK)/b0_parasitics
 B0_SPEF_SLOW ?= $(B0_PARASITICS)/parasitics/SS.spef
 B0_SPEF_FAST ?= $(B0_PARASITICS)/parasitics/FF.spef
-A0_STAMP     := $(if $(filter $(ECO_VARIANT),$(B0_FROM)),$(ECO_RESULTS)/eco.stamp,$(RESULTS)/final.stamp)
+A0_STAMP     := $(if $(filter $(A0_VARIANT),$(B0_FROM)),$(A0_FINAL)/swap.stamp,$(RESULTS)/final.stamp)
 
 B0_INPUTS = eco/b0.mk eco/b0.tcl constraints/b0_func.sdc constraints/func.sdc \
 	flow/eco.tcl flow/eco_start.tcl flow/eco_constants.tcl flow/eco_place.tcl flow/eco.mk \
 	flow/pre_global_route.tcl
 
-.PHONY: b0-parasitics b0-edit b0 b0-signoff b0-check-macros-grid b0-check-scan b0-check-layout b0-work-list
+.PHONY: b0-parasitics b0-edit b0-route b0 b0-signoff b0-check-macros-grid b0-check-scan b0-check-layout b0-work-list
 
-b0-parasitics: $(if $(filter $(ECO_VARIANT),$(B0_FROM)),eco,final)
+b0-parasitics: $(if $(filter $(A0_VARIANT),$(B0_FROM)),eco,final)
 	$(call signoff_parasitics,$(B0_FROM),$(A0_STAMP),$(B0_PARASITICS))
 
 # The database is copied into the variant's folder, B0's constraints are written beside it,
 # and the ECO stage repairs, legalizes and routes as it does for A0. ORFS then makes the final
 # stage and the GDS from the repaired database.
-b0-edit: $(if $(filter $(B0_PARASITICS)/%,$(B0_SPEF_SLOW)),b0-parasitics,$(if $(filter $(ECO_VARIANT),$(B0_FROM)),eco,final))
+b0-edit: $(if $(filter $(B0_PARASITICS)/%,$(B0_SPEF_SLOW)),b0-parasitics,$(if $(filter $(A0_VARIANT),$(B0_FROM)),eco,final))
 	@mkdir -p $(B0_RESULTS)
 	@set -e; \
 	stamp=$$( { sha256sum $(A0_RESULTS)/6_final.odb $(B0_INPUTS); \
@@ -56,22 +56,12 @@ b0-edit: $(if $(filter $(B0_PARASITICS)/%,$(B0_SPEF_SLOW)),b0-parasitics,$(if $(
 	    echo $$stamp > $(B0_RESULTS)/edit.stamp; \
 	fi
 
-b0: b0-edit
-	@set -e; \
-	stamp=$$( { cat $(B0_RESULTS)/edit.stamp; sha256sum flow/eco_route.tcl flow/eco_swap.tcl; } \
-	          | sha256sum | cut -d' ' -f1 ); \
-	if [ "$$(cat $(B0_RESULTS)/b0.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	    echo "b0: inputs unchanged, results kept"; \
-	else \
-	    rm -f $(B0_RESULTS)/b0.stamp $(B0_RESULTS)/6_1_* $(B0_RESULTS)/6_final*; \
-	    LANNER_ECO_REROUTE=data \
-	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route; \
-	    LANNER_SWAP_LIMIT=90 \
-	    LANNER_SWAP_SPEF_SLOW=$(B0_RESULTS)/6_1_fill.spef LANNER_SWAP_SPEF_FAST=$(B0_RESULTS)/6_1_fill.spef \
-	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=7_3_eco_swap; \
-	    $(B0_ORFS) do-6_report do-gds; \
-	    echo $$stamp > $(B0_RESULTS)/b0.stamp; \
-	fi
+# B0's route keeps the clock nets' wires, and its swaps aim at its own transition limit.
+b0-route: b0-edit
+	$(call eco_route_step,$(B0_RESULTS),$(B0_ORFS),b0,LANNER_ECO_REROUTE=data)
+
+b0: b0-route
+	$(call eco_swap_step,$(B0_RESULTS),$(B0_ORFS),b0,LANNER_SWAP_LIMIT=90)
 
 # Sign-off of B0: the command with its own configuration, and the project's checks on B0's
 # database. Every one of them runs, and the target fails if any failed.

@@ -1,7 +1,7 @@
 # Hand-off views of A0 and B0: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC
 
 VIEWS            := $(WORK)/views
-VIEWS_A0_RESULTS ?= $(ECO_RESULTS)
+VIEWS_A0_RESULTS ?= $(A0_FINAL)
 VIEWS_B0_RESULTS ?= $(B0_RESULTS)
 
 VIEWS_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -46,7 +46,7 @@ views: views-a0 views-b0
 
 # Each revision's views come from its final database, which is built first unless another
 # results folder is named (make views-a0 VIEWS_A0_RESULTS=...).
-views-a0: $(if $(filter $(ECO_RESULTS),$(VIEWS_A0_RESULTS)),eco)
+views-a0: $(if $(filter $(A0_FINAL),$(VIEWS_A0_RESULTS)),eco)
 	$(call build_views,a0,$(VIEWS_A0_RESULTS),constraints/func.sdc,constraints/shift.sdc)
 
 views-b0: $(if $(filter $(B0_RESULTS),$(VIEWS_B0_RESULTS)),b0)
