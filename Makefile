@@ -225,17 +225,18 @@ eco-swap: eco-route
 	$(call eco_swap_step,$(ECO_RESULTS),$(ECO_ORFS),eco-swap,)
 
 # Second round
-# The first round's route makes detours of its own, so a few nets end over the slew aim that
-# its repair had met (run 022: 2 pins at 126.7 ps at SS, on a net with 27 fF of wire). The
-# second round repairs the routed, swapped database against the flow's extraction of it, at
-# margins that leave alone what the first round closed, and routes only the nets it changed.
-ECO2_SETTINGS = LANNER_ECO_SETUP_MARGIN=5 LANNER_ECO_HOLD_MARGIN=2 \
-	LANNER_ECO_SPEF_SLOW=$(ECO2_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(ECO2_RESULTS)/6_0_routed.spef
+# The first round's route makes detours of its own, so a few nets end over the slew limit that
+# its repair had met with a margin (run 022: 2 pins at 126.7 ps at SS, on a net with 27 fF of
+# wire, whose driver the swaps had already made SLVT). The second round gives such drivers the
+# next drive strength (flow/eco2.tcl), on the flow's extraction of the routed and swapped
+# database, and routes only the nets it changed. Its route has not finished on this design:
+# the router's incremental mode stalled at about 500 markers (run 022).
+ECO2_SETTINGS = LANNER_ECO_SPEF_SLOW=$(ECO2_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(ECO2_RESULTS)/6_0_routed.spef
 eco2-edit: eco-swap
 	@mkdir -p $(ECO2_RESULTS)
 	@set -e; \
 	stamp=$$( { cat $(ECO_RESULTS)/swap.stamp; \
-	            sha256sum flow/eco.tcl flow/eco_start.tcl flow/eco_constants.tcl flow/eco_place.tcl \
+	            sha256sum flow/eco2.tcl flow/eco_start.tcl flow/eco_constants.tcl flow/eco_place.tcl \
 	            flow/eco.mk flow/pre_global_route.tcl; \
 	            $(call spef_hash,$(ECO_RESULTS)/6_final.spef); echo "$(ECO2_SETTINGS)"; } \
 	          | sha256sum | cut -d' ' -f1 ); \
@@ -247,26 +248,27 @@ eco2-edit: eco-swap
 	    for suffix in odb sdc spef; do \
 	        cp $(ECO_RESULTS)/6_final.$$suffix $(ECO2_RESULTS)/6_0_routed.$$suffix; \
 	    done; \
-	    $(ECO2_SETTINGS) $(ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_edit; \
+	    $(ECO2_SETTINGS) $(ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco2.tcl RUN_LOG_NAME_STEM=7_1_eco_edit; \
 	    echo $$stamp > $(ECO2_RESULTS)/edit.stamp; \
 	fi
 
 eco2-route: eco2-edit
-	$(call eco_route_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,LANNER_ECO_REROUTE=changed)
+	$(call eco_route_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,LANNER_ECO_REROUTE=edited)
 
 eco2: eco2-route
 	$(call eco_swap_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,)
 
-# The whole timing ECO
-eco: eco2
+# The whole timing ECO. The second round has not finished a route (run 022), so A0's final
+# database is the first round's.
+eco: eco-swap
 
 # Sign-off
 # A0's final database is the timing ECO's. The command judges the layout; the project's own
 # checks cover what it doesn't measure. B0 is built and signed off after A0. Every one of them
 # runs, and the target fails if any failed.
-A0_VARIANT := $(ECO2_VARIANT)
-A0_FINAL := $(ECO2_RESULTS)
-A0_ORFS = $(ECO2_ORFS)
+A0_VARIANT := $(ECO_VARIANT)
+A0_FINAL := $(ECO_RESULTS)
+A0_ORFS = $(ECO_ORFS)
 signoff: eco
 	@status=0; \
 	signoff run signoff/lanner_pifo.toml -D layout=$(A0_VARIANT) || status=1; \
@@ -296,7 +298,7 @@ power-sources: floorplan
 	LANNER_ODB=$(RESULTS)/2_floorplan.odb openroad -no_init -exit flow/power_sources.tcl
 
 check-floorplan-final:
-	LANNER_ODB=$(A0_FINAL)/6_final.odb LANNER_LEGALIZED=1 $(A0_ORFS) run \
+	LANNER_ODB=$(A0_FINAL)/6_final.odb LANNER_LEGALIZED=1 $(ORFS) run \
 	    RUN_SCRIPT=$(ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final
 
 # CI: the flow through global placement, then its constraints in each mode, its SRAMs and

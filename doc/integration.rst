@@ -119,7 +119,7 @@ at every corner, with 10% of derate on each side, and it has no layout: the bloc
 the twelve SRAMs as empty cells of that name, and the chip takes their layout from the memory's
 own views. Everything that passes through an SRAM therefore rests on the typical view and is an
 estimate: the read address path from ``in_data``, the read data into the flow-state and overflow
-registers, hold at the SRAM inputs, the block's power (83.7 mW of the 101.3 mW in run 016 are the
+registers, hold at the SRAM inputs, the block's power (83.7 mW of the 101.35 mW in run 022 are the
 SRAMs'), and its IR drop. The Liberty views are written with the derates set aside, so their arcs
 through an SRAM carry its typical delays alone.
 
@@ -156,34 +156,29 @@ Open items
 ----------
 
 A0 is not signed off, and B0 has not been built on a current A0 database. The figures below
-come from the run records, named in each row. Run 016 is the current RTL and flow, routed and
-read by a whole sign-off run (commit 5d6fb35). Run 021 is A0's timing ECO on it, whose database
-lost the router's patches before it was written, so its routing, DRC and LVS fail.
+come from the run records, named in each row. A0's final database is the timing ECO of run 022
+on run 016's routed database, read by a whole sign-off run; every check but one passes on it.
 
 ==============================  =====================  ============================================  ======
 Item                            Requirement            Figure                                        Run
 ==============================  =====================  ============================================  ======
-setup at SS                     0 ps                   -9.1 ps on 4 of 16,514 endpoints, in the      016
-                                                       overflow's write address path; +1.4 ps
-                                                       after the ECO                                 021
-data transition at SS           120 ps                 652 pins over, the worst 399.6 ps; 138        016
-                                                       after the ECO, 38 of them on two constant     021
-                                                       nets of array block 0
-routing, DRC and LVS            pass                   pass on run 016; fail on the ECO's database   021
-                                                       without its patches
-clock insertion and skew at SS  300 ps and 30 ps       389.8 ps at most and 90.3 ps of skew          016
+data transition at SS           120 ps                 2 pins of one overflow-control net over,      022
+                                                       126.9 ps at most
+clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9 ps of skew          022
                                 (aims)
-size                            about 50,000 cells     67,425 cells in the synthesized netlist       016
+size                            about 50,000 cells     67,425 cells in the synthesized netlist       022
 B0 hold at FF, 10 ps            0 ps                   1 endpoint below 0, -1.4 ps, on run 016's     018
                                                        database before any ECO
 B0 data transition at SS        90 ps                  12,610 pins between 90 and 120 ps on 1,813    018
                                                        nets, on run 016's database before any ECO
-views of B0                     built                  not built; A0's built from run 016's          016
-                                                       database in 5.4 min
+views of A0 and B0              built                  A0's built from run 016's database in         016
+                                                       5.4 min; not built from run 022's; B0's not
+                                                       built
 ==============================  =====================  ============================================  ======
 
-Hold (+3.6 ps), the clock's transition (55.6 ps at TT) and port skew (28.1 ps), static IR drop
-(2.67% on VDD and 2.09% on VSS), DRC and LVS pass on run 016's database.
+Setup (+8.3 ps at SS), hold (+4.7 ps at FF), the clock's transition (55.1 ps at TT) and port
+skew (28.1 ps), static IR drop (2.68% on the worse rail), routing, DRC and LVS pass on run 022's
+database.
 
-The power figure (101.3 mW at TT at the sustained workload, run 016) and every SRAM figure are
+The power figure (101.35 mW at TT at the sustained workload, run 022) and every SRAM figure are
 estimates, for the reason given above.

@@ -6,14 +6,16 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Wires to route again
-# With LANNER_ECO_REROUTE=changed only the edited nets lack wires, and the router's first
+# With LANNER_ECO_REROUTE=changed or edited only the edited nets lack wires, and the router's first
 # iterations route just those around the kept wires. On run 016 that left thousands of markers
 # in the dense overflow strip and twice stopped on DRT-1231, so A0 routes every signal net
 # again (all), on the kept guides, as the flow's own routing stage did. B0 keeps the clock
 # nets' wires (data), so that its clock tree stays as A0 built it.
 # In the incremental mode the router stopped with DRT-1231 at the scan-enable pin of an
 # untouched flop three times in four starts on this design, so the scan-enable nets lose their
-# wires there too.
+# wires there too. That mode then left 526 markers after 30 iterations, most on those long nets
+# and beside clock wires (run 022), so a small second round routes only the nets that the edit
+# left without wires (edited), and the restarts below take care of DRT-1231.
 proc scan_enable_net {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SE"} {
@@ -31,7 +33,7 @@ foreach net [$block getNets] {
         incr unwired
     } elseif {$::env(LANNER_ECO_REROUTE) eq "all"
               || ($::env(LANNER_ECO_REROUTE) eq "data" && [$net getSigType] ne "CLOCK")
-              || [scan_enable_net $net]} {
+              || ($::env(LANNER_ECO_REROUTE) eq "changed" && [scan_enable_net $net])} {
         odb::dbWire_destroy $wire
         incr unwired
     }

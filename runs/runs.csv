@@ -57,3 +57,8 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 56,021-eco-full-reroute.rst,base_eco2,second ECO round (stopped),+1.35 before,,,,,,,715ce66,"constant trees to tie cells, 10% slew margin; 2,063 nets in the incremental mode; 1,749,012 markers at 60% of the first iteration"
 57,021-eco-full-reroute.rst,base_eco,ECO edit step at the current scripts,+10.76,0,+5.42,,,,,90c606a,"run 016's database; 168 tie cells for 19 constant-tree cells; 791 added, 19 removed, 331 resized, 122 moved (0.14%); 2,260 nets to route; not routed"
 58,021-eco-full-reroute.rst,base_eco,ECO route with all changes (stopped unfinished),+10.76 before the route,,+5.42 before the route,,72 router markers after the 7th iteration,,,d3c613f,"every signal net routed again (80,644), 12 threads; 34,247, 9,016, 8,017, 1,131, 395, 181, 72 markers; 83 min to that point"
+59,022-eco-route-and-swaps.rst,base_eco,ECO route with all changes (flow's extraction),-40.36,-170.61,+4.68,,0 (router),,,ba7d51f,"run 016's database, edit step of run 021's record; every signal net routed again (80,644); 17 iterations, 2 h 10 min, 30.6 GB at 12 threads"
+60,022-eco-route-and-swaps.rst,base_eco,whole sign-off run after the slew swaps,-14.5,-86.9,+4.7,,pass,10467,80353,ba7d51f,"SIGNOFF FAIL: 24 passed; routing, drc, lvs pass (only their pending rows failed); setup 8 endpoints; 2 slew pins at SS (126.7 ps); IR 2.68%; 101.35 mW"
+61,022-eco-route-and-swaps.rst,base_eco,setup swaps (flow/eco_swap.tcl),+8.30,0,+4.68,,,,,5aadb01,"46 cells one flavour faster on the 8 paths under 5 ps, none taken back for hold; sign-off's timing +8.3 / +4.7 ps"
+62,022-eco-route-and-swaps.rst,base_eco2,second ECO round with repair_design 10% under the limit (stopped),+8.30 before,,+4.68 before,,526 router markers after 30 iterations,,,5aadb01,"111 buffers in 67 nets; 713 nets in the incremental mode with the scan-enable nets; DRT-1231 at a scan-in pin once; stopped"
+63,022-eco-route-and-swaps.rst,base_eco2,second ECO round with one driver upsized (killed),+8.30 before,,+4.68 before,,488 router markers in the 2nd iteration,,,working tree after 5aadb01,"BUFx4f -> BUFx5 SLVT, 2 nets; DRT-1231 at an SE pin once; killed for lack of memory beside a sign-off run"
