@@ -171,9 +171,8 @@ B0 hold at FF, 10 ps            0 ps                   1 endpoint below 0, -1.4 
                                                        database before any ECO
 B0 data transition at SS        90 ps                  12,610 pins between 90 and 120 ps on 1,813    018
                                                        nets, on run 016's database before any ECO
-views of A0 and B0              built                  A0's built from run 016's database in         016
-                                                       5.4 min; not built from run 022's; B0's not
-                                                       built
+views of A0 and B0              built                  A0's built from run 022's database in         022
+                                                       3.9 min; B0's not built
 ==============================  =====================  ============================================  ======
 
 Setup (+8.3 ps at SS), hold (+4.7 ps at FF), the clock's transition (55.1 ps at TT) and port

@@ -142,5 +142,12 @@ Own checks on the final database
 What was not run
 ----------------
 
-B0, its sign-off, and the views of A0 and B0 from this database were not built. The second ECO
-round has not finished a route.
+B0, its sign-off and its views were not built on this database. The second ECO round has not
+finished a route.
+
+Views
+-----
+
+``make views-a0`` on the final database (3 min 56 s, after the record above) wrote all ten
+views into ``build/views/a0``: GDS, LEF, Liberty at SS and FF, netlist, SPEF under three corner
+names and the SDC of each mode.
