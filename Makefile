@@ -204,8 +204,8 @@ endef
 
 define eco_swap_step
 	@set -e; \
-	stamp=$$( { cat $(1)/route.stamp; sha256sum flow/eco_swap.tcl flow/eco_swap.mk; echo "$(4)"; } \
-	          | sha256sum | cut -d' ' -f1 ); \
+	stamp=$$( { cat $(1)/route.stamp; sha256sum flow/eco_swap.tcl flow/eco_upsize.tcl flow/eco_swap.mk; \
+	            echo "$(4)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(1)/swap.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "$(3): inputs unchanged, results kept"; \
 	else \
@@ -225,19 +225,21 @@ eco-swap: eco-route
 	$(call eco_swap_step,$(ECO_RESULTS),$(ECO_ORFS),eco-swap,)
 
 # Second round
-# The first round's route makes detours of its own, so a few nets end over the slew limit that
-# its repair had met with a margin (run 022: 2 pins at 126.7 ps at SS, on a net with 27 fF of
-# wire, whose driver the swaps had already made SLVT). The second round gives such drivers the
-# next drive strength (flow/eco2.tcl), on the flow's extraction of the routed and swapped
-# database, and routes only the nets it changed. Its route has not finished on this design:
-# the router's incremental mode stalled at about 500 markers (run 022).
+# The first round's route makes detours of its own, so a few nets end over the slew aim that
+# its repair had met with a margin (run 022: 2 pins at 126.9 ps at SS, on a net with 27 fF of
+# wire, whose driver the swaps had already made SLVT; no stronger cell fits there in place).
+# The second round gives such drivers the weakest stronger cell of their kind that brings their
+# loads under the aim (flow/eco2.tcl), on the flow's extraction of the first round's final
+# database, and routes every signal net again on the kept guides, since the router's
+# incremental mode stalled at about 500 markers on this design (run 022). Its swap step is the
+# first round's.
 ECO2_SETTINGS = LANNER_ECO_SPEF_SLOW=$(ECO2_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(ECO2_RESULTS)/6_0_routed.spef
 eco2-edit: eco-swap
 	@mkdir -p $(ECO2_RESULTS)
 	@set -e; \
 	stamp=$$( { cat $(ECO_RESULTS)/swap.stamp; \
-	            sha256sum flow/eco2.tcl flow/eco_start.tcl flow/eco_constants.tcl flow/eco_place.tcl \
-	            flow/eco.mk flow/pre_global_route.tcl; \
+	            sha256sum flow/eco2.tcl flow/eco_upsize.tcl flow/eco_start.tcl flow/eco_constants.tcl \
+	            flow/eco_place.tcl flow/eco.mk flow/pre_global_route.tcl; \
 	            $(call spef_hash,$(ECO_RESULTS)/6_final.spef); echo "$(ECO2_SETTINGS)"; } \
 	          | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(ECO2_RESULTS)/edit.stamp 2>/dev/null)" = "$$stamp" ]; then \
@@ -253,22 +255,21 @@ eco2-edit: eco-swap
 	fi
 
 eco2-route: eco2-edit
-	$(call eco_route_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,LANNER_ECO_REROUTE=edited)
+	$(call eco_route_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,LANNER_ECO_REROUTE=all)
 
 eco2: eco2-route
 	$(call eco_swap_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,)
 
-# The whole timing ECO. The second round has not finished a route (run 022), so A0's final
-# database is the first round's.
-eco: eco-swap
+# The whole timing ECO: A0's final database is the second round's.
+eco: eco2
 
 # Sign-off
-# A0's final database is the timing ECO's. The command judges the layout; the project's own
-# checks cover what it doesn't measure. B0 is built and signed off after A0. Every one of them
+# A0's final database is the timing ECO's second round. The command judges the layout; the
+# project's own checks cover what it doesn't measure. B0 is built and signed off after A0. Every one of them
 # runs, and the target fails if any failed.
-A0_VARIANT := $(ECO_VARIANT)
-A0_FINAL := $(ECO_RESULTS)
-A0_ORFS = $(ECO_ORFS)
+A0_VARIANT := $(ECO2_VARIANT)
+A0_FINAL := $(ECO2_RESULTS)
+A0_ORFS = $(ECO2_ORFS)
 signoff: eco
 	@status=0; \
 	signoff run signoff/lanner_pifo.toml -D layout=$(A0_VARIANT) || status=1; \

@@ -4,3 +4,5 @@
 export LANNER_SWAP_SETUP_MARGIN = 5
 export LANNER_SWAP_SETUP_PASSES = 10
 export LANNER_SWAP_HOLD_MARGIN  = 2
+# Passes of stronger drivers in place after the slew swaps (flow/eco_upsize.tcl)
+export LANNER_SWAP_UPSIZE_PASSES = 3

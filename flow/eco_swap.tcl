@@ -1,4 +1,7 @@
-# Threshold-voltage swaps for the slew and setup that are left after the ECO's route
+# Threshold-voltage swaps, and stronger drivers in place, for the slew and setup that are left
+# after the ECO's route. No wire changes.
+
+source $::env(LANNER_FLOW)/eco_upsize.tcl
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_route.odb 6_1_fill.sdc
@@ -36,31 +39,27 @@ set limit $::env(LANNER_SWAP_LIMIT)
 set aim [expr {$limit * (1.0 - $::env(LANNER_SWAP_MARGIN) / 100.0)}]
 set swapped 0
 for {set pass 1} {$pass <= 2} {incr pass} {
-    set_max_transition $aim [current_design]
-    tee -quiet -variable report {report_check_types -max_slew -violators -corner slow -digits 2}
-    set drivers {}
-    foreach line [split $report \n] {
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-        set net [get_nets -quiet -of_objects [get_pins $pin_name]]
-        if {$net eq ""} continue
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-        }
-    }
+    set drivers [upsize_drivers $aim]
     set count 0
-    foreach cell_name [dict keys $drivers] {
+    foreach cell_name $drivers {
         set cell [get_cells $cell_name]
         set master [faster_master [get_property $cell ref_name]]
         if {$master eq ""} continue
         replace_cell $cell $master
         incr count
     }
-    puts "swap: pass $pass, [dict size $drivers] drivers over $aim ps, $count swapped"
+    puts "swap: pass $pass, [llength $drivers] drivers over $aim ps, $count swapped"
     incr swapped $count
     if {$count == 0} break
 }
-set_max_transition $limit [current_design]
 puts "swap: cells swapped $swapped"
+
+# Drive strength
+# A driver with the fastest flavour that still leaves pins over the aim takes a stronger cell
+# in place where every wire can stay (flow/eco_upsize.tcl).
+set upsized [upsize_in_place $aim $::env(LANNER_SWAP_UPSIZE_PASSES)]
+puts "swap: cells upsized in place $upsized"
+set_max_transition $limit [current_design]
 report_check_types -max_slew -violators -corner slow
 report_worst_slack -max
 report_worst_slack -min
