@@ -187,15 +187,16 @@ eco-edit: $(if $(filter $(ECO_PARASITICS)/%,$(LANNER_ECO_SPEF_SLOW)),eco-parasit
 
 # The route and the swaps are steps of their own: the routed database is kept as
 # 6_1_route.odb with its extraction, so a change to the swaps starts there.
-# $(1) results folder, $(2) ORFS command, $(3) name of the step in messages, $(4) its settings
+# $(1) results folder, $(2) ORFS command, $(3) name of the step in messages, $(4) its settings,
+# $(5) its script and the files that the script sources (flow/eco_route.tcl unless named)
 define eco_route_step
 	@set -e; \
-	stamp=$$( { cat $(1)/edit.stamp; sha256sum flow/eco_route.tcl; } | sha256sum | cut -d' ' -f1 ); \
+	stamp=$$( { cat $(1)/edit.stamp; sha256sum $(or $(5),flow/eco_route.tcl); } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(1)/route.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "$(3)-route: inputs unchanged, results kept"; \
 	else \
 	    rm -f $(1)/route.stamp $(1)/swap.stamp $(1)/6_1_* $(1)/6_final*; \
-	    $(4) $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route; \
+	    $(4) $(2) run RUN_SCRIPT=$(ROOT)/$(firstword $(or $(5),flow/eco_route.tcl)) RUN_LOG_NAME_STEM=7_2_eco_route; \
 	    mv $(1)/6_1_fill.odb $(1)/6_1_route.odb; \
 	    mv $(1)/6_1_fill.spef $(1)/6_1_route.spef; \
 	    echo $$stamp > $(1)/route.stamp; \
@@ -230,9 +231,9 @@ eco-swap: eco-route
 # wire, whose driver the swaps had already made SLVT; no stronger cell fits there in place).
 # The second round gives such drivers the weakest stronger cell of their kind that brings their
 # loads under the aim (flow/eco2.tcl), on the flow's extraction of the first round's final
-# database, and routes every signal net again on the kept guides, since the router's
-# incremental mode stalled at about 500 markers on this design (run 022). Its swap step is the
-# first round's.
+# database, and routes every signal net again on the kept guides, the mode that has converged
+# on this design: the router's own incremental mode stalled at about 500 markers (run 022).
+# Its swap step is the first round's.
 ECO2_SETTINGS = LANNER_ECO_SPEF_SLOW=$(ECO2_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(ECO2_RESULTS)/6_0_routed.spef
 eco2-edit: eco-swap
 	@mkdir -p $(ECO2_RESULTS)
@@ -254,8 +255,12 @@ eco2-edit: eco-swap
 	    echo $$stamp > $(ECO2_RESULTS)/edit.stamp; \
 	fi
 
+# ECO2_ROUTE=held routes only the changed nets among held wires (flow/eco_route_held.tcl); the
+# router misses corner spacing against held wires, which sign-off then finds (run 023).
+ECO2_ROUTE ?= all
+ECO_HELD_ROUTE = flow/eco_route_held.tcl flow/eco_route_finish.tcl
 eco2-route: eco2-edit
-	$(call eco_route_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,LANNER_ECO_REROUTE=all)
+	$(call eco_route_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,LANNER_ECO_REROUTE=all,$(if $(filter held,$(ECO2_ROUTE)),$(ECO_HELD_ROUTE)))
 
 eco2: eco2-route
 	$(call eco_swap_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,)

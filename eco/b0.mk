@@ -57,9 +57,12 @@ b0-edit: $(if $(filter $(B0_PARASITICS)/%,$(B0_SPEF_SLOW)),b0-parasitics,$(if $(
 	    echo $$stamp > $(B0_RESULTS)/edit.stamp; \
 	fi
 
-# B0's route keeps the clock nets' wires, and its swaps aim at its own transition limit.
+# B0's route keeps the clock nets' wires and routes every data net again (B0_ROUTE=held routes
+# only the nets that its edit changed among held wires, as ECO2_ROUTE in the Makefile). Its
+# swaps aim at its own transition limit.
+B0_ROUTE ?= data
 b0-route: b0-edit
-	$(call eco_route_step,$(B0_RESULTS),$(B0_ORFS),b0,LANNER_ECO_REROUTE=data)
+	$(call eco_route_step,$(B0_RESULTS),$(B0_ORFS),b0,LANNER_ECO_REROUTE=data,$(if $(filter held,$(B0_ROUTE)),$(ECO_HELD_ROUTE)))
 
 b0: b0-route
 	$(call eco_swap_step,$(B0_RESULTS),$(B0_ORFS),b0,LANNER_SWAP_LIMIT=90)

@@ -10,8 +10,7 @@ source $::env(LANNER_FLOW)/eco_upsize.tcl
 # detour (27 fF of wire). The swaps have already given these drivers the fastest flavour, so
 # each one takes the weakest stronger cell of its kind and flavour that brings every load of
 # its net under the swaps' aim with the extracted wire, and the detailed placer finds it room.
-# Every signal net is then routed again (Makefile, eco2-route), since the router's incremental
-# mode stalled at about 500 markers on this design (run 022).
+# Every signal net is then routed again (Makefile, eco2-route).
 set limit $::env(LANNER_SWAP_LIMIT)
 set aim [expr {$limit * (1.0 - $::env(LANNER_SWAP_MARGIN) / 100.0)}]
 proc worst_load_slew {cell} {
