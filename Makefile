@@ -74,7 +74,7 @@ INDEX_final       = 8
 from_stage = $(wordlist $(INDEX_$(1)),$(words $(STAGES)),$(STAGES))
 
 .NOTPARALLEL:
-.PHONY: all $(STAGES) eco-parasitics eco-edit eco-route eco-swap eco2-edit eco2-route eco2 eco signoff $(OWN_CHECKS) power-sources ci-flow ci-signoff ci-early ci-floorplan clean
+.PHONY: all $(STAGES) eco-parasitics eco-edit eco-route eco-swap eco2-edit eco2-route eco2-mend eco2 eco signoff $(OWN_CHECKS) power-sources ci-flow ci-signoff ci-early ci-floorplan clean
 
 all: place
 
@@ -203,9 +203,41 @@ define eco_route_step
 	fi
 endef
 
+# The mend of a route that ended with markers: the nets in them are routed again with every other
+# wire held (flow/eco_mend.tcl, flow/eco_route_held.tcl), and the route's own database is kept
+# as 6_1_route_full.odb. With no marker it changes nothing.
+# $(1) results folder, $(2) ORFS command, $(3) name of the step in messages
+ECO_MEND_FILES = flow/eco_mend.tcl flow/eco_route_held.tcl flow/eco_route_finish.tcl
+define eco_mend_step
+	@set -e; \
+	stamp=$$( { cat $(1)/route.stamp; sha256sum $(ECO_MEND_FILES); } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(1)/mend.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "$(3)-mend: inputs unchanged, results kept"; \
+	else \
+	    rm -f $(1)/mend.stamp $(1)/swap.stamp $(1)/6_final*; \
+	    if [ ! -f $(1)/6_1_route_full.odb ]; then \
+	        mv $(1)/6_1_route.odb $(1)/6_1_route_full.odb; \
+	        mv $(1)/6_1_route.spef $(1)/6_1_route_full.spef; \
+	    fi; \
+	    markers=$(dir $(subst /results/,/reports/,$(1)/x))7_eco_drc.rpt; \
+	    test -f $$markers || { echo "$(3)-mend: no marker report $$markers"; exit 1; }; \
+	    if grep -q 'violation type' $$markers; then \
+	        $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=7_2_eco_mend; \
+	        LANNER_ECO_ROUTE_INPUT=6_0_mended.odb $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_route_held.tcl \
+	            RUN_LOG_NAME_STEM=7_2_eco_mend_route; \
+	        mv $(1)/6_1_fill.odb $(1)/6_1_route.odb; \
+	        mv $(1)/6_1_fill.spef $(1)/6_1_route.spef; \
+	    else \
+	        cp $(1)/6_1_route_full.odb $(1)/6_1_route.odb; \
+	        cp $(1)/6_1_route_full.spef $(1)/6_1_route.spef; \
+	    fi; \
+	    echo $$stamp > $(1)/mend.stamp; \
+	fi
+endef
+
 define eco_swap_step
 	@set -e; \
-	stamp=$$( { cat $(1)/route.stamp; sha256sum flow/eco_swap.tcl flow/eco_upsize.tcl flow/eco_swap.mk; \
+	stamp=$$( { cat $(1)/route.stamp; cat $(1)/mend.stamp 2>/dev/null || true; sha256sum flow/eco_swap.tcl flow/eco_upsize.tcl flow/eco_swap.mk; \
 	            echo "$(4)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(1)/swap.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "$(3): inputs unchanged, results kept"; \
@@ -231,9 +263,10 @@ eco-swap: eco-route
 # wire, whose driver the swaps had already made SLVT; no stronger cell fits there in place).
 # The second round gives such drivers the weakest stronger cell of their kind that brings their
 # loads under the aim (flow/eco2.tcl), on the flow's extraction of the first round's final
-# database, and routes every signal net again on the kept guides, the mode that has converged
-# on this design: the router's own incremental mode stalled at about 500 markers (run 022).
-# Its swap step is the first round's.
+# database, and routes every signal net again on the kept guides: the router's own incremental
+# mode stalled at about 500 markers (run 022). Run 023's route of it ended with one short, which
+# the mend below did not clear, so the second round is not in A0's chain. Its swap step is the
+# first round's.
 ECO2_SETTINGS = LANNER_ECO_SPEF_SLOW=$(ECO2_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(ECO2_RESULTS)/6_0_routed.spef
 eco2-edit: eco-swap
 	@mkdir -p $(ECO2_RESULTS)
@@ -262,19 +295,23 @@ ECO_HELD_ROUTE = flow/eco_route_held.tcl flow/eco_route_finish.tcl
 eco2-route: eco2-edit
 	$(call eco_route_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,LANNER_ECO_REROUTE=all,$(if $(filter held,$(ECO2_ROUTE)),$(ECO_HELD_ROUTE)))
 
-eco2: eco2-route
+eco2-mend: eco2-route
+	$(call eco_mend_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2)
+
+eco2: eco2-mend
 	$(call eco_swap_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,)
 
-# The whole timing ECO: A0's final database is the second round's.
-eco: eco2
+# The whole timing ECO. The second round's route has not ended clean (run 023), so A0's final
+# database is the first round's.
+eco: eco-swap
 
 # Sign-off
-# A0's final database is the timing ECO's second round. The command judges the layout; the
-# project's own checks cover what it doesn't measure. B0 is built and signed off after A0. Every one of them
+# A0's final database is the timing ECO's. The command judges the layout; the project's own
+# checks cover what it doesn't measure. B0 is built and signed off after A0. Every one of them
 # runs, and the target fails if any failed.
-A0_VARIANT := $(ECO2_VARIANT)
-A0_FINAL := $(ECO2_RESULTS)
-A0_ORFS = $(ECO2_ORFS)
+A0_VARIANT := $(ECO_VARIANT)
+A0_FINAL := $(ECO_RESULTS)
+A0_ORFS = $(ECO_ORFS)
 signoff: eco
 	@status=0; \
 	signoff run signoff/lanner_pifo.toml -D layout=$(A0_VARIANT) || status=1; \

@@ -156,27 +156,30 @@ Open items
 ----------
 
 A0 is not signed off, and B0 has not been built on a current A0 database. The figures below
-come from the run records, named in each row. A0's final database is the timing ECO of run 022
-on run 016's routed database, read by a whole sign-off run; every check but one passes on it.
+come from the run records, named in each row. A0's final database is the timing ECO of runs 022
+and 023 on run 016's routed database, read by a whole sign-off run (run 023); every check but
+one passes on it.
 
 ==============================  =====================  ============================================  ======
 Item                            Requirement            Figure                                        Run
 ==============================  =====================  ============================================  ======
-data transition at SS           120 ps                 2 pins of one overflow-control net over,      022
+data transition at SS           120 ps                 2 pins of one overflow-control net over,      023
                                                        126.9 ps at most
-clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9 ps of skew          022
+clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9 ps of skew          023
                                 (aims)
 size                            about 50,000 cells     67,425 cells in the synthesized netlist       022
 B0 hold at FF, 10 ps            0 ps                   1 endpoint below 0, -1.4 ps, on run 016's     018
                                                        database before any ECO
 B0 data transition at SS        90 ps                  12,610 pins between 90 and 120 ps on 1,813    018
                                                        nets, on run 016's database before any ECO
-views of A0 and B0              built                  A0's built from run 022's database in         022
+B0 moved cells                  at most 2% of A0's     751 (0.88%) in B0's edit on a second-round    023
+                                placed cells           database; not routed
+views of A0 and B0              built                  A0's built from run 023's database in         023
                                                        3.9 min; B0's not built
 ==============================  =====================  ============================================  ======
 
 Setup (+8.3 ps at SS), hold (+4.7 ps at FF), the clock's transition (55.1 ps at TT) and port
-skew (28.1 ps), static IR drop (2.68% on the worse rail), routing, DRC and LVS pass on run 022's
+skew (28.1 ps), static IR drop (2.68% on the worse rail), routing, DRC and LVS pass on run 023's
 database.
 
 The power figure (101.35 mW at TT at the sustained workload, run 022) and every SRAM figure are

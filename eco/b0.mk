@@ -1,6 +1,6 @@
 # B0: the aging guidance's hold uncertainty and transition limit, as an ECO on A0's routed database
 
-# A0's final database is the timing ECO's second round, or the routed flow's
+# A0's final database is the timing ECO's, or the routed flow's
 # (make b0 B0_FROM=base).
 B0_FROM    ?= $(A0_VARIANT)
 B0_VARIANT := $(B0_FROM)_b0

@@ -1,58 +1,41 @@
-# Detailed routing of an ECO's changed nets, with the wires away from them held as they are
+# Detailed routing of an ECO's changed nets, with every other wire held as it is
 #
 # The edit step leaves the nets that it changed without wires and every other net with its
 # routed wire. The router's own incremental mode reroutes around kept wires and moves them too:
-# on this design it stalled at about 500 markers (run 022). Here each wired signal net away
-# from the nets to route becomes special for the route, with its shapes copied as special
-# wires, which the router treats as fixed, and its own wire detached; the router then routes
-# the nets without wires among the few wired nets left near them. After the route the copies
-# go, each held net is a signal net again, and its own wire is attached again, so no held wire
-# changes.
+# on this design it stalled at about 500 markers (run 022). Here each wired signal net becomes
+# special for the route, with its shapes copied as special wires, which the router treats as
+# fixed, and its own wire detached; the router then routes only the nets without wires. After
+# the route the copies go, each net is a signal net again, and its own wire is attached again,
+# so no held wire changes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_edited.odb 6_0_routed.sdc
+# The edit's database, or the one that flow/eco_mend.tcl writes
+load_design [expr {[info exists ::env(LANNER_ECO_ROUTE_INPUT)] ? $::env(LANNER_ECO_ROUTE_INPUT) \
+    : "6_0_edited.odb"}] 6_0_routed.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Nets to route and the wires around them
-# The router checks a corner of a special wire against nothing: sign-off found two corner
-# spacing faults on M3 and M5 between a routed net and held wires where the router had none
-# (run 023). Every wired net with a shape within near_um of the guides of a net to route is
-# therefore routed as a signal net, keeping its wire, so that the router checks it and may move
-# it. Guides and shapes meet in squares of 2 um.
-set near_um 1.0
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr {int($near_um * $dbu)}]
-set square [expr {2 * $dbu}]
-set near_squares [dict create]
-set to_route {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    lappend to_route [$net getName]
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        for {set x [expr {([$box xMin] - $margin) / $square}]} \
-            {$x <= ([$box xMax] + $margin) / $square} {incr x} {
-            for {set y [expr {([$box yMin] - $margin) / $square}]} \
-                {$y <= ([$box yMax] + $margin) / $square} {incr y} {
-                dict set near_squares $x,$y 1
-            }
-        }
-    }
-}
-
 # Held wires
 # A held net's guides go too: the router reads the guides of special nets and stops on them
-# (DRT-0218), and the final database needs none.
+# (DRT-0218), and the final database needs none. The router checks no corner of a fixed special
+# wire: sign-off found two corner-spacing faults between routed nets and held wires that the
+# router had passed (run 023). Routing the wired nets near the changed ones as signal nets
+# made the router route all of them again (5,724 nets), so every wired net is held.
 set held {}
-set near {}
 set shapes 0
+set to_route {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set entries {}
-    set is_near 0
+    if {$wire eq "NULL"} {
+        lappend to_route [$net getName]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && [llength [$net getGuides]] == 0} {
+            error "eco: [$net getName] has no wire and no guide"
+        }
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
     set itr [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -60,43 +43,26 @@ foreach net [$block getNets] {
     while {[$itr getNextPath $path]} {
         while {[$itr getNextShape $path_shape]} {
             set shape [odb::dbWirePathShape_shape_get $path_shape]
-            for {set x [expr {[$shape xMin] / $square}]} {$x <= [$shape xMax] / $square} {incr x} {
-                for {set y [expr {[$shape yMin] / $square}]} {$y <= [$shape yMax] / $square} {incr y} {
-                    if {[dict exists $near_squares $x,$y]} {
-                        set is_near 1
-                    }
-                }
-            }
-            if {$is_near} break
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} {
                     error "eco: a block via on [$net getName] is not held"
                 }
-                lappend entries [concat [list $via] [$shape getViaXY]]
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y NONE
             } else {
-                lappend entries [list [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
             }
+            incr shapes
         }
-        if {$is_near} break
     }
-    if {$is_near} {
-        lappend near $net [list [$wire length] [$wire count]]
-        continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach entry $entries {
-        odb::dbSBox_create $swire {*}$entry NONE
-    }
-    incr shapes [llength $entries]
     lappend held $net $wire $swire [list [$wire length] [$wire count]]
     $wire detach
     $net setSpecial
     $net clearGuides
 }
-puts "eco: signal nets held [expr {[llength $held] / 4}] ($shapes shapes), near the nets to route\
-    [expr {[llength $near] / 2}], to route [llength $to_route]"
+puts "eco: signal nets held [expr {[llength $held] / 4}] ($shapes shapes), to route [llength $to_route]"
 foreach name $to_route {
     puts "eco: to route $name"
 }
@@ -129,7 +95,10 @@ foreach access_point [$block getAccessPoints] {
 }
 puts "eco: pin access cleared on [dict size $masters] masters ($slots slots, $left block access points)"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 \
+# The markers of a mend go beside the full route's, which the mend reads.
+set drc_report [expr {[info exists ::env(LANNER_ECO_ROUTE_INPUT)] ? "7_eco_mend_drc.rpt" \
+    : "7_eco_drc.rpt"}]
+detailed_route -output_drc $::env(REPORTS_DIR)/$drc_report -verbose 1 \
     -droute_end_iter $::env(LANNER_ECO_ROUTE_END_ITER)
 
 # Held wires back
@@ -152,13 +121,6 @@ foreach net [$block getNets] {
 if {$unwired ne {}} {
     error "eco: [llength $unwired] signal nets without a wire after the route: [lrange $unwired 0 9]"
 }
-set moved 0
-foreach {net size} $near {
-    if {[list [[$net getWire] length] [[$net getWire] count]] ne $size} {
-        incr moved
-    }
-}
-puts "eco: held wires attached again, every signal net wired; the router changed $moved of the\
-    [expr {[llength $near] / 2}] wires near the nets to route"
+puts "eco: held wires attached again, every signal net wired"
 
 source $::env(LANNER_FLOW)/eco_route_finish.tcl

@@ -62,3 +62,8 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 61,022-eco-route-and-swaps.rst,base_eco,setup swaps (flow/eco_swap.tcl),+8.30,0,+4.68,,,,,5aadb01,"46 cells one flavour faster on the 8 paths under 5 ps, none taken back for hold; sign-off's timing +8.3 / +4.7 ps"
 62,022-eco-route-and-swaps.rst,base_eco2,second ECO round with repair_design 10% under the limit (stopped),+8.30 before,,+4.68 before,,526 router markers after 30 iterations,,,5aadb01,"111 buffers in 67 nets; 713 nets in the incremental mode with the scan-enable nets; DRT-1231 at a scan-in pin once; stopped"
 63,022-eco-route-and-swaps.rst,base_eco2,second ECO round with one driver upsized (killed),+8.30 before,,+4.68 before,,488 router markers in the 2nd iteration,,,working tree after 5aadb01,"BUFx4f -> BUFx5 SLVT, 2 nets; DRT-1231 at an SE pin once; killed for lack of memory beside a sign-off run"
+64,023-eco-second-round.rst,base_eco2,second round with held wires (11 nets routed),+8.29,0,+4.68,,0 (router),,,79186ab and working tree,"BUFx4f -> BUFx6f, AND3x2 -> AND3x4, AND4x1 -> AND4x2; 80,633 nets held; 5 min; slew 116.1 ps on the flow's extraction"
+65,023-eco-second-round.rst,base_eco2,whole sign-off run on the held route,+8.3,,+4.7,,"2 corner-spacing faults (routing)",10468,,54e71e5 working tree,"SIGNOFF FAIL: 27 passed; routing failed on corner spacing between a routed net and held wires; electrical passed"
+66,023-eco-second-round.rst,base_eco2,second round routing every signal net,+7.17,0,+5.75,,1 router marker (short on M3 with VDD),,,54e71e5,"80,644 nets; 31 iterations, 2 h 18 min, 29.8 GB; the last 11 iterations kept the one marker"
+67,023-eco-second-round.rst,base_eco2,mend of the short with held wires (stopped),,,,,"1 marker (net alone); 1,546 after 3 iterations (162 nets)",,,working tree after 54e71e5,"flow/eco_mend.tcl and flow/eco_route_held.tcl; neither cleared the short"
+68,023-eco-second-round.rst,base_eco,whole sign-off run on A0's final database (first round with one driver upsized in place),+8.3,,+4.7,,pass,10467,80353,54e71e5 working tree,"SIGNOFF OPEN: 27 passed; open: electrical (2 pins, 126.9 ps); routing, DRC and LVS pass with the in-place BUFx5; IR 2.68%; 101.35 mW"
