@@ -17,9 +17,9 @@ set block [ord::get_db_block]
 
 # Held wires
 # A held net's guides go too: the router reads the guides of special nets and stops on them
-# (DRT-0218), and the final database needs none. The router checks no corner of a fixed special
-# wire: sign-off found two corner-spacing faults between routed nets and held wires that the
-# router had passed (run 023). Routing the wired nets near the changed ones as signal nets
+# (DRT-0218), and the final database needs none. The router does not report corner spacing
+# against held wires: sign-off found two such faults between a routed net and held wires where
+# the router had none (run 023). Leaving the wired nets near the changed ones as signal nets
 # made the router route all of them again (5,724 nets), so every wired net is held.
 set held {}
 set shapes 0

@@ -116,10 +116,11 @@ with the electrical row of ``signoff/pending`` removed) gave::
     SIGNOFF FAIL lanner_pifo (not signed off): 27 passed; failed: routing
 
 Electrical passed, with setup +8.3 ps and hold +4.7 ps. Both faults lie between a routed net
-and a held wire: the router checks no corner of a fixed special wire. A second start left as
+and a held wire, where the router had reported none: it does not report corner spacing
+against the held (special) wires. A second start left as
 signal nets every wired net within 1 um of the guides of the nets to route (5,724 nets, 74,909
 held); its first iteration ended at 611 markers among them, so the router was routing them
-again among held wires, with the same blind spot wherever they meet one. It was stopped after
+again among held wires, with the same gap wherever they meet one. It was stopped after
 that iteration (4.5 min, 16.9 GB), and the held route stays an option
 (``make eco2 ECO2_ROUTE=held``).
 
@@ -159,7 +160,7 @@ reading ``6_0_mended.odb``); the full route's database stays as ``6_1_route_full
   short at the same place.
 - With the 162 signal nets that have a shape within 1 um of the marker: 2,053, 1,535 and 1,546
   markers in the first three iterations. Stopped: the rerouted nets are long, the held wires
-  leave them little room, and each would meet the router's blind spot for held corners.
+  leave them little room, and each would meet the same gap in the router's checks against held wires.
 
 Neither gives a clean database, so A0's final database stays the first round's (``base_eco``),
 and the second round (``make eco2``) is not in A0's chain.

@@ -10,28 +10,27 @@ same ports. The block is one flat level in ASAP7 at 900 MHz with twelve 128x64 S
 ![Routed layout, run 023](doc/layout.png)
 
 The picture is A0's final database, the timing ECO of run 022 with one driver upsized in place
-in run 023, drawn by
-`flow/routed_picture.tcl` with the supply nets hidden. West, the four flow-state SRAMs with the
-ingress and rank unit; middle, the eight overflow SRAMs in two rows, each row in two facing
-pairs, with the overflow control in the strip between the rows; east, the sorted array with the
-egress's output side along the east pins. The die is 228.96 x 118.80 um.
+in run 023, drawn by `flow/routed_picture.tcl` with the supply nets hidden. West, the four
+flow-state SRAMs with the ingress and rank unit; middle, the eight overflow SRAMs in two rows,
+each row in two facing pairs, with the overflow control in the strip between the rows; east, the
+sorted array with the egress's output side along the east pins. The die is 228.96 x 118.80 um.
 
 ## Targets and results
 
 A0 is not signed off: one item is open. Run 016 took the current RTL (rank classes, the counter
-stop and the order of equal ranks at the refill buffer) through every stage to a routed
-database with no router marker. A0's final database is the timing ECO on it (`make eco`, runs
-022 and 023): a repair on sign-off's extraction, a detailed route of every signal net on the
-kept guides (no marker after 17 iterations), threshold-voltage swaps for slew and setup, and
-stronger drivers in place where every wire can stay. The whole `signoff run` in both modes on
-it (`signoff run signoff/lanner_pifo.toml -j 14 --record`, run 023) gave `SIGNOFF OPEN`: 27
-checks passed and one is open. Setup (+8.3 ps), hold (+4.7 ps), routing, DRC, LVS, IR drop, the
-clock, power, gatesim, rtl and equiv pass. Two pins of one net in the overflow control are over
-the data transition limit at SS (126.9 ps against 120 ps), and `signoff/pending` lists the
-item. A second ECO round (`make eco2`, run 023) gives that net's driver a BUFx6f; with only its
-11 nets routed among held wires the electrical check passed (116.1 ps), but sign-off found 2
-corner-spacing faults that the router does not check against held wires, and its route of
-every signal net ended with one short that a mend did not clear.
+stop and the order of equal ranks at the refill buffer) through every stage to a routed database
+with no router marker. A0's final database is the timing ECO on it (`make eco`, runs 022 and
+023): a repair on sign-off's extraction, a detailed route of every signal net on the kept guides
+(no marker after 17 iterations), threshold-voltage swaps for slew and setup, and stronger
+drivers in place where every wire can stay. The whole `signoff run` in both modes on it
+(`signoff run signoff/lanner_pifo.toml -j 14 --record`, run 023) gave `SIGNOFF OPEN`: 27 checks
+passed and one is open. Setup (+8.3 ps), hold (+4.7 ps), routing, DRC, LVS, IR drop, the clock,
+power, gatesim, rtl and equiv pass. Two pins of one net in the overflow control are over the
+data transition limit at SS (126.9 ps against 120 ps), and `signoff/pending` lists the item. A
+second ECO round (`make eco2`, run 023) gives that net's driver a BUFx6f; with only its 11 nets
+routed among held wires the electrical check passed (116.1 ps on the flow's extraction), but
+sign-off found 2 corner-spacing faults against held wires that the router had not reported, and
+its route of every signal net ended with one short that a mend did not clear.
 
 | target | specification | result | from |
 |---|---|---|---|
