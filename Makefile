@@ -191,23 +191,27 @@ eco-edit: $(if $(filter $(ECO_PARASITICS)/%,$(LANNER_ECO_SPEF_SLOW)),eco-parasit
 # $(5) its script and the files that the script sources (flow/eco_route.tcl unless named)
 define eco_route_step
 	@set -e; \
-	stamp=$$( { cat $(1)/edit.stamp; sha256sum $(or $(5),flow/eco_route.tcl); } | sha256sum | cut -d' ' -f1 ); \
+	stamp=$$( { cat $(1)/edit.stamp; sha256sum $(or $(5),flow/eco_route.tcl) $(if $(5),flow/eco_route_check.tcl); } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(1)/route.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "$(3)-route: inputs unchanged, results kept"; \
 	else \
-	    rm -f $(1)/route.stamp $(1)/swap.stamp $(1)/6_1_* $(1)/6_final*; \
+	    rm -f $(1)/route.stamp $(1)/mend.stamp $(1)/swap.stamp $(1)/6_1_* $(1)/6_final* \
+	        $(1)/7_eco_*routed_nets.txt $(dir $(subst /results/,/reports/,$(1)/x))7_eco_*check.rpt; \
 	    $(4) $(2) run RUN_SCRIPT=$(ROOT)/$(firstword $(or $(5),flow/eco_route.tcl)) RUN_LOG_NAME_STEM=7_2_eco_route; \
 	    mv $(1)/6_1_fill.odb $(1)/6_1_route.odb; \
 	    mv $(1)/6_1_fill.spef $(1)/6_1_route.spef; \
+	    $(if $(5),$(2) run RUN_SCRIPT=$(ROOT)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=7_2_eco_route_check;) \
 	    echo $$stamp > $(1)/route.stamp; \
 	fi
 endef
 
 # The mend of a route that ended with markers: the nets in them are routed again with every other
-# wire held (flow/eco_mend.tcl, flow/eco_route_held.tcl), and the route's own database is kept
-# as 6_1_route_full.odb. With no marker it changes nothing.
+# wire held (flow/eco_mend.tcl, flow/eco_route_held.tcl), the mended nets are checked in windows
+# around them (flow/eco_route_check.tcl, which fails on any marker left), and the route's own
+# database is kept as 6_1_route_full.odb. With no marker it changes nothing. A held route's own
+# markers come from the same check, since the router misses some against held wires.
 # $(1) results folder, $(2) ORFS command, $(3) name of the step in messages
-ECO_MEND_FILES = flow/eco_mend.tcl flow/eco_route_held.tcl flow/eco_route_finish.tcl
+ECO_MEND_FILES = flow/eco_mend.tcl flow/eco_route_held.tcl flow/eco_route_finish.tcl flow/eco_route_check.tcl
 define eco_mend_step
 	@set -e; \
 	stamp=$$( { cat $(1)/route.stamp; sha256sum $(ECO_MEND_FILES); } | sha256sum | cut -d' ' -f1 ); \
@@ -219,14 +223,17 @@ define eco_mend_step
 	        mv $(1)/6_1_route.odb $(1)/6_1_route_full.odb; \
 	        mv $(1)/6_1_route.spef $(1)/6_1_route_full.spef; \
 	    fi; \
-	    markers=$(dir $(subst /results/,/reports/,$(1)/x))7_eco_drc.rpt; \
-	    test -f $$markers || { echo "$(3)-mend: no marker report $$markers"; exit 1; }; \
-	    if grep -q 'violation type' $$markers; then \
+	    reports=$(dir $(subst /results/,/reports/,$(1)/x)); \
+	    test -f $$reports/7_eco_drc.rpt || { echo "$(3)-mend: no marker report in $$reports"; exit 1; }; \
+	    if cat $$reports/7_eco_drc.rpt $$reports/7_eco_check.rpt 2>/dev/null | grep -q 'violation type'; then \
 	        $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=7_2_eco_mend; \
 	        LANNER_ECO_ROUTE_INPUT=6_0_mended.odb $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_route_held.tcl \
 	            RUN_LOG_NAME_STEM=7_2_eco_mend_route; \
 	        mv $(1)/6_1_fill.odb $(1)/6_1_route.odb; \
 	        mv $(1)/6_1_fill.spef $(1)/6_1_route.spef; \
+	        LANNER_CHECK_NETS=7_eco_mend_routed_nets.txt LANNER_CHECK_REPORT=7_eco_mend_check.rpt \
+	        LANNER_CHECK_STRICT=1 $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_route_check.tcl \
+	            RUN_LOG_NAME_STEM=7_2_eco_mend_check; \
 	    else \
 	        cp $(1)/6_1_route_full.odb $(1)/6_1_route.odb; \
 	        cp $(1)/6_1_route_full.spef $(1)/6_1_route.spef; \
@@ -263,10 +270,11 @@ eco-swap: eco-route
 # wire, whose driver the swaps had already made SLVT; no stronger cell fits there in place).
 # The second round gives such drivers the weakest stronger cell of their kind that brings their
 # loads under the aim (flow/eco2.tcl), on the flow's extraction of the first round's final
-# database, and routes every signal net again on the kept guides: the router's own incremental
-# mode stalled at about 500 markers (run 022). Run 023's route of it ended with one short, which
-# the mend below did not clear, so the second round is not in A0's chain. Its swap step is the
-# first round's.
+# database, and routes only the nets that it changed, with every other wire held. The router's
+# own incremental mode stalled at about 500 markers (run 022), and run 023's route of every
+# signal net ended with one short against a supply via stack that no mend cleared. The held
+# route misses corner spacing against held wires, so its nets are checked in windows around
+# them and the faults are mended (run 024). Its swap step is the first round's.
 ECO2_SETTINGS = LANNER_ECO_SPEF_SLOW=$(ECO2_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(ECO2_RESULTS)/6_0_routed.spef
 eco2-edit: eco-swap
 	@mkdir -p $(ECO2_RESULTS)
@@ -288,9 +296,8 @@ eco2-edit: eco-swap
 	    echo $$stamp > $(ECO2_RESULTS)/edit.stamp; \
 	fi
 
-# ECO2_ROUTE=held routes only the changed nets among held wires (flow/eco_route_held.tcl); the
-# router misses corner spacing against held wires, which sign-off then finds (run 023).
-ECO2_ROUTE ?= all
+# ECO2_ROUTE=all routes every signal net again on the kept guides instead (run 023).
+ECO2_ROUTE ?= held
 ECO_HELD_ROUTE = flow/eco_route_held.tcl flow/eco_route_finish.tcl
 eco2-route: eco2-edit
 	$(call eco_route_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,LANNER_ECO_REROUTE=all,$(if $(filter held,$(ECO2_ROUTE)),$(ECO_HELD_ROUTE)))
@@ -301,17 +308,16 @@ eco2-mend: eco2-route
 eco2: eco2-mend
 	$(call eco_swap_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,)
 
-# The whole timing ECO. The second round's route has not ended clean (run 023), so A0's final
-# database is the first round's.
-eco: eco-swap
+# The whole timing ECO
+eco: eco2
 
 # Sign-off
 # A0's final database is the timing ECO's. The command judges the layout; the project's own
 # checks cover what it doesn't measure. B0 is built and signed off after A0. Every one of them
 # runs, and the target fails if any failed.
-A0_VARIANT := $(ECO_VARIANT)
-A0_FINAL := $(ECO_RESULTS)
-A0_ORFS = $(ECO_ORFS)
+A0_VARIANT := $(ECO2_VARIANT)
+A0_FINAL := $(ECO2_RESULTS)
+A0_ORFS = $(ECO2_ORFS)
 signoff: eco
 	@status=0; \
 	signoff run signoff/lanner_pifo.toml -D layout=$(A0_VARIANT) || status=1; \

@@ -29,7 +29,7 @@ B0_INPUTS = eco/b0.mk eco/b0.tcl constraints/b0_func.sdc constraints/func.sdc \
 	flow/eco.tcl flow/eco_start.tcl flow/eco_constants.tcl flow/eco_place.tcl flow/eco.mk \
 	flow/pre_global_route.tcl
 
-.PHONY: b0-parasitics b0-edit b0-route b0 b0-signoff b0-check-macros-grid b0-check-scan b0-check-layout b0-work-list
+.PHONY: b0-parasitics b0-edit b0-route b0-mend b0 b0-signoff b0-check-macros-grid b0-check-scan b0-check-layout b0-work-list
 
 b0-parasitics: $(if $(filter $(A0_VARIANT),$(B0_FROM)),eco,final)
 	$(call signoff_parasitics,$(B0_FROM),$(A0_STAMP),$(B0_PARASITICS))
@@ -64,7 +64,10 @@ B0_ROUTE ?= data
 b0-route: b0-edit
 	$(call eco_route_step,$(B0_RESULTS),$(B0_ORFS),b0,LANNER_ECO_REROUTE=data,$(if $(filter held,$(B0_ROUTE)),$(ECO_HELD_ROUTE)))
 
-b0: b0-route
+b0-mend: b0-route
+	$(call eco_mend_step,$(B0_RESULTS),$(B0_ORFS),b0)
+
+b0: b0-mend
 	$(call eco_swap_step,$(B0_RESULTS),$(B0_ORFS),b0,LANNER_SWAP_LIMIT=90)
 
 # Sign-off of B0: the command with its own configuration, and the project's checks on B0's

@@ -63,9 +63,14 @@ foreach net [$block getNets] {
     $net clearGuides
 }
 puts "eco: signal nets held [expr {[llength $held] / 4}] ($shapes shapes), to route [llength $to_route]"
+# The nets routed here, for flow/eco_route_check.tcl
+set stream [open $::env(RESULTS_DIR)/[expr {[info exists ::env(LANNER_ECO_ROUTE_INPUT)] \
+    ? "7_eco_mend_routed_nets.txt" : "7_eco_routed_nets.txt"}] w]
 foreach name $to_route {
     puts "eco: to route $name"
+    puts $stream $name
 }
+close $stream
 
 # Pin access
 # The edit's new and resized cells have no pin access in the database, while the untouched
@@ -100,6 +105,16 @@ set drc_report [expr {[info exists ::env(LANNER_ECO_ROUTE_INPUT)] ? "7_eco_mend_
     : "7_eco_drc.rpt"}]
 detailed_route -output_drc $::env(REPORTS_DIR)/$drc_report -verbose 1 \
     -droute_end_iter $::env(LANNER_ECO_ROUTE_END_ITER)
+
+# Keep-outs of a mend (flow/eco_mend.tcl)
+set keepouts 0
+foreach obstruction [$block getObstructions] {
+    if {[odb::dbBoolProperty_find $obstruction lanner_mend] ne "NULL"} {
+        odb::dbObstruction_destroy $obstruction
+        incr keepouts
+    }
+}
+puts "eco: keep-outs removed $keepouts"
 
 # Held wires back
 # A wire's size in entries and shapes shows that it is the one detached.

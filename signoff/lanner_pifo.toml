@@ -2,10 +2,10 @@ include = ["signoff/lanner_pifo.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The layout is A0's final database, the timing ECO's (variant base_eco), or the routed flow's
-# before it (signoff run ... -D layout=base).
+# The layout is A0's final database, the second ECO round's (variant base_eco2), or an earlier
+# one (signoff run ... -D layout=base_eco for the first round, layout=base for the routed flow).
 [vars]
-layout = "base_eco"
+layout = "base_eco2"
 
 [files]
 synth = "build/results/asap7/lanner_pifo/base/1_2_yosys.v"

@@ -2,11 +2,11 @@ include = ["signoff/lanner_pifo.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# B0 is the ECO on A0's final database, the timing ECO's (variant base_eco), or on the routed
-# flow's before it (signoff run ... -D a0=base -D b0=base_b0).
+# B0 is the ECO on A0's final database, the second ECO round's (variant base_eco2), or on an
+# earlier one (signoff run ... -D a0=base -D b0=base_b0).
 [vars]
-a0 = "base_eco"
-b0 = "base_eco_b0"
+a0 = "base_eco2"
+b0 = "base_eco2_b0"
 
 # A0's final netlist stands in for the synthesized one, so that equiv proves B0's netlist equal
 # to A0's, scan chains included.
