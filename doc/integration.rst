@@ -9,7 +9,8 @@ B0 is A0's routed database with hold buffers and resized cells for the updated g
 of hold uncertainty, 90 ps on data nets), and sign-off's equivalence check must prove its netlist
 equal to A0's.
 
-Neither revision is signed off yet. The last section lists what is open, with its figures.
+A0 is signed off (run 024). B0 is not signed off yet. The last section lists what is open, with
+its figures.
 
 Outline and pins
 ----------------
@@ -119,7 +120,7 @@ at every corner, with 10% of derate on each side, and it has no layout: the bloc
 the twelve SRAMs as empty cells of that name, and the chip takes their layout from the memory's
 own views. Everything that passes through an SRAM therefore rests on the typical view and is an
 estimate: the read address path from ``in_data``, the read data into the flow-state and overflow
-registers, hold at the SRAM inputs, the block's power (83.7 mW of the 101.35 mW in run 022 are the
+registers, hold at the SRAM inputs, the block's power (83.7 mW of the 101.35 mW in run 024 are the
 SRAMs'), and its IR drop. The Liberty views are written with the derates set aside, so their arcs
 through an SRAM carry its typical delays alone.
 
@@ -155,32 +156,28 @@ layout, so their port delays name the register at the clock's mean arrival as re
 Open items
 ----------
 
-A0 is not signed off, and B0 has not been built on a current A0 database. The figures below
-come from the run records, named in each row. A0's final database is the timing ECO of runs 022
-and 023 on run 016's routed database, read by a whole sign-off run (run 023); every check but
-one passes on it.
+A0 is signed off: the whole sign-off run on its final database, the second round of the timing
+ECO on run 016's routed database, gave ``SIGNOFF PASS`` (run 024). B0 has not been routed on it
+yet. The figures below come from the run records, named in each row.
 
 ==============================  =====================  ============================================  ======
 Item                            Requirement            Figure                                        Run
 ==============================  =====================  ============================================  ======
-data transition at SS           120 ps                 2 pins of one overflow-control net over,      023
-                                                       126.9 ps at most
-clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9 ps of skew          023
+clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9 ps of skew          024
                                 (aims)
-size                            about 50,000 cells     67,425 cells in the synthesized netlist       022
+size                            about 50,000 cells     67,425 cells in the synthesized netlist       024
 B0 hold at FF, 10 ps            0 ps                   1 endpoint below 0, -1.4 ps, on run 016's     018
                                                        database before any ECO
 B0 data transition at SS        90 ps                  12,610 pins between 90 and 120 ps on 1,813    018
                                                        nets, on run 016's database before any ECO
-B0 moved cells                  at most 2% of A0's     751 (0.88%) in B0's edit on a second-round    023
-                                placed cells           database; not routed
-views of A0 and B0              built                  A0's built from run 023's database in         023
-                                                       3.9 min; B0's not built
+B0 moved cells                  at most 2% of A0's     751 (0.88%) in B0's edit on an earlier        023
+                                placed cells           second-round database; not routed
+views of B0                     built                  not built                                     024
 ==============================  =====================  ============================================  ======
 
-Setup (+8.3 ps at SS), hold (+4.7 ps at FF), the clock's transition (55.1 ps at TT) and port
-skew (28.1 ps), static IR drop (2.68% on the worse rail), routing, DRC and LVS pass on run 023's
-database.
+On A0's final database, setup (+8.4 ps at SS), hold (+4.7 ps at FF), the worst data transition
+(116.1 ps at SS), the clock's transition (55.1 ps at TT) and port skew (28.2 ps), static IR drop
+(2.68% on the worse rail), routing, DRC and LVS pass (run 024). A0's views were built from it.
 
-The power figure (101.35 mW at TT at the sustained workload, run 022) and every SRAM figure are
+The power figure (101.35 mW at TT at the sustained workload, run 024) and every SRAM figure are
 estimates, for the reason given above.

@@ -67,3 +67,7 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 66,023-eco-second-round.rst,base_eco2,second round routing every signal net,+7.17,0,+5.75,,1 router marker (short on M3 with VDD),,,54e71e5,"80,644 nets; 31 iterations, 2 h 18 min, 29.8 GB; the last 11 iterations kept the one marker"
 67,023-eco-second-round.rst,base_eco2,mend of the short with held wires (stopped),,,,,"1 marker (net alone); 1,546 after 3 iterations (162 nets)",,,working tree after 54e71e5,"flow/eco_mend.tcl and flow/eco_route_held.tcl; neither cleared the short"
 68,023-eco-second-round.rst,base_eco,whole sign-off run on A0's final database (first round with one driver upsized in place),+8.3,,+4.7,,pass,10467,80353,54e71e5 working tree,"SIGNOFF OPEN: 27 passed; open: electrical (2 pins, 126.9 ps); routing, DRC and LVS pass with the in-place BUFx5; IR 2.68%; 101.35 mW"
+69,024-held-route-check.rst,base_eco2,mend of the full route's short (three ways),,,,,"the same short; then 2 spacing markers against VSS; then 2 shorts against held wires",,,working tree after 3a548c1,"net alone among held wires: wider guides, a keep-out over the landing, keep-outs over every supply shape near it"
+70,024-held-route-check.rst,base_eco2,second round with held wires and the rule check around its 11 nets,+8.29,0,+4.68,,"0 (router); 2 corner-spacing (flow/eco_route_check.tcl)",,,working tree after 3a548c1,"both on u_overflow/_22810_, where run 023's sign-off found them; 4 min route, 2 min check"
+71,024-held-route-check.rst,base_eco2,mend of the check's markers,+8.29,0,+4.68,,0 (router and check),10468,80353,working tree after 3a548c1,"_22810_ routed again with 11 keep-outs; no swap or upsize needed"
+72,024-held-route-check.rst,base_eco2,whole sign-off run on A0's final database,+8.4,,+4.7,,pass,10468,80353,6252dac,"SIGNOFF PASS: 28 passed; slew 116.1 ps at SS; IR 2.68% (estimate); 101.35 mW (estimate)"

@@ -7,55 +7,55 @@ entries backed by a 1,024-entry overflow calendar in SRAM. Each egress credit se
 smallest rank out on the 64-bit valid/ready output. Configuration reads and writes share the
 same ports. The block is one flat level in ASAP7 at 900 MHz with twelve 128x64 SRAMs.
 
-![Routed layout, run 023](doc/layout.png)
+![Routed layout, run 024](doc/layout.png)
 
-The picture is A0's final database, the timing ECO of run 022 with one driver upsized in place
-in run 023, drawn by `flow/routed_picture.tcl` with the supply nets hidden. West, the four
-flow-state SRAMs with the ingress and rank unit; middle, the eight overflow SRAMs in two rows,
-each row in two facing pairs, with the overflow control in the strip between the rows; east, the
-sorted array with the egress's output side along the east pins. The die is 228.96 x 118.80 um.
+The picture is A0's final database, the second round of the timing ECO (run 024), drawn by
+`flow/routed_picture.tcl` with the supply nets hidden. West, the four flow-state SRAMs with the
+ingress and rank unit; middle, the eight overflow SRAMs in two rows, each row in two facing
+pairs, with the overflow control in the strip between the rows; east, the sorted array with the
+egress's output side along the east pins. The die is 228.96 x 118.80 um.
 
 ## Targets and results
 
-A0 is not signed off: one item is open. Run 016 took the current RTL (rank classes, the counter
-stop and the order of equal ranks at the refill buffer) through every stage to a routed database
-with no router marker. A0's final database is the timing ECO on it (`make eco`, runs 022 and
-023): a repair on sign-off's extraction, a detailed route of every signal net on the kept guides
-(no marker after 17 iterations), threshold-voltage swaps for slew and setup, and stronger
-drivers in place where every wire can stay. The whole `signoff run` in both modes on it
-(`signoff run signoff/lanner_pifo.toml -j 14 --record`, run 023) gave `SIGNOFF OPEN`: 27 checks
-passed and one is open. Setup (+8.3 ps), hold (+4.7 ps), routing, DRC, LVS, IR drop, the clock,
-power, gatesim, rtl and equiv pass. Two pins of one net in the overflow control are over the
-data transition limit at SS (126.9 ps against 120 ps), and `signoff/pending` lists the item. A
-second ECO round (`make eco2`, run 023) gives that net's driver a BUFx6f; with only its 11 nets
-routed among held wires the electrical check passed (116.1 ps on the flow's extraction), but
-sign-off found 2 corner-spacing faults against held wires that the router had not reported, and
-its route of every signal net ended with one short that a mend did not clear.
+A0 is signed off. Run 016 took the current RTL (rank classes, the counter stop and the order of
+equal ranks at the refill buffer) through every stage to a routed database with no router
+marker. A0's final database is the timing ECO on it in two rounds (`make eco`, runs 022 to
+024). The first repairs on sign-off's extraction, routes every signal net again on the kept
+guides, and then swaps threshold-voltage flavours for slew and setup and gives drivers stronger
+cells in place where every wire can stay. The second gives the one driver whose loads were still
+over the data transition limit a BUFx6f and routes only its 11 nets among held wires. A rule
+check in windows around those nets found the two corner-spacing faults that the router misses
+against held wires, and a mend routed that net again. The whole `signoff run` in both modes on
+it (`signoff run signoff/lanner_pifo.toml -j 14 --record`, run 024, commit 6252dac) gave
+`SIGNOFF PASS`: 28 checks passed, with setup +8.4 ps, hold +4.7 ps and the worst data
+transition at 116.1 ps. The items that stay open are aims of the plan that the project's own
+checks measure (clock insertion and skew, the planned size, the starting utilization and the
+floorplan bands), and `signoff/pending` lists them.
 
 | target | specification | result | from |
 |---|---|---|---|
-| insert rate, sustained, overflow in use | 100% | 100% | run 023 whole sign-off run (bench) |
-| dequeue rate, sustained, overflow in use | 100% | 100% | run 023 whole sign-off run (bench) |
-| single-flow rate | at least 50% | 50% | run 023 whole sign-off run (bench) |
-| eligible latency, idle | at most 7 cycles | 7 | run 023 whole sign-off run (bench) |
+| insert rate, sustained, overflow in use | 100% | 100% | run 024 whole sign-off run (bench) |
+| dequeue rate, sustained, overflow in use | 100% | 100% | run 024 whole sign-off run (bench) |
+| single-flow rate | at least 50% | 50% | run 024 whole sign-off run (bench) |
+| eligible latency, idle | at most 7 cycles | 7 | run 024 whole sign-off run (bench) |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants`, commit d8979d9 |
 | coverage, lines and branches | 90% | 99.8% and 99.8% | `signoff --only coverage`, commit d8979d9 |
-| size | about 50,000 cells planned | 67,425 cells at synthesis (the specification's Size section gives them by unit) | run 023 whole sign-off run (size) |
-| die outline | at most 27,201 um2 | 27,200 um2 (228.96 x 118.80 um, frozen) | run 023 whole sign-off run (goals) |
+| size | about 50,000 cells planned | 67,425 cells at synthesis (the specification's Size section gives them by unit) | run 024 whole sign-off run (size) |
+| die outline | at most 27,201 um2 | 27,200 um2 (228.96 x 118.80 um, frozen) | run 024 whole sign-off run (goals) |
 | starting utilization | 48% | 47.1% at the freeze; 45.3% for the current RTL (open) | floorplan check at the freeze; run 016 floorplan check |
-| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +8.3 ps | run 023 whole sign-off run |
-| hold at SS and FF, 5 ps uncertainty | 0 at sign-off | +4.7 ps (FF) | run 023 whole sign-off run |
-| data transition | 120 ps | 2 pins over at SS on one net, 126.9 ps (open); none at TT and FF | run 023 whole sign-off run |
-| clock transition, port skew | sign-off's bars | 55.1 ps at TT (at most 60), port skew 28.1 ps at SS | run 023 whole sign-off run |
-| clock insertion and skew at SS | 300 ps and 30 ps (aims) | 389.5 ps at most (332.8 ps mean) and 90.9 ps of skew (open) | run 023, `flow/check_layout.tcl` on the final database |
-| SLVT share of cells | at most 28% | 23.5% | run 023, `flow/check_layout.tcl` |
-| hold buffers | under 8% of cell area | 2.84% (4,080 buffers) | run 023, `flow/check_layout.tcl` |
-| scan chains | 8, balanced | 8 of 952 or 953 flops; the shift simulation passes through all of them | `make check-scan` on run 023's final database |
-| four-state check | no unknown control output after reset | passes | `make check-xcheck`, run 023 |
-| static IR drop | at most 3% per rail, SRAMs at 2 mW | 2.68% on the worse rail, an estimate | run 023 whole sign-off run |
-| detailed routing | no marker | none: the ECO's route of every signal net ended at none after 17 iterations (2 h 10 min at 12 threads), and sign-off's own check found none | route: run 022; check: run 023 whole sign-off run |
-| DRC and LVS | no class of error beyond a stock block's | both pass (DRC on 56 of 276 windows; LVS by tracing the GDS's metal to the cells' pins) | run 023 whole sign-off run |
-| power at the workload | reported | 101.35 mW at TT, 83.7 mW of it in the SRAMs (an estimate) | run 023 whole sign-off run |
+| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +8.4 ps | run 024 whole sign-off run |
+| hold at SS and FF, 5 ps uncertainty | 0 at sign-off | +4.7 ps (FF) | run 024 whole sign-off run |
+| data transition | 120 ps | 116.1 ps at SS, none over at any corner | run 024 whole sign-off run |
+| clock transition, port skew | sign-off's bars | 55.1 ps at TT (at most 60), port skew 28.2 ps at SS | run 024 whole sign-off run |
+| clock insertion and skew at SS | 300 ps and 30 ps (aims) | 389.5 ps at most (332.8 ps mean) and 90.9 ps of skew (open) | run 024, `flow/check_layout.tcl` on the final database |
+| SLVT share of cells | at most 28% | 23.5% | run 024, `flow/check_layout.tcl` |
+| hold buffers | under 8% of cell area | 2.84% (4,080 buffers) | run 024, `flow/check_layout.tcl` |
+| scan chains | 8, balanced | 8 of 952 or 953 flops; the shift simulation passes through all of them | `make check-scan` on run 024's final database |
+| four-state check | no unknown control output after reset | passes | `make check-xcheck`, run 024 |
+| static IR drop | at most 3% per rail, SRAMs at 2 mW | 2.68% on the worse rail, an estimate | run 024 whole sign-off run |
+| detailed routing | no marker | none: the first round's route of every signal net ended at none after 17 iterations (2 h 10 min at 12 threads), the second round's held route and its mend left none in the rule check around their nets, and sign-off's own check found none | routes: runs 022 and 024; check: run 024 whole sign-off run |
+| DRC and LVS | no class of error beyond a stock block's | both pass (DRC on 56 of 276 windows; LVS by tracing the GDS's metal to the cells' pins) | run 024 whole sign-off run |
+| power at the workload | reported | 101.35 mW at TT, 83.7 mW of it in the SRAMs (an estimate) | run 024 whole sign-off run |
 
 Figures that rest on the SRAM's typical-only Liberty (power, IR drop and every path through an
 SRAM) are estimates. The open items are listed in `signoff/pending` and in runs/. The floorplan
@@ -65,7 +65,7 @@ The own checks that `make signoff` runs beside the sign-off command are the scan
 simulation through every chain (`tests/scan`), the four-state simulation in Icarus
 (`tests/xcheck`), `flow/check_layout.tcl` (utilization, SLVT share, hold-buffer share, clock
 insertion and skew) and the floorplan check on the final database (`flow/check_floorplan.tcl`:
-outline, bands, keep-outs, pin sides, chains, routing layers). On run 023's final database the
+outline, bands, keep-outs, pin sides, chains, routing layers). On run 024's final database the
 scan and four-state checks pass, the floorplan check reports only items listed in
 `signoff/pending` (the bands and the starting utilization), and `flow/check_layout.tcl` fails
 on its two clock aims (insertion and skew), which `signoff/pending` lists. The design is one flat
@@ -108,11 +108,11 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `bash .ci/run` | the test command: sign-off of sources and bench, the four-state check, the flow through global placement, early sign-off on the placed database, the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | one stage and those before it; a stage is redone when the content of its inputs changes |
-| `make eco` | A0's timing ECO on the routed database, into the flow variant `base_eco`, which is A0's final database: sign-off's extraction of the routed database (`make eco-parasitics`), the repair with its new guides (`make eco-edit`, kept in `6_0_edited.odb`), a detailed route of every signal net on the kept guides (`make eco-route`, kept in `6_1_route.odb`), and threshold-voltage swaps and stronger drivers in place for the slew and setup left after it (`make eco-swap`, `flow/eco_upsize.tcl`) |
-| `make eco2` | a second ECO round on A0's final database, into `base_eco2`: the weakest stronger cell that brings the loads of pins still over the slew aim under it, a route of every signal net (`ECO2_ROUTE=held` routes only the changed nets among held wires, `flow/eco_route_held.tcl`), a mend that routes the nets of any marker left again (`make eco2-mend`), and the swaps; not in A0's chain, since its route has not ended clean (run 023) |
+| `make eco` | A0's timing ECO on the routed database in two rounds, ending in the flow variant `base_eco2`, which is A0's final database. The first round (`base_eco`): sign-off's extraction of the routed database (`make eco-parasitics`), the repair with its new guides (`make eco-edit`, kept in `6_0_edited.odb`), a detailed route of every signal net on the kept guides (`make eco-route`, kept in `6_1_route.odb`), and threshold-voltage swaps and stronger drivers in place (`make eco-swap`, `flow/eco_upsize.tcl`) |
+| `make eco2` | the second round, into `base_eco2`: the weakest stronger cell that brings the loads of pins still over the slew aim under it (`make eco2-edit`), a route of only the changed nets among held wires with a rule check around them (`make eco2-route`, `flow/eco_route_held.tcl`, `flow/eco_route_check.tcl`; `ECO2_ROUTE=all` routes every signal net instead), a mend of the nets in any marker left (`make eco2-mend`, `flow/eco_mend.tcl`), and the swaps |
 | `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead) |
 | `make views` | hand-off views of A0 and B0 into `build/views/` (see `doc/integration.rst`) |
-| `make signoff` | every stage from a clean checkout to GDS and A0's timing ECO, then `signoff run` and the project's own checks on A0, then B0 and its sign-off (`make b0-signoff`) |
+| `make signoff` | every stage from a clean checkout to GDS and both rounds of A0's timing ECO, then `signoff run` and the project's own checks on A0, then B0 and its sign-off (`make b0-signoff`) |
 | `make check-scan`, `make check-xcheck`, `make check-layout`, `make check-floorplan-final` | one of the own checks, on A0's final database where it needs one |
 | `make power-sources` | writes the IR-drop feed points from the power grid into `signoff/power_sources.toml` |
 | `flow/routed_picture.tcl` | the routed-layout picture in `doc/layout.png` (`openroad -no_init -exit` with `LANNER_ODB` and `LANNER_PICTURE`, and `QT_QPA_PLATFORM=offscreen` without a display) |
