@@ -38,8 +38,8 @@ floorplan bands), and `signoff/pending` lists them.
 | dequeue rate, sustained, overflow in use | 100% | 100% | run 024 whole sign-off run (bench) |
 | single-flow rate | at least 50% | 50% | run 024 whole sign-off run (bench) |
 | eligible latency, idle | at most 7 cycles | 7 | run 024 whole sign-off run (bench) |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants`, commit d8979d9 |
-| coverage, lines and branches | 90% | 99.8% and 99.8% | `signoff --only coverage`, commit d8979d9 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors reach no port (run 025) | `signoff --only mutants,coverage,bench`, commit dcad87f |
+| coverage, lines and branches | 90% | 99.8% and 99.8% | `signoff --only mutants,coverage,bench`, commit dcad87f |
 | size | about 50,000 cells planned | 67,425 cells at synthesis (the specification's Size section gives them by unit) | run 024 whole sign-off run (size) |
 | die outline | at most 27,201 um2 | 27,200 um2 (228.96 x 118.80 um, frozen) | run 024 whole sign-off run (goals) |
 | starting utilization | 48% | 47.1% at the freeze; 45.3% for the current RTL (open) | floorplan check at the freeze; run 016 floorplan check |
