@@ -188,10 +188,12 @@ eco-edit: $(if $(filter $(ECO_PARASITICS)/%,$(LANNER_ECO_SPEF_SLOW)),eco-parasit
 # The route and the swaps are steps of their own: the routed database is kept as
 # 6_1_route.odb with its extraction, so a change to the swaps starts there.
 # $(1) results folder, $(2) ORFS command, $(3) name of the step in messages, $(4) its settings,
-# $(5) its script and the files that the script sources (flow/eco_route.tcl unless named)
+# $(5) its script and the files that the script sources (flow/eco_route.tcl unless named). A held
+# route is checked by flow/eco_route_check.tcl, or by ECO_ROUTE_CHECK_ and the step's name.
+eco_route_check = $(or $(ECO_ROUTE_CHECK_$(1)),flow/eco_route_check.tcl)
 define eco_route_step
 	@set -e; \
-	stamp=$$( { cat $(1)/edit.stamp; sha256sum $(or $(5),flow/eco_route.tcl) $(if $(5),flow/eco_route_check.tcl); } | sha256sum | cut -d' ' -f1 ); \
+	stamp=$$( { cat $(1)/edit.stamp; sha256sum $(or $(5),flow/eco_route.tcl) $(if $(5),$(call eco_route_check,$(3))); } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(1)/route.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "$(3)-route: inputs unchanged, results kept"; \
 	else \
@@ -200,7 +202,7 @@ define eco_route_step
 	    $(4) $(2) run RUN_SCRIPT=$(ROOT)/$(firstword $(or $(5),flow/eco_route.tcl)) RUN_LOG_NAME_STEM=7_2_eco_route; \
 	    mv $(1)/6_1_fill.odb $(1)/6_1_route.odb; \
 	    mv $(1)/6_1_fill.spef $(1)/6_1_route.spef; \
-	    $(if $(5),$(2) run RUN_SCRIPT=$(ROOT)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=7_2_eco_route_check;) \
+	    $(if $(5),$(2) run RUN_SCRIPT=$(ROOT)/$(call eco_route_check,$(3)) RUN_LOG_NAME_STEM=7_2_eco_route_check;) \
 	    echo $$stamp > $(1)/route.stamp; \
 	fi
 endef
@@ -210,11 +212,17 @@ endef
 # around them (flow/eco_route_check.tcl, which fails on any marker left), and the route's own
 # database is kept as 6_1_route_full.odb. With no marker it changes nothing. A held route's own
 # markers come from the same check, since the router misses some against held wires.
-# $(1) results folder, $(2) ORFS command, $(3) name of the step in messages
+# $(1) results folder, $(2) ORFS command, $(3) name of the step in messages. ECO_MEND_PREPARE_
+# and that name give a script that prepares the route's database for the mend, if any: B0's
+# route edits clock wires that it does not route, and a mend of them needs their guides.
+ECO_MEND_PREPARE_b0 = eco/b0_mend_guides.tcl
+# The mended nets are checked around each (flow/eco_route_check.tcl), or over the whole die by
+# ECO_MEND_CHECK_ and the step's name, for B0's thousands.
+ECO_MEND_CHECK_b0 = eco/b0_route_check.tcl
 ECO_MEND_FILES = flow/eco_mend.tcl flow/eco_route_held.tcl flow/eco_route_finish.tcl flow/eco_route_check.tcl
 define eco_mend_step
 	@set -e; \
-	stamp=$$( { cat $(1)/route.stamp; sha256sum $(ECO_MEND_FILES); } | sha256sum | cut -d' ' -f1 ); \
+	stamp=$$( { cat $(1)/route.stamp; sha256sum $(ECO_MEND_FILES) $(ECO_MEND_PREPARE_$(3)) $(ECO_MEND_CHECK_$(3)); } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(1)/mend.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "$(3)-mend: inputs unchanged, results kept"; \
 	else \
@@ -226,13 +234,15 @@ define eco_mend_step
 	    reports=$(dir $(subst /results/,/reports/,$(1)/x)); \
 	    test -f $$reports/7_eco_drc.rpt || { echo "$(3)-mend: no marker report in $$reports"; exit 1; }; \
 	    if cat $$reports/7_eco_drc.rpt $$reports/7_eco_check.rpt 2>/dev/null | grep -q 'violation type'; then \
+	        $(if $(ECO_MEND_PREPARE_$(3)),$(2) run RUN_SCRIPT=$(ROOT)/$(ECO_MEND_PREPARE_$(3)) \
+	            RUN_LOG_NAME_STEM=7_2_eco_mend_prepare;) \
 	        $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=7_2_eco_mend; \
 	        LANNER_ECO_ROUTE_INPUT=6_0_mended.odb $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_route_held.tcl \
 	            RUN_LOG_NAME_STEM=7_2_eco_mend_route; \
 	        mv $(1)/6_1_fill.odb $(1)/6_1_route.odb; \
 	        mv $(1)/6_1_fill.spef $(1)/6_1_route.spef; \
 	        LANNER_CHECK_NETS=7_eco_mend_routed_nets.txt LANNER_CHECK_REPORT=7_eco_mend_check.rpt \
-	        LANNER_CHECK_STRICT=1 $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_route_check.tcl \
+	        LANNER_CHECK_STRICT=1 $(2) run RUN_SCRIPT=$(ROOT)/$(or $(ECO_MEND_CHECK_$(3)),flow/eco_route_check.tcl) \
 	            RUN_LOG_NAME_STEM=7_2_eco_mend_check; \
 	    else \
 	        cp $(1)/6_1_route_full.odb $(1)/6_1_route.odb; \

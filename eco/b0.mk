@@ -15,8 +15,12 @@ B0_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Margins of the ECO stage over B0's own figures. B0's SDC already holds 10 ps of hold
 # uncertainty, and the stage reads the extracted SPEF at both corners, so 5 ps of hold margin
-# covers the gap to sign-off's extraction without buffering the array's short paths.
-B0_SETUP_MARGIN = 10
+# covers the gap to sign-off's extraction without buffering the array's short paths. B0's setup
+# constraints are A0's, which A0 meets with 8.4 ps to spare (run 024): A0's margin of 10 ps
+# would send every path between 0 and 10 ps through repair again, and each repaired net through
+# the route, while B0 routes only the nets that it changes and every other net keeps the
+# extraction that the repair reads. 5 ps is the setup aim of A0's swap step.
+B0_SETUP_MARGIN = 5
 B0_HOLD_MARGIN  = 5
 
 # Parasitics of A0's final database: sign-off's own extraction unless named
@@ -25,18 +29,21 @@ B0_SPEF_SLOW ?= $(B0_PARASITICS)/parasitics/SS.spef
 B0_SPEF_FAST ?= $(B0_PARASITICS)/parasitics/FF.spef
 A0_STAMP     := $(if $(filter $(A0_VARIANT),$(B0_FROM)),$(A0_FINAL)/swap.stamp,$(RESULTS)/final.stamp)
 
-B0_INPUTS = eco/b0.mk eco/b0.tcl constraints/b0_func.sdc constraints/func.sdc \
-	flow/eco.tcl flow/eco_start.tcl flow/eco_constants.tcl flow/eco_place.tcl flow/eco.mk \
-	flow/pre_global_route.tcl
+B0_INPUTS = eco/b0.mk eco/b0.tcl eco/b0_guides.tcl constraints/b0_func.sdc constraints/func.sdc \
+	flow/eco_swap.tcl flow/eco_upsize.tcl flow/eco_swap.mk flow/eco.tcl flow/eco_start.tcl \
+	flow/eco_constants.tcl flow/eco_place.tcl flow/eco.mk flow/pre_global_route.tcl
 
 .PHONY: b0-parasitics b0-edit b0-route b0-mend b0 b0-signoff b0-check-macros-grid b0-check-scan b0-check-layout b0-work-list
 
 b0-parasitics: $(if $(filter $(A0_VARIANT),$(B0_FROM)),eco,final)
 	$(call signoff_parasitics,$(B0_FROM),$(A0_STAMP),$(B0_PARASITICS))
 
-# The database is copied into the variant's folder, B0's constraints are written beside it,
-# and the ECO stage repairs, legalizes and routes as it does for A0. ORFS then makes the final
-# stage and the GDS from the repaired database.
+# The database is copied into the variant's folder and B0's constraints are written beside it.
+# Threshold-voltage swaps and stronger drivers in place come first (A0's swap step,
+# flow/eco_swap.tcl, at B0's limit): they change no wire, so every data pin that they bring under
+# 90 ps is one net fewer for the repair to buffer and for the route to take. The held nets then
+# get guides again (eco/b0_guides.tcl), and the ECO stage repairs and legalizes what is left as
+# it does for A0. ORFS makes the final stage and the GDS from the routed database.
 b0-edit: $(if $(filter $(B0_PARASITICS)/%,$(B0_SPEF_SLOW)),b0-parasitics,$(if $(filter $(A0_VARIANT),$(B0_FROM)),eco,final))
 	@mkdir -p $(B0_RESULTS)
 	@set -e; \
@@ -51,16 +58,25 @@ b0-edit: $(if $(filter $(B0_PARASITICS)/%,$(B0_SPEF_SLOW)),b0-parasitics,$(if $(
 	        cp $(A0_RESULTS)/6_final.$$suffix $(B0_RESULTS)/6_0_routed.$$suffix; \
 	    done; \
 	    $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/eco/b0.tcl RUN_LOG_NAME_STEM=7_0_b0_constraints; \
+	    cp $(B0_RESULTS)/6_0_routed.odb $(B0_RESULTS)/6_1_route.odb; \
+	    cp $(B0_RESULTS)/6_0_routed.sdc $(B0_RESULTS)/6_1_fill.sdc; \
+	    LANNER_SWAP_LIMIT=90 LANNER_SWAP_SPEF_SLOW=$(B0_SPEF_SLOW) LANNER_SWAP_SPEF_FAST=$(B0_SPEF_FAST) \
+	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=7_0_b0_swap; \
+	    mv $(B0_RESULTS)/6_1_fill.odb $(B0_RESULTS)/6_0_routed.odb; \
+	    rm $(B0_RESULTS)/6_1_route.odb $(B0_RESULTS)/6_1_fill.sdc; \
+	    $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/eco/b0_guides.tcl RUN_LOG_NAME_STEM=7_0_b0_guides; \
 	    LANNER_ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) LANNER_ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
 	    LANNER_ECO_SPEF_SLOW=$(B0_SPEF_SLOW) LANNER_ECO_SPEF_FAST=$(B0_SPEF_FAST) \
 	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_edit; \
 	    echo $$stamp > $(B0_RESULTS)/edit.stamp; \
 	fi
 
-# B0's route keeps the clock nets' wires and routes every data net again (B0_ROUTE=held routes
-# only the nets that its edit changed among held wires, as ECO2_ROUTE in the Makefile). Its
-# swaps aim at its own transition limit.
-B0_ROUTE ?= data
+# B0's route takes only the nets that its edit changed, among held wires, as A0's second round
+# does, and the whole die is checked around them (eco/b0_route_check.tcl). B0_ROUTE=data keeps
+# the clock nets' wires and routes every data net again instead. Its swaps aim at its own
+# transition limit.
+B0_ROUTE ?= held
+ECO_ROUTE_CHECK_b0 = eco/b0_route_check.tcl
 b0-route: b0-edit
 	$(call eco_route_step,$(B0_RESULTS),$(B0_ORFS),b0,LANNER_ECO_REROUTE=data,$(if $(filter held,$(B0_ROUTE)),$(ECO_HELD_ROUTE)))
 
