@@ -157,8 +157,9 @@ Open items
 ----------
 
 A0 is signed off: the whole sign-off run on its final database, the second round of the timing
-ECO on run 016's routed database, gave ``SIGNOFF PASS`` (run 024). B0 has not been routed on it
-yet. The figures below come from the run records, named in each row.
+ECO on run 016's routed database, gave ``SIGNOFF PASS`` (run 024). B0 is not signed off: its
+route on A0's final database ended with markers and its mend did not finish (run 026). The
+figures below come from the run records, named in each row.
 
 ==============================  =====================  ============================================  ======
 Item                            Requirement            Figure                                        Run
@@ -170,14 +171,19 @@ B0 hold at FF, 10 ps            0 ps                   1 endpoint below 0, -1.4 
                                                        database before any ECO
 B0 data transition at SS        90 ps                  12,610 pins between 90 and 120 ps on 1,813    018
                                                        nets, on run 016's database before any ECO
-B0 moved cells                  at most 2% of A0's     751 (0.88%) in B0's edit on an earlier        023
-                                placed cells           second-round database; not routed
-views of B0                     built                  not built                                     024
+B0 moved cells                  at most 2% of A0's     751 (0.88%) in B0's edit on A0's final        026
+                                placed cells           database; not routed clean
+B0 routing                      no marker              402 router markers and 2,812 in the check     026
+                                                       of the whole die after the held route; the
+                                                       mend did not finish
+views of B0                     built                  not built                                     026
 ==============================  =====================  ============================================  ======
 
 On A0's final database, setup (+8.4 ps at SS), hold (+4.7 ps at FF), the worst data transition
 (116.1 ps at SS), the clock's transition (55.1 ps at TT) and port skew (28.2 ps), static IR drop
-(2.68% on the worse rail), routing, DRC and LVS pass (run 024). A0's views were built from it.
+(2.68% on the worse rail), routing, DRC and LVS pass (run 024). A0's views were built from it
+in that run's build folder, which is lost; ``make views-a0`` builds them again (run 027 rebuilds
+the database).
 
 The power figure (101.35 mW at TT at the sustained workload, run 024) and every SRAM figure are
 estimates, for the reason given above.

@@ -41,7 +41,9 @@ b0-parasitics: $(if $(filter $(A0_VARIANT),$(B0_FROM)),eco,final)
 # The database is copied into the variant's folder and B0's constraints are written beside it.
 # Threshold-voltage swaps and stronger drivers in place come first (A0's swap step,
 # flow/eco_swap.tcl, at B0's limit): they change no wire, so every data pin that they bring under
-# 90 ps is one net fewer for the repair to buffer and for the route to take. The held nets then
+# the repair's slew aim is one net fewer for the repair to buffer and for the route to take. They
+# aim where the repair aims (LANNER_ECO_SLEW_MARGIN under 90 ps): with the swap step's own 5%, the
+# repair buffered the pins between the two aims (run 026). The held nets then
 # get guides again (eco/b0_guides.tcl), and the ECO stage repairs and legalizes what is left as
 # it does for A0. ORFS makes the final stage and the GDS from the routed database.
 b0-edit: $(if $(filter $(B0_PARASITICS)/%,$(B0_SPEF_SLOW)),b0-parasitics,$(if $(filter $(A0_VARIANT),$(B0_FROM)),eco,final))
@@ -60,7 +62,8 @@ b0-edit: $(if $(filter $(B0_PARASITICS)/%,$(B0_SPEF_SLOW)),b0-parasitics,$(if $(
 	    $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/eco/b0.tcl RUN_LOG_NAME_STEM=7_0_b0_constraints; \
 	    cp $(B0_RESULTS)/6_0_routed.odb $(B0_RESULTS)/6_1_route.odb; \
 	    cp $(B0_RESULTS)/6_0_routed.sdc $(B0_RESULTS)/6_1_fill.sdc; \
-	    LANNER_SWAP_LIMIT=90 LANNER_SWAP_SPEF_SLOW=$(B0_SPEF_SLOW) LANNER_SWAP_SPEF_FAST=$(B0_SPEF_FAST) \
+	    LANNER_SWAP_LIMIT=90 LANNER_SWAP_MARGIN=$(LANNER_ECO_SLEW_MARGIN) \
+	    LANNER_SWAP_SPEF_SLOW=$(B0_SPEF_SLOW) LANNER_SWAP_SPEF_FAST=$(B0_SPEF_FAST) \
 	        $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=7_0_b0_swap; \
 	    mv $(B0_RESULTS)/6_1_fill.odb $(B0_RESULTS)/6_0_routed.odb; \
 	    rm $(B0_RESULTS)/6_1_route.odb $(B0_RESULTS)/6_1_fill.sdc; \

@@ -73,12 +73,21 @@ level, so there is no flat timing across a hierarchy to check.
 
 B0, the revision for the updated aging guidance (10 ps of hold uncertainty, 90 ps of data
 transition), is a script on A0's routed database (`make b0`, configuration
-`signoff/lanner_pifo_b0.toml`). Its work list on run 016's database (run 018's record) is one hold
-endpoint at FF (-1.4 ps) and 12,610 data pins between 90 and 120 ps at SS on 1,813 nets. B0
-runs the same ECO scripts as A0's timing ECO, at 90 ps. Its edit on a second-round database of
-run 023 added 2,337 cells, resized 2,081 and moved 751 (0.88%, against B0's 2%), with 8,509 nets
-to route; B0 has not been routed or signed off on A0's final database yet. `doc/integration.rst` describes the block
-for chip integration and the views that `make views` builds.
+`signoff/lanner_pifo_b0.toml`). **B0 is not signed off**: it has not yet been routed clean.
+Its work list on run 016's database (run 018's record) is one hold endpoint at FF (-1.4 ps) and
+12,610 data pins between 90 and 120 ps at SS on 1,813 nets. Its edit on A0's final database
+(run 026) added 2,338 cells, resized 2,081 and moved 751 (0.88%, against B0's 2%); the route of
+its 8,790 changed nets among held wires ended with 402 router markers, a check of the whole die
+found 2,812 more, and the mend of them did not finish. The edit now starts with A0's swap step
+at B0's limit, which changes no wire, and so leaves fewer nets to the route: on the flow's routed
+database it took the nets to route from 10,477 to 5,520 and the moved cells from 916 to 392
+(run 026's edit trials). `doc/integration.rst` describes the block for chip integration and
+the views that `make views` builds.
+
+The build folder of runs 016 to 026 was lost with the machine that held it. Run 027 rebuilds A0
+from the committed files into an empty folder; every figure that it has reached so far equals
+the earlier runs' (the global route's wire, the detailed route's markers by iteration, the
+final report's slack, the first ECO round's edit), and its record names how far it got.
 
 ## Layout of the repository
 
