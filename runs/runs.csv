@@ -71,3 +71,8 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 70,024-held-route-check.rst,base_eco2,second round with held wires and the rule check around its 11 nets,+8.29,0,+4.68,,"0 (router); 2 corner-spacing (flow/eco_route_check.tcl)",,,working tree after 3a548c1,"both on u_overflow/_22810_, where run 023's sign-off found them; 4 min route, 2 min check"
 71,024-held-route-check.rst,base_eco2,mend of the check's markers,+8.29,0,+4.68,,0 (router and check),10468,80353,working tree after 3a548c1,"_22810_ routed again with 11 keep-outs; no swap or upsize needed"
 72,024-held-route-check.rst,base_eco2,whole sign-off run on A0's final database,+8.4,,+4.7,,pass,10468,80353,6252dac,"SIGNOFF PASS: 28 passed; slew 116.1 ps at SS; IR 2.68% (estimate); 101.35 mW (estimate)"
+73,026-b0-held-route.rst,base_eco2_b0,route of every data net (B0_ROUTE=data),,,,,"15 markers on 5 clock nets; 75,742 nets left without a wire",,,60b2fcb working tree,"the edit's incremental global route guided only 8,510 nets (A0's held nets had no guides); 40 min; logs lost with the machine"
+74,026-b0-held-route.rst,base_eco2_b0,edit on the guided database (eco/b0_guides.tcl),+8.39,,-0.32,,,,,60b2fcb working tree,"figures before the repair; 2,338 added, 2,081 resized, 751 moved of 84,941 (0.88%); 80,644 nets guided in 38 s"
+75,026-b0-held-route.rst,base_eco2_b0,held route of 8,790 nets and whole-die check,,,,,"402 (router); 2,812 (eco/b0_route_check.tcl)",,,60b2fcb working tree,"74,192 nets held; 36 min, 26 GB; 137 router markers in the overflow strip"
+76,026-b0-held-route.rst,base_eco2_b0,mend of 3,832 nets,,,,,not finished,,,60b2fcb working tree,"first route stopped with DRT-0155 (M8 guide); second cut off when the machine was replaced"
+77,026-b0-held-route.rst,base_b0,edit trials on the flow's routed database,+5.17,,+5.19,,,,,13e9e78,"figures at the end of the repair with swaps at 81 ps first: 5,520 nets to route, 392 moved (0.47%); no swaps: 10,477 nets, 916 moved; 2 threads"
