@@ -114,6 +114,35 @@ about half the nets, and the edit moves under half the cells. These are counts a
 only: neither trial was routed, because A0's first-round route held 30 GB of the machine's 47
 at the time.
 
+Edit on A0's rebuilt final database
+-----------------------------------
+
+``make b0-edit`` (commit fc0a3da, 12 threads) on A0's final database as run 027 rebuilt it,
+with sign-off's extraction of it (``build/b0_parasitics``):
+
+=========================================  =====================================
+figure                                     value
+=========================================  =====================================
+B0's constraints on A0's database          setup +8.39 ps, hold -0.32 ps (FF)
+swaps at 81 ps                             2,226 then 116 drivers to a faster
+                                           flavour (2,342), 98 stronger in place;
+                                           802 drivers left over 81 ps
+after the swaps                            setup +8.38 ps, hold -0.26 ps
+slew repair                                861 pins; 588 resized, 792 buffers in
+                                           508 nets
+setup repair (5 ps margin)                 397 endpoints; 6 buffers, 167 resized
+hold repair (5 ps margin)                  32 endpoints; 19 hold buffers
+end of repair                              setup +5.18 ps, hold +5.02 ps
+cells added, resized, moved                829, 710 (110 of the same footprint),
+                                           224 of 84,941 (0.26%)
+nets to route                              3,364
+=========================================  =====================================
+
+Against the first try on the same database (2,338 added, 2,081 resized, 751 moved, 8,790 nets
+routed), the edit adds a third of the cells, moves under a third and leaves 38% of the nets to
+the route. The resized count of the edit leaves out the swap step's 2,440 changes, which the
+frozen check counts as resized cells.
+
 Known weaknesses: ``eco/b0_route_check.tcl`` repeats the shape filter of
 ``flow/eco_route_check.tcl``, and ``eco/b0_mend_guides.tcl`` repeats a wire-shape loop of
 ``flow/eco_mend.tcl``. The flow scripts are in A0's stamps, so sharing the code with them would

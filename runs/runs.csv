@@ -76,3 +76,6 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 75,026-b0-held-route.rst,base_eco2_b0,held route of 8,790 nets and whole-die check,,,,,"402 (router); 2,812 (eco/b0_route_check.tcl)",,,60b2fcb working tree,"74,192 nets held; 36 min, 26 GB; 137 router markers in the overflow strip"
 76,026-b0-held-route.rst,base_eco2_b0,mend of 3,832 nets,,,,,not finished,,,60b2fcb working tree,"first route stopped with DRT-0155 (M8 guide); second cut off when the machine was replaced"
 77,026-b0-held-route.rst,base_b0,edit trials on the flow's routed database,+5.17,,+5.19,,,,,13e9e78,"figures at the end of the repair with swaps at 81 ps first: 5,520 nets to route, 392 moved (0.47%); no swaps: 10,477 nets, 916 moved; 2 threads"
+78,027-rebuild.rst,base_eco2,rebuild of A0 from an empty build folder (make eco2),+8.39,0,+4.68,0,0 (router and checks),10468,80353,60b2fcb,"4 h 26 min at 12 threads; every stage's figures equal runs 016, 022 and 024"
+79,027-rebuild.rst,base_eco2,whole sign-off run on the rebuilt database,+8.4,,+4.7,,pass,10468,80353,fc0a3da,"SIGNOFF PASS: 28 passed; runs/signoff.csv unchanged; own checks as run 024"
+80,026-b0-held-route.rst,base_eco2_b0,edit with swaps first on the rebuilt A0 database,+5.18,,+5.02,,,,,fc0a3da,"figures at the end of the repair; 829 added, 710 resized, 224 moved of 84,941 (0.26%), 3,364 nets to route; 2,342 swaps and 98 stronger cells in place before it"

@@ -84,10 +84,13 @@ database it took the nets to route from 10,477 to 5,520 and the moved cells from
 (run 026's edit trials). `doc/integration.rst` describes the block for chip integration and
 the views that `make views` builds.
 
-The build folder of runs 016 to 026 was lost with the machine that held it. Run 027 rebuilds A0
-from the committed files into an empty folder; every figure that it has reached so far equals
-the earlier runs' (the global route's wire, the detailed route's markers by iteration, the
-final report's slack, the first ECO round's edit), and its record names how far it got.
+The build folder of runs 016 to 026 was lost with the machine that held it. Run 027 rebuilt A0
+with `make eco2` from the committed files into an empty folder, in 4 h 26 min at 12 threads.
+Every figure on the way equals the earlier runs' (the global route's wire, the detailed routes'
+markers by iteration, the slack after each step, the second round's two faults and their mend),
+and the whole `signoff run` on the rebuilt database (commit fc0a3da) gave `SIGNOFF PASS` with
+the 20 recorded figures of run 024 unchanged in `runs/signoff.csv`. The own checks gave the same
+results as on run 024's database.
 
 ## Layout of the repository
 
