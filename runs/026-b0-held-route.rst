@@ -143,6 +143,41 @@ routed), the edit adds a third of the cells, moves under a third and leaves 38% 
 the route. The resized count of the edit leaves out the swap step's 2,440 changes, which the
 frozen check counts as resized cells.
 
+Held route of the edit on A0's rebuilt database
+-----------------------------------------------
+
+``make b0`` went on from that edit: 77,798 nets held, 3,675 routed (the 3,364 changed nets and
+the nets of the new cells). Markers by iteration: 7,544, 1,854, 1,370, 503, 326, 246, 203,
+176, 165, 148, 139, 124, 124, 124, 123, 121, 121, then 203 at the 18th and down to 173 at the
+end of the 30th, in about 27 minutes (the first try: 12,822 at the first and 402 at the end).
+Of the 173: 109 shorts, 44 end-of-line keep-out, 10 metal spacing, 6 end-of-line spacing, 3 cut
+spacing and 1 cut short; 142 on M2, 21 on M3; 50 lie in the overflow strip's bin at x 60 to
+80 um, y 80 to 100 um, where the first try had 137, and no other 20 um bin holds more than 13.
+
+The flow's extraction of the routed database gave setup -77.00 ps (TNS -118.90 ps) and hold
++1.03 ps, against +5.18 ps and +5.02 ps estimated at the edit. The worst path, read on that
+database (``report_checks``, slow corner, the route's SPEF), runs from
+``u_overflow/fetch_chunk_q[3]`` to ``u_overflow/bucket[12].front_link_q[0]`` through two of the
+edit's new wire buffers whose nets carry much more wire than the edit estimated:
+``u_overflow/wire58719`` (BUFx3, one load, 18.5 fF, 79.3 ps of slew) and
+``u_overflow/wire58774`` (BUFx5, 21.0 fF). Routed among held wires, such nets take detours
+that the placement estimate does not see; the swap step after the mend recovers some setup,
+as it did in A0's first round (-40.36 to +8.30 ps), but how much is not measured yet.
+
+``eco/b0_route_check.tcl`` then found 1,339 markers on the routed nets (901 corner spacing,
+228 end-of-line keep-out, 144 shorts, 38 end-of-line spacing, 24 metal spacing, 4 cut), the
+first try's check 2,812. The mend's preparation gave guides to 1,011 marker nets that had none
+and released their held wires, and trimmed top-layer guides from 59; ``flow/eco_mend.tcl``
+destroyed the wires of 830 nets, 75 of them clock nets, and the mend's held route took 1,841
+nets among 79,632 held. It was still routing when the session's time for runs ended, so B0 has
+no mended database yet; ``make b0`` starts again at the mend, since the route's stamp is kept.
+
+Releasing clock nets is a fault of the mend's preparation: B0 keeps A0's clock tree, and a
+clock net routed again as a signal net loses the double spacing of its non-default rule and
+changes the tree's wire delays. A marker between a routed data net and a held clock net should
+leave the clock wire held and route the data net around it, as ``flow/eco_mend.tcl`` does for
+held nets.
+
 Known weaknesses: ``eco/b0_route_check.tcl`` repeats the shape filter of
 ``flow/eco_route_check.tcl``, and ``eco/b0_mend_guides.tcl`` repeats a wire-shape loop of
 ``flow/eco_mend.tcl``. The flow scripts are in A0's stamps, so sharing the code with them would

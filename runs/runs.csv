@@ -79,3 +79,4 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 78,027-rebuild.rst,base_eco2,rebuild of A0 from an empty build folder (make eco2),+8.39,0,+4.68,0,0 (router and checks),10468,80353,60b2fcb,"4 h 26 min at 12 threads; every stage's figures equal runs 016, 022 and 024"
 79,027-rebuild.rst,base_eco2,whole sign-off run on the rebuilt database,+8.4,,+4.7,,pass,10468,80353,fc0a3da,"SIGNOFF PASS: 28 passed; runs/signoff.csv unchanged; own checks as run 024"
 80,026-b0-held-route.rst,base_eco2_b0,edit with swaps first on the rebuilt A0 database,+5.18,,+5.02,,,,,fc0a3da,"figures at the end of the repair; 829 added, 710 resized, 224 moved of 84,941 (0.26%), 3,364 nets to route; 2,342 swaps and 98 stronger cells in place before it"
+81,026-b0-held-route.rst,base_eco2_b0,held route of 3,675 nets and whole-die check,-77.00,-118.90,+1.03,,"173 (router); 1,339 (eco/b0_route_check.tcl)",,,b47343e,"77,798 nets held; 27 min; flow's extraction after the route; 50 router markers in the overflow strip; the mend of 1,841 nets (75 clock nets among them) did not finish"
