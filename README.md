@@ -79,9 +79,11 @@ Its work list on run 016's database (run 018's record) is one hold endpoint at F
 (run 026) added 2,338 cells, resized 2,081 and moved 751 (0.88%, against B0's 2%); the route of
 its 8,790 changed nets among held wires ended with 402 router markers, a check of the whole die
 found 2,812 more, and the mend of them did not finish. The edit now starts with A0's swap step
-at B0's limit, which changes no wire, and so leaves fewer nets to the route: on the flow's routed
-database it took the nets to route from 10,477 to 5,520 and the moved cells from 916 to 392
-(run 026's edit trials). `doc/integration.rst` describes the block for chip integration and
+at B0's limit, which changes no wire, and so leaves fewer nets to the route. On A0's rebuilt
+final database it added 829 cells, resized 710 and moved 224 (0.26%), with 3,364 changed nets;
+their route among held wires ended at 173 router markers, the check of the whole die found
+1,339, and setup after the route was -77 ps on two new wire buffers with long nets. The mend of
+those markers has not finished, and it releases clock nets, which it should hold (run 026). `doc/integration.rst` describes the block for chip integration and
 the views that `make views` builds.
 
 The build folder of runs 016 to 026 was lost with the machine that held it. Run 027 rebuilt A0
