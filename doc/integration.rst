@@ -171,11 +171,13 @@ B0 hold at FF, 10 ps            0 ps                   1 endpoint below 0, -1.4 
                                                        database before any ECO
 B0 data transition at SS        90 ps                  12,610 pins between 90 and 120 ps on 1,813    018
                                                        nets, on run 016's database before any ECO
-B0 moved cells                  at most 2% of A0's     751 (0.88%) in B0's edit on A0's final        026
+B0 moved cells                  at most 2% of A0's     224 (0.26%) in B0's edit on A0's final        026
                                 placed cells           database; not routed clean
-B0 routing                      no marker              402 router markers and 2,812 in the check     026
+B0 routing                      no marker              173 router markers and 1,339 in the check     026
                                                        of the whole die after the held route; the
                                                        mend did not finish
+B0 setup at SS                  0 ps                   -77.0 ps after the held route, on the         026
+                                                       flow's extraction, before the swaps
 views of B0                     built                  not built                                     026
 ==============================  =====================  ============================================  ======
 
