@@ -178,6 +178,11 @@ changes the tree's wire delays. A marker between a routed data net and a held cl
 leave the clock wire held and route the data net around it, as ``flow/eco_mend.tcl`` does for
 held nets.
 
+A second fault of the preparation: it writes the route's database (``6_1_route_full.odb``) back
+in place, so a change to it, which runs the mend again, starts from a database whose released
+wires are already gone, while the route's stamp still stands. The preparation should start from
+an untouched copy of the route's database.
+
 Known weaknesses: ``eco/b0_route_check.tcl`` repeats the shape filter of
 ``flow/eco_route_check.tcl``, and ``eco/b0_mend_guides.tcl`` repeats a wire-shape loop of
 ``flow/eco_mend.tcl``. The flow scripts are in A0's stamps, so sharing the code with them would
