@@ -169,7 +169,8 @@ as it did in A0's first round (-40.36 to +8.30 ps), but how much is not measured
 first try's check 2,812. The mend's preparation gave guides to 1,011 marker nets that had none
 and released their held wires, and trimmed top-layer guides from 59; ``flow/eco_mend.tcl``
 destroyed the wires of 830 nets, 75 of them clock nets, and the mend's held route took 1,841
-nets among 79,632 held. It was stopped in its route when this record was written, so B0 has
+nets among 79,632 held, with 15,456 markers after its first iteration and 4,961 after its
+second, more than the route itself had. It was stopped there, so B0 has
 no mended database yet; ``make b0`` starts again at the mend, since the route's stamp is kept.
 
 Releasing clock nets is a fault of the mend's preparation: B0 keeps A0's clock tree, and a
