@@ -324,16 +324,42 @@ eco: eco2
 # Sign-off
 # A0's final database is the timing ECO's. The command judges the layout; the project's own
 # checks cover what it doesn't measure. B0 is built and signed off after A0. Every one of them
-# runs, and the target fails if any failed.
+# runs, each log goes to build/release/, and one line for each result ends the output: the
+# verdict of each sign-off run, and PASS or FAIL of each own check. The target fails unless every
+# run gives SIGNOFF PASS and every check passes. The runs' figures go to runs/signoff.csv.
 A0_VARIANT := $(ECO2_VARIANT)
 A0_FINAL := $(ECO2_RESULTS)
 A0_ORFS = $(ECO2_ORFS)
+RELEASE := $(WORK)/release
+
+# $(1) revision, $(2) configuration and its settings
+define release_signoff
+	signoff run $(2) -j $(NUM_CORES) --record > $(RELEASE)/$(1)_signoff.log 2>&1 || true; \
+	verdict=$$(grep '^SIGNOFF ' $(RELEASE)/$(1)_signoff.log | tail -1); \
+	echo "$(1) signoff run: $${verdict:-no verdict}" >> $(RELEASE)/summary.txt; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac;
+endef
+
+# $(1) revision, $(2) checks
+define release_checks
+	for check in $(2); do \
+	    if $(MAKE) --no-print-directory $$check > $(RELEASE)/$(1)_$$check.log 2>&1; then \
+	        echo "$(1) $$check: PASS" >> $(RELEASE)/summary.txt; \
+	    else \
+	        echo "$(1) $$check: FAIL" >> $(RELEASE)/summary.txt; status=1; \
+	    fi; \
+	done;
+endef
+
 signoff: eco
+	@rm -rf $(RELEASE); mkdir -p $(RELEASE)
+	@$(MAKE) --no-print-directory b0
 	@status=0; \
-	signoff run signoff/lanner_pifo.toml -D layout=$(A0_VARIANT) || status=1; \
-	for check in $(OWN_CHECKS) b0-signoff; do \
-	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
-	done; \
+	$(call release_signoff,a0,signoff/lanner_pifo.toml -D layout=$(A0_VARIANT)) \
+	$(call release_checks,a0,$(OWN_CHECKS)) \
+	$(call release_signoff,b0,signoff/lanner_pifo_b0.toml -D a0=$(B0_FROM) -D b0=$(B0_VARIANT)) \
+	$(call release_checks,b0,b0-check-macros-grid b0-check-scan b0-check-layout) \
+	cat $(RELEASE)/summary.txt; \
 	exit $$status
 
 check-scan:
