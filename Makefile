@@ -292,7 +292,7 @@ eco2-edit: eco-swap
 	stamp=$$( { cat $(ECO_RESULTS)/swap.stamp; \
 	            sha256sum flow/eco2.tcl flow/eco_upsize.tcl flow/eco_start.tcl flow/eco_constants.tcl \
 	            flow/eco_place.tcl flow/eco.mk flow/pre_global_route.tcl; \
-	            $(call spef_hash,$(ECO_RESULTS)/6_final.spef); echo "$(ECO2_SETTINGS)"; } \
+	            $(call spef_hash,$(ECO_RESULTS)/6_final.spef); echo "$(subst $(WORK)/,,$(ECO2_SETTINGS))"; } \
 	          | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(ECO2_RESULTS)/edit.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "eco2-edit: inputs unchanged, results kept"; \

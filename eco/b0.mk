@@ -49,7 +49,7 @@ b0-parasitics: $(if $(filter $(A0_VARIANT),$(B0_FROM)),eco,final)
 b0-edit: $(if $(filter $(B0_PARASITICS)/%,$(B0_SPEF_SLOW)),b0-parasitics,$(if $(filter $(A0_VARIANT),$(B0_FROM)),eco,final))
 	@mkdir -p $(B0_RESULTS)
 	@set -e; \
-	stamp=$$( { sha256sum $(A0_RESULTS)/6_final.odb $(B0_INPUTS); \
+	stamp=$$( { sha256sum < $(A0_RESULTS)/6_final.odb; sha256sum $(B0_INPUTS); \
 	            $(call spef_hash,$(B0_SPEF_SLOW)); $(call spef_hash,$(B0_SPEF_FAST)); \
 	            echo "$(B0_SETUP_MARGIN) $(B0_HOLD_MARGIN)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(B0_RESULTS)/edit.stamp 2>/dev/null)" = "$$stamp" ]; then \
