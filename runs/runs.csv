@@ -80,3 +80,6 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 79,027-rebuild.rst,base_eco2,whole sign-off run on the rebuilt database,+8.4,,+4.7,,pass,10468,80353,fc0a3da,"SIGNOFF PASS: 28 passed; runs/signoff.csv unchanged; own checks as run 024"
 80,026-b0-held-route.rst,base_eco2_b0,edit with swaps first on the rebuilt A0 database,+5.18,,+5.02,,,,,fc0a3da,"figures at the end of the repair; 829 added, 710 resized, 224 moved of 84,941 (0.26%), 3,364 nets to route; 2,342 swaps and 98 stronger cells in place before it"
 81,026-b0-held-route.rst,base_eco2_b0,held route of 3,675 nets and whole-die check,-77.00,-118.90,+1.03,,"173 (router); 1,339 (eco/b0_route_check.tcl)",,,b47343e,"77,798 nets held; 27 min; flow's extraction after the route; 50 router markers in the overflow strip; the mend of 1,841 nets (75 clock nets among them) did not finish"
+82,028-b0-data-route.rst,base_eco2_b0,route of every data net with the clock wires kept,-68.80,-92.63,+2.06,,0,,,169752e,"80,772 nets to route; markers 36,862 ... 0 in 14 iterations, 81 min, 12 threads; flow's extraction with B0's SDC"
+83,028-b0-data-route.rst,base_eco2_b0,swaps after the route,+6.40,0.00,+2.06,,0,,,169752e,"108 slew swaps, 13 stronger drivers in place, 119 setup swaps, none taken back"
+84,028-b0-data-route.rst,base_eco2_b0,whole sign-off run (lanner_pifo_b0),+6.4,,+2.1,,pass,10544,80353,169752e,"SIGNOFF FAIL: 28 passed; failed electrical (84 pins over 90 ps at SS, worst 119.5 ps) and record (no row yet); frozen: 829 added, 2,639 resized, 224 moved (0.279% of A0), 66,018 nets rerouted"
