@@ -157,9 +157,9 @@ Open items
 ----------
 
 A0 is signed off: the whole sign-off run on its final database, the second round of the timing
-ECO on run 016's routed database, gave ``SIGNOFF PASS`` (run 024). B0 is not signed off: its
-route on A0's final database ended with markers and its mend did not finish (run 026). The
-figures below come from the run records, named in each row.
+ECO on run 016's routed database, gave ``SIGNOFF PASS`` (run 024). B0 is not signed off: the
+whole sign-off run with its configuration found 84 data pins over its transition limit (run 028).
+The figures below come from the run records, named in each row.
 
 ==============================  =====================  ============================================  ======
 Item                            Requirement            Figure                                        Run
@@ -167,25 +167,20 @@ Item                            Requirement            Figure                   
 clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9 ps of skew          024
                                 (aims)
 size                            about 50,000 cells     67,425 cells in the synthesized netlist       024
-B0 hold at FF, 10 ps            0 ps                   1 endpoint below 0, -1.4 ps, on run 016's     018
-                                                       database before any ECO
-B0 data transition at SS        90 ps                  12,610 pins between 90 and 120 ps on 1,813    018
-                                                       nets, on run 016's database before any ECO
-B0 moved cells                  at most 2% of A0's     224 (0.26%) in B0's edit on A0's final        026
-                                placed cells           database; not routed clean
-B0 routing                      no marker              173 router markers and 1,339 in the check     026
-                                                       of the whole die after the held route; the
-                                                       mend did not finish
-B0 setup at SS                  0 ps                   -77.0 ps after the held route, on the         026
-                                                       flow's extraction, before the swaps
-views of B0                     built                  not built                                     026
+B0 data transition at SS        90 ps                  84 pins over, worst 119.5 ps at               028
+                                                       u_overflow/_37002_/A1
+B0 own checks                   pass                   not run on B0's final database                028
+views of B0                     built                  not built from run 028's database             028
 ==============================  =====================  ============================================  ======
+
+On B0's final database (run 028), setup (+6.4 ps at SS), hold (+2.1 ps with 10 ps of
+uncertainty), routing, DRC, LVS, equivalence with A0's netlist and the frozen ports, pins,
+outline and clock tree pass, and 224 cells (0.279% of A0's) moved.
 
 On A0's final database, setup (+8.4 ps at SS), hold (+4.7 ps at FF), the worst data transition
 (116.1 ps at SS), the clock's transition (55.1 ps at TT) and port skew (28.2 ps), static IR drop
-(2.68% on the worse rail), routing, DRC and LVS pass (run 024). A0's views were built from it
-in that run's build folder, which is lost; ``make views-a0`` builds them again (run 027 rebuilds
-the database).
+(2.68% on the worse rail), routing, DRC and LVS pass (run 024). ``make views-a0`` built A0's
+views again from the rebuilt database of run 027 (run 028 record).
 
 The power figure (101.35 mW at TT at the sustained workload, run 024) and every SRAM figure are
 estimates, for the reason given above.

@@ -74,3 +74,10 @@ differed, and the round deleted its results before it was stopped. The stamps of
 round and of B0's edit now hash the settings and the database without paths (commit 0d7f12c), and
 ``make eco2`` rebuilt the round at 12 threads. Since B0's edit stamp changed with that fix, B0
 is built again by the next ``make b0``.
+
+Views
+-----
+
+``make views-a0`` built all ten views of A0 from run 027's rebuilt final database into
+``build/views/a0`` before the second round was deleted. ``make views-b0`` was started and stopped
+with the release run, so B0's views were not built.

@@ -73,18 +73,37 @@ level, so there is no flat timing across a hierarchy to check.
 
 B0, the revision for the updated aging guidance (10 ps of hold uncertainty, 90 ps of data
 transition), is a script on A0's routed database (`make b0`, configuration
-`signoff/lanner_pifo_b0.toml`). **B0 is not signed off**: it has not yet been routed clean.
-Its work list on run 016's database (run 018's record) is one hold endpoint at FF (-1.4 ps) and
-12,610 data pins between 90 and 120 ps at SS on 1,813 nets. Its edit on A0's final database
-(run 026) added 2,338 cells, resized 2,081 and moved 751 (0.88%, against B0's 2%); the route of
-its 8,790 changed nets among held wires ended with 402 router markers, a check of the whole die
-found 2,812 more, and the mend of them did not finish. The edit now starts with A0's swap step
-at B0's limit, which changes no wire, and so leaves fewer nets to the route. On A0's rebuilt
-final database it added 829 cells, resized 710 and moved 224 (0.26%), with 3,364 changed nets;
-their route among held wires ended at 173 router markers, the check of the whole die found
-1,339, and setup after the route was -77 ps on two new wire buffers with long nets. The mend of
-those markers has not finished, and it releases clock nets, which it should hold (run 026). `doc/integration.rst` describes the block for chip integration and
-the views that `make views` builds.
+`signoff/lanner_pifo_b0.toml`). **B0 is not signed off**: 84 data pins are over its 90 ps limit
+at SS. The script starts with A0's swap step at B0's limit, which changes no wire, then repairs
+hold and slew on sign-off's extraction with a 5 ps margin. On A0's final database it added 829
+cells, resized 710 and moved 224 (0.26%). Among held wires the route of its changed nets left
+1,339 corner-spacing and other markers that the router does not see (run 026), so B0 keeps the
+clock nets' wires and routes every data net again, which ended at no marker after 14 iterations
+in 81 minutes (run 028). The swaps after it brought setup from -68.8 ps back to +6.4 ps on the
+flow's extraction. The whole sign-off run with B0's configuration (run 028, commit 169752e) gave:
+
+| target | B0 specification | before the script | result | from |
+|---|---|---|---|---|
+| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +8.39 ps | +6.4 ps | run 028 sign-off run |
+| hold at SS and FF, 10 ps uncertainty | 0 at sign-off | -0.32 ps | +2.1 ps | run 028 sign-off run |
+| data transition | 90 ps | 12,610 pins between 90 and 120 ps (run 018, run 016's database) | 84 pins over at SS, worst 119.5 ps (open) | run 028 sign-off run |
+| moved cells | at most 2% of A0's placed cells | | 224, 0.279% | run 028 sign-off run (frozen, goals) |
+| equivalence with A0, frozen ports, pins, outline and clock tree | required | | pass | run 028 sign-off run |
+| routing, DRC, LVS | as A0 | | pass | run 028 sign-off run |
+
+The frozen check's counts are 829 cells added, 0 removed, 2,639 resized (the threshold-voltage
+swaps included), 224 moved and 66,018 nets rerouted, since every data net was routed again. The
+run was made without `--record`, so its record check failed. B0's own checks (SRAM and grid
+comparison, scan, `flow/check_layout.tcl`) were not run on this database. `doc/integration.rst`
+describes the block for chip integration and the views that `make views` builds.
+
+## Release
+
+Release 1.0 is not marked. Its release run of `make signoff` from a clean checkout has not been
+made: a first start from a second checkout (commit c08c13e) found that the stamps of A0's second
+ECO round and of B0's edit held the build folder's path, which started A0's second round again.
+Both stamps are now free of paths (commit 0d7f12c, run 028 record), and B0 is built again by
+the next `make b0`. A0 is signed off (runs 024 and 027); B0 is open on data transition.
 
 The build folder of runs 016 to 026 was lost with the machine that held it. Run 027 rebuilt A0
 with `make eco2` from the committed files into an empty folder, in 4 h 26 min at 12 threads.
