@@ -54,14 +54,29 @@ A0's placed cells, against the 2% goal) and 66,018 nets rerouted. Power 101.45 m
 since it rests on the SRAM's typical-only model. The run was not made with ``--record``, so the
 record check failed. The release run of ``make signoff`` records it.
 
+Own checks on B0's final database
+---------------------------------
+
+``make b0-check-scan`` passes::
+
+    SCAN PASS chains=8 lengths=952,953,952,953,952,953,952,953 flops=7620
+
+``make b0-check-layout`` fails only on the two clock aims that ``signoff/pending`` lists for A0,
+whose clock tree B0 keeps::
+
+    slvt: 20150 of 81182 cells, 24.8% (limit 28.0%)
+    hold: 4111 buffers of 300.9 um2, 2.85% of the cell area (limit below 8.0%)
+    FAULT clock: insertion 391.1 ps misses the aim of 300.0 ps
+    FAULT clock: skew 90.4 ps misses the aim of 30.0 ps
+
 Open
 ----
 
 - Electrical: 84 pins over 90 ps at SS. The route's detours push loads over the limit that the
   edit met with an estimate. The next step is a second B0 round on this database, as A0's second
   round did (``flow/eco2.tcl``).
-- The own checks of B0 (``b0-check-macros-grid``, ``b0-check-scan``, ``b0-check-layout``) were not
-  run on this database.
+- ``make b0-check-macros-grid`` was not run on this database: A0's final database, which it
+  compares against, was being rebuilt (below).
 - Nets rerouted are 66,018 rather than only those that the edit touched, because the held route
   did not close.
 

@@ -93,8 +93,10 @@ flow's extraction. The whole sign-off run with B0's configuration (run 028, comm
 
 The frozen check's counts are 829 cells added, 0 removed, 2,639 resized (the threshold-voltage
 swaps included), 224 moved and 66,018 nets rerouted, since every data net was routed again. The
-run was made without `--record`, so its record check failed. B0's own checks (SRAM and grid
-comparison, scan, `flow/check_layout.tcl`) were not run on this database. `doc/integration.rst`
+run was made without `--record`, so its record check failed. On B0's final database the scan
+shift simulation passes through all eight chains, and `flow/check_layout.tcl` fails only on the
+clock aims that A0 also misses (391.1 ps insertion, 90.4 ps skew; SLVT 24.8%, hold buffers
+2.85%). The SRAM and grid comparison was not run on it (run 028). `doc/integration.rst`
 describes the block for chip integration and the views that `make views` builds.
 
 ## Release
