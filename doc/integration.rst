@@ -169,7 +169,6 @@ clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9
 size                            about 50,000 cells     67,425 cells in the synthesized netlist       024
 B0 data transition at SS        90 ps                  84 pins over, worst 119.5 ps at               028
                                                        u_overflow/_37002_/A1
-B0 SRAM and grid comparison     pass                   not run on B0's final database                028
 views of B0                     built                  not built from run 028's database             028
 ==============================  =====================  ============================================  ======
 

@@ -69,14 +69,19 @@ whose clock tree B0 keeps::
     FAULT clock: insertion 391.1 ps misses the aim of 300.0 ps
     FAULT clock: skew 90.4 ps misses the aim of 30.0 ps
 
+``make b0-check-macros-grid``, against A0's final database after its rebuild below, passes::
+
+    check_macros_grid: 12 macros compared
+    check_macros_grid: VDD, 37231 shapes unchanged
+    check_macros_grid: VSS, 37406 shapes unchanged
+    check_macros_grid: PASS
+
 Open
 ----
 
 - Electrical: 84 pins over 90 ps at SS. The route's detours push loads over the limit that the
   edit met with an estimate. The next step is a second B0 round on this database, as A0's second
   round did (``flow/eco2.tcl``).
-- ``make b0-check-macros-grid`` was not run on this database: A0's final database, which it
-  compares against, was being rebuilt (below).
 - Nets rerouted are 66,018 rather than only those that the edit touched, because the held route
   did not close.
 
@@ -87,8 +92,11 @@ A ``make signoff`` from a clean clone at commit c08c13e, with build linked to th
 A0's second ECO round again: its edit stamp held the build folder's path, so the clone's stamp
 differed, and the round deleted its results before it was stopped. The stamps of A0's second
 round and of B0's edit now hash the settings and the database without paths (commit 0d7f12c), and
-``make eco2`` rebuilt the round at 12 threads. Since B0's edit stamp changed with that fix, B0
-is built again by the next ``make b0``.
+``make eco2`` rebuilt the round at 12 threads in about 18 minutes, with the same two
+corner-spacing faults and their mend. Its final database has the same SHA-256 as run 027's
+(2893b275726095ae...), so A0's sign-off of run 027 stands for it. Since B0's edit stamp changed
+with that fix, B0 is built again by the next ``make b0``. No second checkout has yet run the
+stages with the new stamps.
 
 Views
 -----

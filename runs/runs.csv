@@ -83,3 +83,4 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 82,028-b0-data-route.rst,base_eco2_b0,route of every data net with the clock wires kept,-68.80,-92.63,+2.06,,0,,,169752e,"80,772 nets to route; markers 36,862 ... 0 in 14 iterations, 81 min, 12 threads; flow's extraction with B0's SDC"
 83,028-b0-data-route.rst,base_eco2_b0,swaps after the route,+6.40,0.00,+2.06,,0,,,169752e,"108 slew swaps, 13 stronger drivers in place, 119 setup swaps, none taken back"
 84,028-b0-data-route.rst,base_eco2_b0,whole sign-off run (lanner_pifo_b0),+6.4,,+2.1,,pass,10544,80353,169752e,"SIGNOFF FAIL: 28 passed; failed electrical (84 pins over 90 ps at SS, worst 119.5 ps) and record (no row yet); frozen: 829 added, 2,639 resized, 224 moved (0.279% of A0), 66,018 nets rerouted"
+85,028-b0-data-route.rst,base_eco2,second ECO round rebuilt after the stamp fix,+8.39,,+4.68,,0,,,0d7f12c,"6_final.odb SHA-256 equal to run 027's (2893b275726095ae...); same two corner-spacing faults and mend"

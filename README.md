@@ -96,7 +96,7 @@ swaps included), 224 moved and 66,018 nets rerouted, since every data net was ro
 run was made without `--record`, so its record check failed. On B0's final database the scan
 shift simulation passes through all eight chains, and `flow/check_layout.tcl` fails only on the
 clock aims that A0 also misses (391.1 ps insertion, 90.4 ps skew; SLVT 24.8%, hold buffers
-2.85%). The SRAM and grid comparison was not run on it (run 028). `doc/integration.rst`
+2.85%), and the SRAM and grid comparison with A0's final database passes (run 028). `doc/integration.rst`
 describes the block for chip integration and the views that `make views` builds.
 
 ## Release
@@ -104,8 +104,9 @@ describes the block for chip integration and the views that `make views` builds.
 Release 1.0 is not marked. Its release run of `make signoff` from a clean checkout has not been
 made: a first start from a second checkout (commit c08c13e) found that the stamps of A0's second
 ECO round and of B0's edit held the build folder's path, which started A0's second round again.
-Both stamps are now free of paths (commit 0d7f12c, run 028 record), and B0 is built again by
-the next `make b0`. A0 is signed off (runs 024 and 027); B0 is open on data transition.
+Both stamps are now free of paths (commit 0d7f12c), `make eco2` rebuilt A0's second round to a
+final database identical to run 027's, and B0 is built again by the next `make b0` (run 028
+record). A0 is signed off (runs 024 and 027); B0 is open on data transition.
 
 The build folder of runs 016 to 026 was lost with the machine that held it. Run 027 rebuilt A0
 with `make eco2` from the committed files into an empty folder, in 4 h 26 min at 12 threads.
