@@ -323,7 +323,8 @@ eco: eco2
 
 # Sign-off
 # A0's final database is the timing ECO's. The command judges the layout; the project's own
-# checks cover what it doesn't measure. B0 is built and signed off after A0. Every one of them
+# checks cover what it doesn't measure. A0 is signed off and checked first; then B0 is built
+# (its log in build/release/b0_build.log) and signed off. Every one of them
 # runs, each log goes to build/release/, and one line for each result ends the output: the
 # verdict of each sign-off run, and PASS or FAIL of each own check. The target fails unless every
 # run gives SIGNOFF PASS and every check passes. The runs' figures go to runs/signoff.csv.
@@ -353,10 +354,14 @@ endef
 
 signoff: eco
 	@rm -rf $(RELEASE); mkdir -p $(RELEASE)
-	@$(MAKE) --no-print-directory b0
 	@status=0; \
 	$(call release_signoff,a0,signoff/lanner_pifo.toml -D layout=$(A0_VARIANT)) \
 	$(call release_checks,a0,$(OWN_CHECKS)) \
+	if $(MAKE) --no-print-directory b0 > $(RELEASE)/b0_build.log 2>&1; then \
+	    echo "b0 build: PASS" >> $(RELEASE)/summary.txt; \
+	else \
+	    echo "b0 build: FAIL" >> $(RELEASE)/summary.txt; status=1; \
+	fi; \
 	$(call release_signoff,b0,signoff/lanner_pifo_b0.toml -D a0=$(B0_FROM) -D b0=$(B0_VARIANT)) \
 	$(call release_checks,b0,b0-check-macros-grid b0-check-scan b0-check-layout) \
 	cat $(RELEASE)/summary.txt; \
