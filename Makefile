@@ -286,25 +286,32 @@ eco-swap: eco-route
 # route misses corner spacing against held wires, so its nets are checked in windows around
 # them and the faults are mended (run 024). Its swap step is the first round's.
 ECO2_SETTINGS = LANNER_ECO_SPEF_SLOW=$(ECO2_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(ECO2_RESULTS)/6_0_routed.spef
-eco2-edit: eco-swap
-	@mkdir -p $(ECO2_RESULTS)
+# The edit of a second round: the previous round's final database is copied in and flow/eco2.tcl
+# runs on it.
+# $(1) previous round's results, $(2) results, $(3) ORFS command, $(4) settings, $(5) name of
+# the step in messages, $(6) logs and reports to clear
+define eco2_edit_step
+	@mkdir -p $(2)
 	@set -e; \
-	stamp=$$( { cat $(ECO_RESULTS)/swap.stamp; \
+	stamp=$$( { cat $(1)/swap.stamp; \
 	            sha256sum flow/eco2.tcl flow/eco_upsize.tcl flow/eco_start.tcl flow/eco_constants.tcl \
 	            flow/eco_place.tcl flow/eco.mk flow/pre_global_route.tcl; \
-	            $(call spef_hash,$(ECO_RESULTS)/6_final.spef); echo "$(subst $(WORK)/,,$(ECO2_SETTINGS))"; } \
+	            $(call spef_hash,$(1)/6_final.spef); echo "$(subst $(WORK)/,,$(4))"; } \
 	          | sha256sum | cut -d' ' -f1 ); \
-	if [ "$$(cat $(ECO2_RESULTS)/edit.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	    echo "eco2-edit: inputs unchanged, results kept"; \
+	if [ "$$(cat $(2)/edit.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	    echo "$(5): inputs unchanged, results kept"; \
 	else \
-	    rm -rf $(ECO2_RESULTS)/* $(WORK)/logs/asap7/lanner_pifo/$(ECO2_VARIANT) \
-	        $(WORK)/reports/asap7/lanner_pifo/$(ECO2_VARIANT); \
+	    rm -rf $(2)/* $(6); \
 	    for suffix in odb sdc spef; do \
-	        cp $(ECO_RESULTS)/6_final.$$suffix $(ECO2_RESULTS)/6_0_routed.$$suffix; \
+	        cp $(1)/6_final.$$suffix $(2)/6_0_routed.$$suffix; \
 	    done; \
-	    $(ECO2_SETTINGS) $(ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco2.tcl RUN_LOG_NAME_STEM=7_1_eco_edit; \
-	    echo $$stamp > $(ECO2_RESULTS)/edit.stamp; \
+	    $(4) $(3) run RUN_SCRIPT=$(ROOT)/flow/eco2.tcl RUN_LOG_NAME_STEM=7_1_eco_edit; \
+	    echo $$stamp > $(2)/edit.stamp; \
 	fi
+endef
+
+eco2-edit: eco-swap
+	$(call eco2_edit_step,$(ECO_RESULTS),$(ECO2_RESULTS),$(ECO2_ORFS),$(ECO2_SETTINGS),eco2-edit,$(WORK)/logs/asap7/lanner_pifo/$(ECO2_VARIANT) $(WORK)/reports/asap7/lanner_pifo/$(ECO2_VARIANT))
 
 # ECO2_ROUTE=all routes every signal net again on the kept guides instead (run 023).
 ECO2_ROUTE ?= held

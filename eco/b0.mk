@@ -111,23 +111,7 @@ b0-swap: b0-mend
 B0_2_SETTINGS = LANNER_SWAP_LIMIT=90 LANNER_ECO_SPEF_SLOW=$(B0_RESULTS)/6_0_routed.spef \
 	LANNER_ECO_SPEF_FAST=$(B0_RESULTS)/6_0_routed.spef
 b0-2-edit: b0-swap
-	@mkdir -p $(B0_RESULTS)
-	@set -e; \
-	stamp=$$( { cat $(B0_1_RESULTS)/swap.stamp; \
-	            sha256sum flow/eco2.tcl flow/eco_upsize.tcl flow/eco_start.tcl flow/eco_constants.tcl \
-	            flow/eco_place.tcl flow/eco.mk flow/pre_global_route.tcl; \
-	            $(call spef_hash,$(B0_1_RESULTS)/6_final.spef); echo "$(subst $(WORK)/,,$(B0_2_SETTINGS))"; } \
-	          | sha256sum | cut -d' ' -f1 ); \
-	if [ "$$(cat $(B0_RESULTS)/edit.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	    echo "b0-2-edit: inputs unchanged, results kept"; \
-	else \
-	    rm -rf $(B0_RESULTS)/* $(B0_LOGS) $(B0_REPORTS); \
-	    for suffix in odb sdc spef; do \
-	        cp $(B0_1_RESULTS)/6_final.$$suffix $(B0_RESULTS)/6_0_routed.$$suffix; \
-	    done; \
-	    $(B0_2_SETTINGS) $(B0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco2.tcl RUN_LOG_NAME_STEM=7_1_eco_edit; \
-	    echo $$stamp > $(B0_RESULTS)/edit.stamp; \
-	fi
+	$(call eco2_edit_step,$(B0_1_RESULTS),$(B0_RESULTS),$(B0_ORFS),$(B0_2_SETTINGS),b0-2-edit,$(B0_LOGS) $(B0_REPORTS))
 
 b0-2-route: b0-2-edit
 	$(call eco_route_step,$(B0_RESULTS),$(B0_ORFS),b0-2,LANNER_ECO_REROUTE=all,$(ECO_HELD_ROUTE))
