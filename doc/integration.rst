@@ -9,7 +9,7 @@ B0 is A0's routed database with hold buffers and resized cells for the updated g
 of hold uncertainty, 90 ps on data nets), and sign-off's equivalence check must prove its netlist
 equal to A0's.
 
-A0 is signed off (run 024). B0 is not signed off yet. The last section lists what is open, with
+A0 is signed off (runs 024, 027 and 029). B0 is not signed off yet. The last section lists what is open, with
 its figures.
 
 Outline and pins
@@ -158,7 +158,8 @@ Open items
 
 A0 is signed off: the whole sign-off run on its final database, the second round of the timing
 ECO on run 016's routed database, gave ``SIGNOFF PASS`` (run 024). B0 is not signed off: the
-whole sign-off run with its configuration found 84 data pins over its transition limit (run 028).
+whole sign-off run with its configuration found 84 data pins over its transition limit after the
+first of its two rounds (run 028), and the second round has not yet run to the end (run 029).
 The figures below come from the run records, named in each row.
 
 ==============================  =====================  ============================================  ======
@@ -169,7 +170,7 @@ clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9
 size                            about 50,000 cells     67,425 cells in the synthesized netlist       024
 B0 data transition at SS        90 ps                  84 pins over, worst 119.5 ps at               028
                                                        u_overflow/_37002_/A1
-views of B0                     built                  not built from run 028's database             028
+views of B0                     built                  not built: B0's final database is not built   029
 ==============================  =====================  ============================================  ======
 
 On B0's final database (run 028), setup (+6.4 ps at SS), hold (+2.1 ps with 10 ps of
@@ -179,7 +180,8 @@ outline and clock tree pass, and 224 cells (0.279% of A0's) moved.
 On A0's final database, setup (+8.4 ps at SS), hold (+4.7 ps at FF), the worst data transition
 (116.1 ps at SS), the clock's transition (55.1 ps at TT) and port skew (28.2 ps), static IR drop
 (2.68% on the worse rail), routing, DRC and LVS pass (run 024). ``make views-a0`` built A0's
-views again from the rebuilt database of run 027 (run 028 record).
+views again from the rebuilt database of run 027 (run 028 record). Run 029 rebuilt that database
+bit for bit from an empty folder, and its sign-off run gave ``SIGNOFF PASS`` again.
 
 The power figure (101.35 mW at TT at the sustained workload, run 024) and every SRAM figure are
 estimates, for the reason given above.

@@ -84,3 +84,7 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 83,028-b0-data-route.rst,base_eco2_b0,swaps after the route,+6.40,0.00,+2.06,,0,,,169752e,"108 slew swaps, 13 stronger drivers in place, 119 setup swaps, none taken back"
 84,028-b0-data-route.rst,base_eco2_b0,whole sign-off run (lanner_pifo_b0),+6.4,,+2.1,,pass,10544,80353,169752e,"SIGNOFF FAIL: 28 passed; failed electrical (84 pins over 90 ps at SS, worst 119.5 ps) and record (no row yet); frozen: 829 added, 2,639 resized, 224 moved (0.279% of A0), 66,018 nets rerouted"
 85,028-b0-data-route.rst,base_eco2,second ECO round rebuilt after the stamp fix,+8.39,,+4.68,,0,,,0d7f12c,"6_final.odb SHA-256 equal to run 027's (2893b275726095ae...); same two corner-spacing faults and mend"
+86,029-release-a0.rst,base_eco2,A0 rebuilt from an empty folder by make signoff,+8.39,0.00,+4.68,0,0,,,60c6268,"4 h 0 min at 12 threads; every stage's figures equal to run 027; 6_final.odb SHA-256 2893b275726095ae... as run 027's"
+87,029-release-a0.rst,base_eco2,A0's release lines of make signoff,+8.394,,+4.684,,pass,10468,80353,60c6268,"SIGNOFF PASS 27 passed (lock not applicable in a clone outside the project's folder; signoff lock passes in the checkout); scan, four-state and floorplan checks pass; check_layout fails on the two clock aims only"
+88,029-release-a0.rst,base_eco2_b0_1,B0 first round's edit,+8.38,0.00,-0.26,,,,,96f47b2,"829 added, 710 resized, 224 moved of 84,941 (0.26%), 3,364 nets; as runs 026 and 028; the route of 80,772 data nets did not end within the run"
+89,029-release-a0.rst,scratch,trial of B0's second-round edit on A0's final database,+8.42,,+4.68,,,,,96f47b2,"flow/eco2.tcl at 90 ps, edit only: 1,953 drivers over 85.5 ps, 1,838 upsized, 115 with no stronger cell; 694 moved (0.82%), 5,370 nets to route"

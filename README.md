@@ -30,7 +30,9 @@ it (`signoff run signoff/lanner_pifo.toml -j 14 --record`, run 024, commit 6252d
 `SIGNOFF PASS`: 28 checks passed, with setup +8.4 ps, hold +4.7 ps and the worst data
 transition at 116.1 ps. The items that stay open are aims of the plan that the project's own
 checks measure (clock insertion and skew, the planned size, the starting utilization and the
-floorplan bands), and `signoff/pending` lists them.
+floorplan bands), and `signoff/pending` lists them. A0's part of `make signoff` from an empty
+build folder (run 029, commit 60c6268, on a replaced machine) rebuilt the same final database bit
+for bit and gave `SIGNOFF PASS` with the same figures, and the own checks the same results.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -73,14 +75,19 @@ level, so there is no flat timing across a hierarchy to check.
 
 B0, the revision for the updated aging guidance (10 ps of hold uncertainty, 90 ps of data
 transition), is a script on A0's routed database (`make b0`, configuration
-`signoff/lanner_pifo_b0.toml`). **B0 is not signed off**: 84 data pins are over its 90 ps limit
-at SS. The script starts with A0's swap step at B0's limit, which changes no wire, then repairs
+`signoff/lanner_pifo_b0.toml`). **B0 is not signed off**: 84 data pins were over its 90 ps limit
+at SS after one round (run 028), and its second round has not yet run to the end. The first round starts with A0's swap step at B0's limit, which changes no wire, then repairs
 hold and slew on sign-off's extraction with a 5 ps margin. On A0's final database it added 829
 cells, resized 710 and moved 224 (0.26%). Among held wires the route of its changed nets left
 1,339 corner-spacing and other markers that the router does not see (run 026), so B0 keeps the
 clock nets' wires and routes every data net again, which ended at no marker after 14 iterations
 in 81 minutes (run 028). The swaps after it brought setup from -68.8 ps back to +6.4 ps on the
-flow's extraction. The whole sign-off run with B0's configuration (run 028, commit 169752e) gave:
+flow's extraction. The second round (`make b0`, from commit d1e9b2b) is A0's second round at
+B0's limit: each driver whose loads are still over 85.5 ps takes the weakest stronger cell of its
+kind that brings them under, and only the changed nets are routed, among held wires, checked and
+mended. Tried alone on A0's final database, its edit found a stronger cell for 1,838 of 1,953
+such drivers; the other 115 have none in the library (run 029). The whole sign-off run with B0's
+configuration after the first round (run 028, commit 169752e) gave:
 
 | target | B0 specification | before the script | result | from |
 |---|---|---|---|---|
@@ -101,20 +108,31 @@ describes the block for chip integration and the views that `make views` builds.
 
 ## Release
 
-Release 1.0 is not marked. Its release run of `make signoff` from a clean checkout has not been
-made: a first start from a second checkout (commit c08c13e) found that the stamps of A0's second
-ECO round and of B0's edit held the build folder's path, which started A0's second round again.
-Both stamps are now free of paths (commit 0d7f12c), `make eco2` rebuilt A0's second round to a
-final database identical to run 027's, and B0 is built again by the next `make b0` (run 028
-record). A0 is signed off (runs 024 and 027); B0 is open on data transition.
+Release 1.0 is not marked: its release run of `make signoff`, with B0 built and signed off in
+the same run, has not been made. A0 is signed off (runs 024, 027 and 029); B0 is open on data
+transition.
 
-The build folder of runs 016 to 026 was lost with the machine that held it. Run 027 rebuilt A0
-with `make eco2` from the committed files into an empty folder, in 4 h 26 min at 12 threads.
-Every figure on the way equals the earlier runs' (the global route's wire, the detailed routes'
-markers by iteration, the slack after each step, the second round's two faults and their mend),
-and the whole `signoff run` on the rebuilt database (commit fc0a3da) gave `SIGNOFF PASS` with
-the 20 recorded figures of run 024 unchanged in `runs/signoff.csv`. The own checks gave the same
-results as on run 024's database.
+Run 029 is A0's part of it. `make signoff NUM_CORES=12` ran from a clean clone of commit 60c6268
+into an empty build folder on a replaced machine. It rebuilt A0 in 4 h 0 min at 12 threads, and
+every stage gave run 027's figures; the final database has the same SHA-256. Its lines were:
+
+    a0 signoff run: SIGNOFF PASS lanner_pifo: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    a0 check-scan: PASS
+    a0 check-xcheck: PASS
+    a0 check-layout: FAIL
+    a0 check-floorplan-final: PASS
+
+`check-layout` fails on the two clock aims in `signoff/pending`. The floorplan check passes
+because its three faults are all listed there. `lock` was not applicable in a clone outside the
+project's folder, and `signoff lock` in the checkout passes. The run was stopped at B0's build,
+since B0 is made in two rounds from commit d1e9b2b on. `make b0` from the same folder at commit
+96f47b2 kept every A0 stage and had not finished when run 029's record was written.
+
+A rebuild from an empty folder takes about 4 h for A0 (run 029). B0's first round then takes
+about 1 h 45 min (run 028), its second round has not yet been timed, and each sign-off run takes
+about 12 min. The release run therefore reuses the build folder of run 029, where each stage
+is kept while the content of its inputs is unchanged (runs 027 and 029 show that the stages
+repeat exactly at 12 threads).
 
 ## Layout of the repository
 
@@ -146,9 +164,9 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | one stage and those before it; a stage is redone when the content of its inputs changes |
 | `make eco` | A0's timing ECO on the routed database in two rounds, ending in the flow variant `base_eco2`, which is A0's final database. The first round (`base_eco`): sign-off's extraction of the routed database (`make eco-parasitics`), the repair with its new guides (`make eco-edit`, kept in `6_0_edited.odb`), a detailed route of every signal net on the kept guides (`make eco-route`, kept in `6_1_route.odb`), and threshold-voltage swaps and stronger drivers in place (`make eco-swap`, `flow/eco_upsize.tcl`) |
 | `make eco2` | the second round, into `base_eco2`: the weakest stronger cell that brings the loads of pins still over the slew aim under it (`make eco2-edit`), a route of only the changed nets among held wires with a rule check around them (`make eco2-route`, `flow/eco_route_held.tcl`, `flow/eco_route_check.tcl`; `ECO2_ROUTE=all` routes every signal net instead), a mend of the nets in any marker left (`make eco2-mend`, `flow/eco_mend.tcl`), and the swaps |
-| `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead) |
+| `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database in two rounds, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead). The first round (`base_eco2_b0_1`): swaps at B0's limit, the repair on sign-off's extraction (`make b0-edit`), a route of every data net with the clock wires kept (`make b0-route`), and the swaps (`make b0-swap`). The second round (`base_eco2_b0`, B0's final database) is A0's second round at B0's limit (`make b0-2-edit`, `make b0-2-route`, `make b0-2-mend`) |
 | `make views` | hand-off views of A0 and B0 into `build/views/` (see `doc/integration.rst`) |
-| `make signoff` | every stage from a clean checkout to GDS and both rounds of A0's timing ECO, then `signoff run` and the project's own checks on A0, then B0 and its sign-off (`make b0-signoff`) |
+| `make signoff` | every stage from a clean checkout to GDS and both rounds of A0's timing ECO, then `signoff run` with `--record` and the project's own checks on A0, then B0's build, `signoff run` and own checks; each log goes to `build/release/`, and one line for each result ends the output |
 | `make check-scan`, `make check-xcheck`, `make check-layout`, `make check-floorplan-final` | one of the own checks, on A0's final database where it needs one |
 | `make power-sources` | writes the IR-drop feed points from the power grid into `signoff/power_sources.toml` |
 | `flow/routed_picture.tcl` | the routed-layout picture in `doc/layout.png` (`openroad -no_init -exit` with `LANNER_ODB` and `LANNER_PICTURE`, and `QT_QPA_PLATFORM=offscreen` without a display) |
