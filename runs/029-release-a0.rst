@@ -103,6 +103,14 @@ threads, in a scratch folder. Nothing of it was routed or kept.
 So about 6% of the drivers that the second round finds may stay over the aim. On run 028's
 figures (46 drivers) that would be about three.
 
+A0's views
+----------
+
+``make views-a0 NUM_CORES=4`` at commit 96f47b2 kept every A0 stage and wrote all ten views of
+the rebuilt database into ``build/views/a0``. Each Liberty file comes from a session with only
+its own corner loaded: the first clock-to-output value of ``out_valid`` is 449.9 ps in the SS
+file and 261.9 ps in the FF file.
+
 Open
 ----
 

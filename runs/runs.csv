@@ -88,3 +88,4 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 87,029-release-a0.rst,base_eco2,A0's release lines of make signoff,+8.394,,+4.684,,pass,10468,80353,60c6268,"SIGNOFF PASS 27 passed (lock not applicable in a clone outside the project's folder; signoff lock passes in the checkout); scan, four-state and floorplan checks pass; check_layout fails on the two clock aims only"
 88,029-release-a0.rst,base_eco2_b0_1,B0 first round's edit,+8.38,0.00,-0.26,,,,,96f47b2,"829 added, 710 resized, 224 moved of 84,941 (0.26%), 3,364 nets; as runs 026 and 028; the route of 80,772 data nets did not end within the run"
 89,029-release-a0.rst,scratch,trial of B0's second-round edit on A0's final database,+8.42,,+4.68,,,,,96f47b2,"flow/eco2.tcl at 90 ps, edit only: 1,953 drivers over 85.5 ps, 1,838 upsized, 115 with no stronger cell; 694 moved (0.82%), 5,370 nets to route"
+90,029-release-a0.rst,base_eco2,make views-a0 on the rebuilt database,,,,,,,,96f47b2,"all ten views; out_valid clock-to-output 449.9 ps in the SS Liberty, 261.9 ps in the FF one"
