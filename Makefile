@@ -209,17 +209,27 @@ endef
 
 # The mend of a route that ended with markers: the nets in them are routed again with every other
 # wire held (flow/eco_mend.tcl, flow/eco_route_held.tcl), the mended nets are checked in windows
-# around them (flow/eco_route_check.tcl, which fails on any marker left), and the route's own
-# database is kept as 6_1_route_full.odb. With no marker it changes nothing. A held route's own
-# markers come from the same check, since the router misses some against held wires.
+# around them (flow/eco_route_check.tcl), and the route's own database is kept as
+# 6_1_route_full.odb. With no marker it changes nothing. A held route's own markers come from the
+# same check, since the router misses some against held wires.
+# A mended net can meet another held wire on its new path, so while the check finds markers on
+# the mended nets the mend runs again on its own result, up to ECO_MEND_PASSES passes, and the
+# last pass's check fails on any marker left. A later pass works in a folder of its own
+# (the variant's name with _mend and the pass), where the previous pass's database, its mended
+# nets and its markers take the names that flow/eco_mend.tcl reads; its database then becomes
+# the variant's 6_1_route.odb. Only the nets that the last pass routed can be in a new marker,
+# since every other wire stayed as the previous check saw it.
 # $(1) results folder, $(2) ORFS command, $(3) name of the step in messages. ECO_MEND_PREPARE_
-# and that name give a script that prepares the route's database for the mend, if any: B0's
-# route edits clock wires that it does not route, and a mend of them needs their guides.
+# and that name give a script that prepares the route's database for each pass of the mend, if
+# any: B0's first route edits clock wires that it does not route, and a mend of them needs their
+# guides; in B0's second round, nets with guides on the top routing layer lose those.
 ECO_MEND_PREPARE_b0 = eco/b0_mend_guides.tcl
+ECO_MEND_PREPARE_b0-2 = eco/b0_2_mend_guides.tcl
 # The mended nets are checked around each (flow/eco_route_check.tcl), or over the whole die by
 # ECO_MEND_CHECK_ and the step's name, for B0's thousands.
 ECO_MEND_CHECK_b0 = eco/b0_route_check.tcl
 ECO_MEND_FILES = flow/eco_mend.tcl flow/eco_route_held.tcl flow/eco_route_finish.tcl flow/eco_route_check.tcl
+ECO_MEND_PASSES = 3
 define eco_mend_step
 	@set -e; \
 	stamp=$$( { cat $(1)/route.stamp; sha256sum $(ECO_MEND_FILES) $(ECO_MEND_PREPARE_$(3)) $(ECO_MEND_CHECK_$(3)); } | sha256sum | cut -d' ' -f1 ); \
@@ -233,17 +243,49 @@ define eco_mend_step
 	    fi; \
 	    reports=$(dir $(subst /results/,/reports/,$(1)/x)); \
 	    test -f $$reports/7_eco_drc.rpt || { echo "$(3)-mend: no marker report in $$reports"; exit 1; }; \
+	    rm -rf $(1)_mend* $$(echo $$reports | sed 's,/$$,,')_mend* $(subst /results/,/logs/,$(1))_mend*; \
+	    rm -f $$reports/7_eco_mend_check*.rpt; \
 	    if cat $$reports/7_eco_drc.rpt $$reports/7_eco_check.rpt 2>/dev/null | grep -q 'violation type'; then \
-	        $(if $(ECO_MEND_PREPARE_$(3)),$(2) run RUN_SCRIPT=$(ROOT)/$(ECO_MEND_PREPARE_$(3)) \
-	            RUN_LOG_NAME_STEM=7_2_eco_mend_prepare;) \
-	        $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=7_2_eco_mend; \
-	        LANNER_ECO_ROUTE_INPUT=6_0_mended.odb $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_route_held.tcl \
-	            RUN_LOG_NAME_STEM=7_2_eco_mend_route; \
-	        mv $(1)/6_1_fill.odb $(1)/6_1_route.odb; \
-	        mv $(1)/6_1_fill.spef $(1)/6_1_route.spef; \
-	        LANNER_CHECK_NETS=7_eco_mend_routed_nets.txt LANNER_CHECK_REPORT=7_eco_mend_check.rpt \
-	        LANNER_CHECK_STRICT=1 $(2) run RUN_SCRIPT=$(ROOT)/$(or $(ECO_MEND_CHECK_$(3)),flow/eco_route_check.tcl) \
-	            RUN_LOG_NAME_STEM=7_2_eco_mend_check; \
+	        pass=1; \
+	        while :; do \
+	            if [ $$pass = 1 ]; then \
+	                $(if $(ECO_MEND_PREPARE_$(3)),$(2) run RUN_SCRIPT=$(ROOT)/$(ECO_MEND_PREPARE_$(3)) \
+	                    RUN_LOG_NAME_STEM=7_2_eco_mend_prepare;) \
+	                $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=7_2_eco_mend; \
+	                LANNER_ECO_ROUTE_INPUT=6_0_mended.odb $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_route_held.tcl \
+	                    RUN_LOG_NAME_STEM=7_2_eco_mend_route; \
+	                mv $(1)/6_1_fill.odb $(1)/6_1_route.odb; \
+	                mv $(1)/6_1_fill.spef $(1)/6_1_route.spef; \
+	            else \
+	                folder=$(1)_mend$$pass; \
+	                pass_reports=$$(echo $$reports | sed 's,/$$,,')_mend$$pass; \
+	                mkdir -p $$folder $$pass_reports; \
+	                cp $(1)/6_1_route.odb $$folder/6_1_route_full.odb; \
+	                cp $(1)/6_0_routed.sdc $$folder/6_0_routed.sdc; \
+	                cp $(1)/7_eco_mend_routed_nets.txt $$folder/7_eco_routed_nets.txt; \
+	                cp $$reports/7_eco_mend_drc.rpt $$pass_reports/7_eco_drc.rpt; \
+	                cp $$reports/7_eco_mend_check.rpt $$pass_reports/7_eco_check.rpt; \
+	                $(if $(ECO_MEND_PREPARE_$(3)),$(2) FLOW_VARIANT=$$(basename $$folder) run \
+	                    RUN_SCRIPT=$(ROOT)/$(ECO_MEND_PREPARE_$(3)) RUN_LOG_NAME_STEM=7_2_eco_mend_prepare;) \
+	                $(2) FLOW_VARIANT=$$(basename $$folder) run RUN_SCRIPT=$(ROOT)/flow/eco_mend.tcl \
+	                    RUN_LOG_NAME_STEM=7_2_eco_mend; \
+	                LANNER_ECO_ROUTE_INPUT=6_0_mended.odb $(2) FLOW_VARIANT=$$(basename $$folder) run \
+	                    RUN_SCRIPT=$(ROOT)/flow/eco_route_held.tcl RUN_LOG_NAME_STEM=7_2_eco_mend_route; \
+	                mv $$folder/6_1_fill.odb $(1)/6_1_route.odb; \
+	                mv $$folder/6_1_fill.spef $(1)/6_1_route.spef; \
+	                cp $$folder/7_eco_mend_routed_nets.txt $(1)/7_eco_mend_routed_nets.txt; \
+	                cp $$pass_reports/7_eco_mend_drc.rpt $$reports/7_eco_mend_drc.rpt; \
+	                mv $$reports/7_eco_mend_check.rpt $$reports/7_eco_mend_check_$$((pass - 1)).rpt; \
+	            fi; \
+	            strict=$$([ $$pass -ge $(ECO_MEND_PASSES) ] && echo 1 || echo 0); \
+	            LANNER_CHECK_NETS=7_eco_mend_routed_nets.txt LANNER_CHECK_REPORT=7_eco_mend_check.rpt \
+	            LANNER_CHECK_STRICT=$$strict $(2) run RUN_SCRIPT=$(ROOT)/$(or $(ECO_MEND_CHECK_$(3)),flow/eco_route_check.tcl) \
+	                RUN_LOG_NAME_STEM=7_2_eco_mend_check$$([ $$pass = 1 ] || echo _$$pass); \
+	            grep -q 'violation type' $$reports/7_eco_mend_check.rpt || break; \
+	            echo "$(3)-mend: pass $$pass left markers on the mended nets, pass $$((pass + 1)) follows"; \
+	            pass=$$((pass + 1)); \
+	        done; \
+	        echo "$(3)-mend: no marker on the mended nets after pass $$pass"; \
 	    else \
 	        cp $(1)/6_1_route_full.odb $(1)/6_1_route.odb; \
 	        cp $(1)/6_1_route_full.spef $(1)/6_1_route.spef; \
