@@ -159,7 +159,9 @@ Open items
 A0 is signed off: the whole sign-off run on its final database, the second round of the timing
 ECO on run 016's routed database, gave ``SIGNOFF PASS`` (run 024). B0 is not signed off: the
 whole sign-off run with its configuration found 84 data pins over its transition limit after the
-first of its two rounds (run 028), and the second round has not yet run to the end (run 029).
+first of its two rounds (run 028). The second round left 19 pins on 6 nets over the limit on the
+flow's extraction after its route, and its mend had not ended (run 030), so B0 has no final
+database yet.
 The figures below come from the run records, named in each row.
 
 ==============================  =====================  ============================================  ======
@@ -170,7 +172,7 @@ clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9
 size                            about 50,000 cells     67,425 cells in the synthesized netlist       024
 B0 data transition at SS        90 ps                  84 pins over, worst 119.5 ps at               028
                                                        u_overflow/_37002_/A1
-views of B0                     built                  not built: B0's final database is not built   029
+views of B0                     built                  not built: B0's final database is not built   030
 ==============================  =====================  ============================================  ======
 
 On B0's final database (run 028), setup (+6.4 ps at SS), hold (+2.1 ps with 10 ps of

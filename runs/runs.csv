@@ -73,13 +73,13 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 72,024-held-route-check.rst,base_eco2,whole sign-off run on A0's final database,+8.4,,+4.7,,pass,10468,80353,6252dac,"SIGNOFF PASS: 28 passed; slew 116.1 ps at SS; IR 2.68% (estimate); 101.35 mW (estimate)"
 73,026-b0-held-route.rst,base_eco2_b0,route of every data net (B0_ROUTE=data),,,,,"15 markers on 5 clock nets; 75,742 nets left without a wire",,,60b2fcb working tree,"the edit's incremental global route guided only 8,510 nets (A0's held nets had no guides); 40 min; logs lost with the machine"
 74,026-b0-held-route.rst,base_eco2_b0,edit on the guided database (eco/b0_guides.tcl),+8.39,,-0.32,,,,,60b2fcb working tree,"figures before the repair; 2,338 added, 2,081 resized, 751 moved of 84,941 (0.88%); 80,644 nets guided in 38 s"
-75,026-b0-held-route.rst,base_eco2_b0,held route of 8,790 nets and whole-die check,,,,,"402 (router); 2,812 (eco/b0_route_check.tcl)",,,60b2fcb working tree,"74,192 nets held; 36 min, 26 GB; 137 router markers in the overflow strip"
-76,026-b0-held-route.rst,base_eco2_b0,mend of 3,832 nets,,,,,not finished,,,60b2fcb working tree,"first route stopped with DRT-0155 (M8 guide); second cut off when the machine was replaced"
+75,026-b0-held-route.rst,base_eco2_b0,"held route of 8,790 nets and whole-die check",,,,,"402 (router); 2,812 (eco/b0_route_check.tcl)",,,60b2fcb working tree,"74,192 nets held; 36 min, 26 GB; 137 router markers in the overflow strip"
+76,026-b0-held-route.rst,base_eco2_b0,"mend of 3,832 nets",,,,,not finished,,,60b2fcb working tree,"first route stopped with DRT-0155 (M8 guide); second cut off when the machine was replaced"
 77,026-b0-held-route.rst,base_b0,edit trials on the flow's routed database,+5.17,,+5.19,,,,,13e9e78,"figures at the end of the repair with swaps at 81 ps first: 5,520 nets to route, 392 moved (0.47%); no swaps: 10,477 nets, 916 moved; 2 threads"
 78,027-rebuild.rst,base_eco2,rebuild of A0 from an empty build folder (make eco2),+8.39,0,+4.68,0,0 (router and checks),10468,80353,60b2fcb,"4 h 26 min at 12 threads; every stage's figures equal runs 016, 022 and 024"
 79,027-rebuild.rst,base_eco2,whole sign-off run on the rebuilt database,+8.4,,+4.7,,pass,10468,80353,fc0a3da,"SIGNOFF PASS: 28 passed; runs/signoff.csv unchanged; own checks as run 024"
 80,026-b0-held-route.rst,base_eco2_b0,edit with swaps first on the rebuilt A0 database,+5.18,,+5.02,,,,,fc0a3da,"figures at the end of the repair; 829 added, 710 resized, 224 moved of 84,941 (0.26%), 3,364 nets to route; 2,342 swaps and 98 stronger cells in place before it"
-81,026-b0-held-route.rst,base_eco2_b0,held route of 3,675 nets and whole-die check,-77.00,-118.90,+1.03,,"173 (router); 1,339 (eco/b0_route_check.tcl)",,,b47343e,"77,798 nets held; 27 min; flow's extraction after the route; 50 router markers in the overflow strip; the mend of 1,841 nets (75 clock nets among them) did not finish"
+81,026-b0-held-route.rst,base_eco2_b0,"held route of 3,675 nets and whole-die check",-77.00,-118.90,+1.03,,"173 (router); 1,339 (eco/b0_route_check.tcl)",,,b47343e,"77,798 nets held; 27 min; flow's extraction after the route; 50 router markers in the overflow strip; the mend of 1,841 nets (75 clock nets among them) did not finish"
 82,028-b0-data-route.rst,base_eco2_b0,route of every data net with the clock wires kept,-68.80,-92.63,+2.06,,0,,,169752e,"80,772 nets to route; markers 36,862 ... 0 in 14 iterations, 81 min, 12 threads; flow's extraction with B0's SDC"
 83,028-b0-data-route.rst,base_eco2_b0,swaps after the route,+6.40,0.00,+2.06,,0,,,169752e,"108 slew swaps, 13 stronger drivers in place, 119 setup swaps, none taken back"
 84,028-b0-data-route.rst,base_eco2_b0,whole sign-off run (lanner_pifo_b0),+6.4,,+2.1,,pass,10544,80353,169752e,"SIGNOFF FAIL: 28 passed; failed electrical (84 pins over 90 ps at SS, worst 119.5 ps) and record (no row yet); frozen: 829 added, 2,639 resized, 224 moved (0.279% of A0), 66,018 nets rerouted"
@@ -89,3 +89,7 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 88,029-release-a0.rst,base_eco2_b0_1,B0 first round's edit,+8.38,0.00,-0.26,,,,,96f47b2,"829 added, 710 resized, 224 moved of 84,941 (0.26%), 3,364 nets; as runs 026 and 028; the route of 80,772 data nets did not end within the run"
 89,029-release-a0.rst,scratch,trial of B0's second-round edit on A0's final database,+8.42,,+4.68,,,,,96f47b2,"flow/eco2.tcl at 90 ps, edit only: 1,953 drivers over 85.5 ps, 1,838 upsized, 115 with no stronger cell; 694 moved (0.82%), 5,370 nets to route"
 90,029-release-a0.rst,base_eco2,make views-a0 on the rebuilt database,,,,,,,,96f47b2,"all ten views; out_valid clock-to-output 449.9 ps in the SS Liberty, 261.9 ps in the FF one"
+91,030-b0-second-round.rst,base_eco2_b0_1,B0 first round: route of every data net and swaps,+6.40,0.00,+2.06,,0,,,96f47b2,"route markers 36,862 to 0 in 14 iterations (89 min); setup -68.80 after the route; as run 028"
+92,030-b0-second-round.rst,base_eco2_b0,B0 second round: edit and held route,+6.39,,+2.13,,105,,,96f47b2,"45 of 56 drivers over 85.5 ps upsized, 11 with no stronger cell; 206 nets routed among held wires, 2 router markers; the window check found 105 markers (82 corner spacing); 19 pins over 90 ps on 6 nets before the mend"
+93,030-b0-second-round.rst,scratch,trial of the second-round edit on sign-off's extraction at 85.5 ps,+6.40,,+2.06,,,,,3d51f50,"56 drivers over, 45 upsized, 21 moved, 166 nets: as on the flow's own SPEF"
+94,030-b0-second-round.rst,scratch,trial of the second-round edit on sign-off's extraction at 81.0 ps,+6.40,,-1.85,,,,,3d51f50,"298 drivers over, 267 upsized, 31 with no stronger cell, 105 moved (0.12%), 977 nets; hold before any repair"

@@ -86,8 +86,16 @@ flow's extraction. The second round (`make b0`, from commit d1e9b2b) is A0's sec
 B0's limit: each driver whose loads are still over 85.5 ps takes the weakest stronger cell of its
 kind that brings them under, and only the changed nets are routed, among held wires, checked and
 mended. Tried alone on A0's final database, its edit found a stronger cell for 1,838 of 1,953
-such drivers; the other 115 have none in the library (run 029). The whole sign-off run with B0's
-configuration after the first round (run 028, commit 169752e) gave:
+such drivers; the other 115 have none in the library (run 029). Run 030 ran both rounds on the
+rebuilt A0 database. The first round gave run 028's figures again. The second round upsized 45 of
+the 56 drivers over 85.5 ps; 11 have no stronger cell of their kind. After its held route of 206
+nets, 19 pins on 6 nets were still over 90 ps on the flow's extraction, worst 94.4 ps: four
+drivers have no stronger cell, and two upsized nets were routed again on longer paths. The check
+around the routed nets found 105 markers, mostly corner spacing against held wires. The mend now
+runs in up to three passes (commit 3d51f50), and its first pass had not ended when run 030's
+record was written. So upsizing alone does not close B0: a buffer for a driver with no stronger
+cell, and a margin for the route's detours, are still to be written. The whole sign-off run with
+B0's configuration after the first round (run 028, commit 169752e) gave:
 
 | target | B0 specification | before the script | result | from |
 |---|---|---|---|---|
@@ -110,7 +118,7 @@ describes the block for chip integration and the views that `make views` builds.
 
 Release 1.0 is not marked: its release run of `make signoff`, with B0 built and signed off in
 the same run, has not been made. A0 is signed off (runs 024, 027 and 029); B0 is open on data
-transition.
+transition, and its second round has not produced a final database (run 030).
 
 Run 029 is A0's part of it. `make signoff NUM_CORES=12` ran from a clean clone of commit 60c6268
 into an empty build folder on a replaced machine. It rebuilt A0 in 4 h 0 min at 12 threads, and
@@ -129,8 +137,9 @@ since B0 is made in two rounds from commit d1e9b2b on. `make b0` from the same f
 96f47b2 kept every A0 stage and had not finished when run 029's record was written.
 
 A rebuild from an empty folder takes about 4 h for A0 (run 029). B0's first round then takes
-about 1 h 45 min (run 028), its second round has not yet been timed, and each sign-off run takes
-about 12 min. The release run therefore reuses the build folder of run 029, where each stage
+about 1 h 45 min (runs 028 and 030). In run 030 the second round's edit took 2 min, its held
+route 15 min and the check around the 206 routed nets 32 min; its mend is not yet timed. Each
+sign-off run takes about 12 min. The release run therefore reuses the build folder of run 029, where each stage
 is kept while the content of its inputs is unchanged (runs 027 and 029 show that the stages
 repeat exactly at 12 threads).
 
@@ -163,8 +172,8 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `bash .ci/run` | the test command: sign-off of sources and bench, the four-state check, the flow through global placement, early sign-off on the placed database, the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | one stage and those before it; a stage is redone when the content of its inputs changes |
 | `make eco` | A0's timing ECO on the routed database in two rounds, ending in the flow variant `base_eco2`, which is A0's final database. The first round (`base_eco`): sign-off's extraction of the routed database (`make eco-parasitics`), the repair with its new guides (`make eco-edit`, kept in `6_0_edited.odb`), a detailed route of every signal net on the kept guides (`make eco-route`, kept in `6_1_route.odb`), and threshold-voltage swaps and stronger drivers in place (`make eco-swap`, `flow/eco_upsize.tcl`) |
-| `make eco2` | the second round, into `base_eco2`: the weakest stronger cell that brings the loads of pins still over the slew aim under it (`make eco2-edit`), a route of only the changed nets among held wires with a rule check around them (`make eco2-route`, `flow/eco_route_held.tcl`, `flow/eco_route_check.tcl`; `ECO2_ROUTE=all` routes every signal net instead), a mend of the nets in any marker left (`make eco2-mend`, `flow/eco_mend.tcl`), and the swaps |
-| `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database in two rounds, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead). The first round (`base_eco2_b0_1`): swaps at B0's limit, the repair on sign-off's extraction (`make b0-edit`), a route of every data net with the clock wires kept (`make b0-route`), and the swaps (`make b0-swap`). The second round (`base_eco2_b0`, B0's final database) is A0's second round at B0's limit (`make b0-2-edit`, `make b0-2-route`, `make b0-2-mend`) |
+| `make eco2` | the second round, into `base_eco2`: the weakest stronger cell that brings the loads of pins still over the slew aim under it (`make eco2-edit`), a route of only the changed nets among held wires with a rule check around them (`make eco2-route`, `flow/eco_route_held.tcl`, `flow/eco_route_check.tcl`; `ECO2_ROUTE=all` routes every signal net instead), a mend of the nets in any marker left (`make eco2-mend`, `flow/eco_mend.tcl`; while markers stay on the mended nets it runs again on its own result, up to `ECO_MEND_PASSES`, 3), and the swaps |
+| `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database in two rounds, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead). The first round (`base_eco2_b0_1`): swaps at B0's limit, the repair on sign-off's extraction (`make b0-edit`), a route of every data net with the clock wires kept (`make b0-route`), and the swaps (`make b0-swap`). The second round (`base_eco2_b0`, B0's final database) is A0's second round at B0's limit (`make b0-2-edit`, `make b0-2-route`, `make b0-2-mend`, whose nets first lose their guides on the top routing layer, `eco/b0_2_mend_guides.tcl`) |
 | `make views` | hand-off views of A0 and B0 into `build/views/` (see `doc/integration.rst`) |
 | `make signoff` | every stage from a clean checkout to GDS and both rounds of A0's timing ECO, then `signoff run` with `--record` and the project's own checks on A0, then B0's build, `signoff run` and own checks; each log goes to `build/release/`, and one line for each result ends the output |
 | `make check-scan`, `make check-xcheck`, `make check-layout`, `make check-floorplan-final` | one of the own checks, on A0's final database where it needs one |
