@@ -76,7 +76,8 @@ level, so there is no flat timing across a hierarchy to check.
 B0, the revision for the updated aging guidance (10 ps of hold uncertainty, 90 ps of data
 transition), is a script on A0's routed database (`make b0`, configuration
 `signoff/lanner_pifo_b0.toml`). **B0 is not signed off**: 84 data pins were over its 90 ps limit
-at SS after one round (run 028), and its second round has not yet run to the end. The first round starts with A0's swap step at B0's limit, which changes no wire, then repairs
+at SS after one round (run 028), and its second round has not yet run to the end (run 030).
+The first round starts with A0's swap step at B0's limit, which changes no wire, then repairs
 hold and slew on sign-off's extraction with a 5 ps margin. On A0's final database it added 829
 cells, resized 710 and moved 224 (0.26%). Among held wires the route of its changed nets left
 1,339 corner-spacing and other markers that the router does not see (run 026), so B0 keeps the
