@@ -110,8 +110,12 @@ on 2 nets), and about one driver in five to ten that is over has no stronger cel
 (10 pins on 4 nets). A third step
 needs a buffer for a driver with no stronger cell, and a margin for the route's detours.
 
-Commit 3d51f50's change of ``eco/b0.mk`` is none; ``eco/b0.mk`` is among the first round's
-hashed inputs, so any change to it builds the first round again (about 1 h 45 min).
+Commit 3d51f50 left ``eco/b0.mk`` as it was, since the whole file was among the first round's
+hashed inputs, and any change to it built the first round again (about 1 h 45 min). After this
+run, B0's makefile is split in three: ``eco/b0_1.mk`` holds the first round and is the one that
+the first round's stamp hashes, ``eco/b0_2.mk`` holds the second round, and ``eco/b0.mk`` includes
+both and holds sign-off and the checks. Since the first round's hashed file is new, the next
+``make b0`` builds the first round again, once; later changes to the second round keep it.
 
 Known weakness: ``eco/b0_2_mend_guides.tcl`` repeats the marker-reading lines of
 ``eco/b0_mend_guides.tcl`` (``duplicates``: 7 lines). The first-round script is among the first

@@ -154,7 +154,7 @@ repeat exactly at 12 threads).
 | `model/` | the Python reference model, which also generates `tests/cases/` |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | OpenROAD-flow-scripts configuration and our Tcl hooks |
-| `eco/` | the B0 revision: its script on A0's routed database, work list and SRAM and grid comparison |
+| `eco/` | the B0 revision: its makefiles (`b0_1.mk` for the first round, `b0_2.mk` for the second, `b0.mk` for sign-off and checks), its scripts on A0's routed database, work list and SRAM and grid comparison |
 | `signoff/` | sign-off configurations of A0 and B0, locked limits and the list of open items |
 | `tests/` | directed cases, the four-state check, the scan shift check |
 | `doc/` | specification, interface, design review, integration notes (reStructuredText) |
