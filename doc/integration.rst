@@ -160,8 +160,8 @@ A0 is signed off: the whole sign-off run on its final database, the second round
 ECO on run 016's routed database, gave ``SIGNOFF PASS`` (run 024). B0 is not signed off: the
 whole sign-off run with its configuration found 84 data pins over its transition limit after the
 first of its two rounds (run 028). The second round left 19 pins on 6 nets over the limit on the
-flow's extraction after its route, and its mend had not ended (run 030), so B0 has no final
-database yet.
+flow's extraction after its route, and the first pass of its mend was stopped without
+converging (run 030), so B0 has no final database yet.
 The figures below come from the run records, named in each row.
 
 ==============================  =====================  ============================================  ======

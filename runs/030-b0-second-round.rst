@@ -79,12 +79,15 @@ on a marker left (Makefile, ``eco_mend_step``). A0's stamps are unchanged by it:
 hashes the same files, and a first pass that leaves no marker ends as before.
 
 The first pass's route of the 61 nets, each in widened guides with keep-outs around the other
-nets' shapes near each marker, went 1,042, 233, 153, 99, 72, 62, 62, 36, 36, 35 markers over its
-first ten iterations, at about 4 minutes each with one thread busy for most of each iteration.
+nets' shapes near each marker, went 1,042, 233, 153, 99, 72, 62, 62, 36, 36, 35, 35, 28, 28 and
+26 markers over its first 14 iterations, from 23:42 to 01:00. Each iteration took 4 to 9
+minutes, most of it with one thread busy (load average 1.0) on the last fifth of the workers.
+It was not converging, and it was stopped at 01:04 in its 15th iteration, so that the machine
+could build the first round again under the new makefile layout (below).
 
-That route was still running when this record was written, so the second round has no final
-database, its swap step has not run, and B0's sign-off run and views were not made in this run.
-Only the first pass has run: the passes after it are not yet tried on any database.
+So the second round has no final database, its swap step has not run, and B0's sign-off run and
+views were not made in this run. The mend's passes after the first are not yet tried on any
+database.
 
 A trial of the second round on sign-off's extraction
 ----------------------------------------------------

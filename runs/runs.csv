@@ -93,3 +93,4 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 92,030-b0-second-round.rst,base_eco2_b0,B0 second round: edit and held route,+6.39,,+2.13,,105,,,96f47b2,"45 of 56 drivers over 85.5 ps upsized, 11 with no stronger cell; 206 nets routed among held wires, 2 router markers; the window check found 105 markers (82 corner spacing); 19 pins over 90 ps on 6 nets before the mend"
 93,030-b0-second-round.rst,scratch,trial of the second-round edit on sign-off's extraction at 85.5 ps,+6.40,,+2.06,,,,,3d51f50,"56 drivers over, 45 upsized, 21 moved, 166 nets: as on the flow's own SPEF"
 94,030-b0-second-round.rst,scratch,trial of the second-round edit on sign-off's extraction at 81.0 ps,+6.40,,-1.85,,,,,3d51f50,"298 drivers over, 267 upsized, 31 with no stronger cell, 105 moved (0.12%), 977 nets; hold before any repair"
+95,030-b0-second-round.rst,base_eco2_b0,B0 second round: first pass of the mend,,,,,26 (router),,,3d51f50,"61 nets routed again among held wires with widened guides and keep-outs: markers 1,042 to 26 in 14 iterations (82 min); stopped in the 15th, not converging"

@@ -93,8 +93,8 @@ the 56 drivers over 85.5 ps; 11 have no stronger cell of their kind. After its h
 nets, 19 pins on 6 nets were still over 90 ps on the flow's extraction, worst 94.4 ps: four
 drivers have no stronger cell, and two upsized nets were routed again on longer paths. The check
 around the routed nets found 105 markers, mostly corner spacing against held wires. The mend now
-runs in up to three passes (commit 3d51f50), and its first pass had not ended when run 030's
-record was written. So upsizing alone does not close B0: a buffer for a driver with no stronger
+runs in up to three passes (commit 3d51f50); its first pass was still at 26 markers after 14
+iterations and was stopped. So upsizing alone does not close B0: a buffer for a driver with no stronger
 cell, and a margin for the route's detours, are still to be written. The whole sign-off run with
 B0's configuration after the first round (run 028, commit 169752e) gave:
 
@@ -139,7 +139,8 @@ since B0 is made in two rounds from commit d1e9b2b on. `make b0` from the same f
 
 A rebuild from an empty folder takes about 4 h for A0 (run 029). B0's first round then takes
 about 1 h 45 min (runs 028 and 030). In run 030 the second round's edit took 2 min, its held
-route 15 min and the check around the 206 routed nets 32 min; its mend is not yet timed. Each
+route 15 min and the check around the 206 routed nets 32 min; the first pass of its mend was
+stopped after 82 min without converging. Each
 sign-off run takes about 12 min. The release run therefore reuses the build folder of run 029, where each stage
 is kept while the content of its inputs is unchanged (runs 027 and 029 show that the stages
 repeat exactly at 12 threads).
