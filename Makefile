@@ -328,15 +328,16 @@ eco-swap: eco-route
 # route misses corner spacing against held wires, so its nets are checked in windows around
 # them and the faults are mended (run 024). Its swap step is the first round's.
 ECO2_SETTINGS = LANNER_ECO_SPEF_SLOW=$(ECO2_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(ECO2_RESULTS)/6_0_routed.spef
-# The edit of a second round: the previous round's final database is copied in and flow/eco2.tcl
-# runs on it.
+# The edit of a second round: the previous round's final database is copied in and flow/eco2.tcl,
+# or the script named, runs on it.
 # $(1) previous round's results, $(2) results, $(3) ORFS command, $(4) settings, $(5) name of
-# the step in messages, $(6) logs and reports to clear
+# the step in messages, $(6) logs and reports to clear, $(7) the edit's script (flow/eco2.tcl
+# unless named)
 define eco2_edit_step
 	@mkdir -p $(2)
 	@set -e; \
 	stamp=$$( { cat $(1)/swap.stamp; \
-	            sha256sum flow/eco2.tcl flow/eco_upsize.tcl flow/eco_start.tcl flow/eco_constants.tcl \
+	            sha256sum $(or $(7),flow/eco2.tcl) flow/eco_upsize.tcl flow/eco_start.tcl flow/eco_constants.tcl \
 	            flow/eco_place.tcl flow/eco.mk flow/pre_global_route.tcl; \
 	            $(call spef_hash,$(1)/6_final.spef); echo "$(subst $(WORK)/,,$(4))"; } \
 	          | sha256sum | cut -d' ' -f1 ); \
@@ -347,7 +348,7 @@ define eco2_edit_step
 	    for suffix in odb sdc spef; do \
 	        cp $(1)/6_final.$$suffix $(2)/6_0_routed.$$suffix; \
 	    done; \
-	    $(4) $(3) run RUN_SCRIPT=$(ROOT)/flow/eco2.tcl RUN_LOG_NAME_STEM=7_1_eco_edit; \
+	    $(4) $(3) run RUN_SCRIPT=$(ROOT)/$(or $(7),flow/eco2.tcl) RUN_LOG_NAME_STEM=7_1_eco_edit; \
 	    echo $$stamp > $(2)/edit.stamp; \
 	fi
 endef

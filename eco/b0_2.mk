@@ -3,18 +3,20 @@
 # B0's final database. Each step's stamp hashes its scripts and settings, as A0's second round's
 # do in the Makefile.
 
-# Second round, as A0's (flow/eco2.tcl and the held route, Makefile eco2-*), at B0's limit
+# Second round, as A0's (Makefile eco2-*), at B0's limit
 # The route of every data net makes detours that the first round's estimate missed: run 028
 # ended with 84 pins over 90 ps at SS in sign-off, and its swaps, with stronger drivers only
 # where every wire stays, left 46 drivers over their 85.5 ps aim on the flow's extraction. The
 # second round gives each such driver the weakest stronger cell of its kind that brings its loads
-# under the aim with the extracted wire, lets the detailed placer find it room, routes only the
-# nets that changed with every other wire held, checks them in windows around each and mends
-# what the check finds. Its swap step is the first round's, at B0's limit.
-B0_2_SETTINGS = LANNER_SWAP_LIMIT=90 LANNER_ECO_SPEF_SLOW=$(B0_RESULTS)/6_0_routed.spef \
-	LANNER_ECO_SPEF_FAST=$(B0_RESULTS)/6_0_routed.spef
+# under the aim with the extracted wire, or a buffer where there is none (eco/b0_2.tcl; with A0's
+# flow/eco2.tcl 11 of 56 drivers had none in run 030), lets the detailed placer find room,
+# routes only the nets that changed with every other wire held, checks them in windows around
+# each and mends what the check finds. Its swap step is the first round's, at B0's limit. The
+# setup margin is B0's.
+B0_2_SETTINGS = LANNER_SWAP_LIMIT=90 LANNER_ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) \
+	LANNER_ECO_SPEF_SLOW=$(B0_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(B0_RESULTS)/6_0_routed.spef
 b0-2-edit: b0-swap
-	$(call eco2_edit_step,$(B0_1_RESULTS),$(B0_RESULTS),$(B0_ORFS),$(B0_2_SETTINGS),b0-2-edit,$(B0_LOGS) $(B0_REPORTS))
+	$(call eco2_edit_step,$(B0_1_RESULTS),$(B0_RESULTS),$(B0_ORFS),$(B0_2_SETTINGS),b0-2-edit,$(B0_LOGS) $(B0_REPORTS),eco/b0_2.tcl)
 
 b0-2-route: b0-2-edit
 	$(call eco_route_step,$(B0_RESULTS),$(B0_ORFS),b0-2,LANNER_ECO_REROUTE=all,$(ECO_HELD_ROUTE))

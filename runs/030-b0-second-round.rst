@@ -104,14 +104,43 @@ layout=base_eco2_b0_1``, 168 s) of the first round's final database, in a scratc
   times, OA33x2 3, AOI21x1 3), 105 moved (0.12%), 977 nets to route, and hold fell to -1.85 ps
   before any repair.
 
+A buffer for drivers with no stronger cell
+------------------------------------------
+
+``eco/b0_2.tcl`` is B0's own second-round edit from commit COMMIT_B0_2 on: the upsizing of
+``flow/eco2.tcl``, and for each driver that has no stronger cell of its kind a buffer at the
+driver's place that takes over the driver's net and every load, the weakest of the driver's
+flavour that brings the loads under the aim and keeps the driver's setup slack at B0's 5 ps
+margin or no less than before. Three scratch trials on a copy of the first round's final
+database (``6_0_routed.odb`` of ``base_eco2_b0``, 2 threads) shaped it:
+
+- ``insert_buffer -net`` on ``u_array/block[2].u_block/_6281_`` with a BUFx6f: the driver gets a
+  new net to the buffer, and the buffer drives the old net under its old name. Its four loads went
+  from 95.1 ps to 21.1 ps and the driver's setup slack from +85.8 ps to +92.2 ps.
+- ``remove_buffers`` given that one buffer took out the buffers of the whole fanout tree behind
+  it: the driver's net then held 66 pins. A buffer that is not enough is therefore taken out by
+  hand (the driver back on its net, the buffer and the new net deleted).
+- ``insert_buffer`` after the upsizing's ``replace_cell`` stopped with EST-0104 (inconsistent
+  parasitics state), so the parasitics are estimated and the SPEF read again before each buffer.
+
+The edit itself, with B0's settings: 56 drivers over 85.5 ps, 45 upsized as before, 11 buffered
+(BUFx2 six times, BUFx3 four times, BUFx4 once) and none left; 11 cells added, 45 resized, 21
+moved (0.02%), 188 nets to route; setup +6.40 ps and hold -3.13 ps before legalization. The worst
+hold path runs through the new buffer after ``u_rank/_3960_`` to ``wdata_in[14]`` of an SRAM, and
+the buffer's net there carries 2.0 fF: the resizer estimates each net that it edits from the
+placement, in place of the extracted wire. The buffered loads' slews (20 to 84 ps) and that hold
+figure rest on the same estimate; they are not measured on a route. Nothing of the trials was
+routed or kept.
+
 What this shows
 ---------------
 
 Upsizing alone does not close B0's limit. Each held route of the changed nets gives some of them
 a longer path than the estimate, which puts loads over the limit again (9 of the 19 pins above,
 on 2 nets), and about one driver in five to ten that is over has no stronger cell of its kind
-(10 pins on 4 nets). A third step
-needs a buffer for a driver with no stronger cell, and a margin for the route's detours.
+(10 pins on 4 nets). The second round now buffers such drivers (above); a margin for the
+route's detours is not yet written, and neither the buffers nor the mend's later passes have
+run on a route.
 
 Commit 3d51f50 left ``eco/b0.mk`` as it was, since the whole file was among the first round's
 hashed inputs, and any change to it built the first round again (about 1 h 45 min). After this
