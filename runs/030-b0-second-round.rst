@@ -107,7 +107,7 @@ layout=base_eco2_b0_1``, 168 s) of the first round's final database, in a scratc
 A buffer for drivers with no stronger cell
 ------------------------------------------
 
-``eco/b0_2.tcl`` is B0's own second-round edit from commit COMMIT_B0_2 on: the upsizing of
+``eco/b0_2.tcl`` is B0's own second-round edit from commit 460fff5 on: the upsizing of
 ``flow/eco2.tcl``, and for each driver that has no stronger cell of its kind a buffer at the
 driver's place that takes over the driver's net and every load, the weakest of the driver's
 flavour that brings the loads under the aim and keeps the driver's setup slack at B0's 5 ps
