@@ -94,8 +94,11 @@ nets, 19 pins on 6 nets were still over 90 ps on the flow's extraction, worst 94
 drivers have no stronger cell, and two upsized nets were routed again on longer paths. The check
 around the routed nets found 105 markers, mostly corner spacing against held wires. The mend now
 runs in up to three passes (commit 3d51f50); its first pass was still at 26 markers after 14
-iterations and was stopped. So upsizing alone does not close B0: a buffer for a driver with no stronger
-cell, and a margin for the route's detours, are still to be written. The whole sign-off run with
+iterations and was stopped. So upsizing alone does not close B0. The second round's edit is now B0's own
+(`eco/b0_2.tcl`, commit 460fff5): a driver with no stronger cell of its kind gets a buffer at its
+place. In a trial edit on the first round's final database all 11 such drivers took one and none
+was left, but the buffered nets' slews rest on the placement estimate and have not been routed
+(run 030). A margin for the route's detours is still to be written. The whole sign-off run with
 B0's configuration after the first round (run 028, commit 169752e) gave:
 
 | target | B0 specification | before the script | result | from |
@@ -175,7 +178,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | one stage and those before it; a stage is redone when the content of its inputs changes |
 | `make eco` | A0's timing ECO on the routed database in two rounds, ending in the flow variant `base_eco2`, which is A0's final database. The first round (`base_eco`): sign-off's extraction of the routed database (`make eco-parasitics`), the repair with its new guides (`make eco-edit`, kept in `6_0_edited.odb`), a detailed route of every signal net on the kept guides (`make eco-route`, kept in `6_1_route.odb`), and threshold-voltage swaps and stronger drivers in place (`make eco-swap`, `flow/eco_upsize.tcl`) |
 | `make eco2` | the second round, into `base_eco2`: the weakest stronger cell that brings the loads of pins still over the slew aim under it (`make eco2-edit`), a route of only the changed nets among held wires with a rule check around them (`make eco2-route`, `flow/eco_route_held.tcl`, `flow/eco_route_check.tcl`; `ECO2_ROUTE=all` routes every signal net instead), a mend of the nets in any marker left (`make eco2-mend`, `flow/eco_mend.tcl`; while markers stay on the mended nets it runs again on its own result, up to `ECO_MEND_PASSES`, 3), and the swaps |
-| `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database in two rounds, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead). The first round (`base_eco2_b0_1`): swaps at B0's limit, the repair on sign-off's extraction (`make b0-edit`), a route of every data net with the clock wires kept (`make b0-route`), and the swaps (`make b0-swap`). The second round (`base_eco2_b0`, B0's final database) is A0's second round at B0's limit (`make b0-2-edit`, `make b0-2-route`, `make b0-2-mend`, whose nets first lose their guides on the top routing layer, `eco/b0_2_mend_guides.tcl`) |
+| `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database in two rounds, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead). The first round (`base_eco2_b0_1`): swaps at B0's limit, the repair on sign-off's extraction (`make b0-edit`), a route of every data net with the clock wires kept (`make b0-route`), and the swaps (`make b0-swap`). The second round (`base_eco2_b0`, B0's final database) is A0's second round at B0's limit, with a buffer for a driver that has no stronger cell (`make b0-2-edit`, `eco/b0_2.tcl`), and `make b0-2-route`, `make b0-2-mend`, whose nets first lose their guides on the top routing layer (`eco/b0_2_mend_guides.tcl`) |
 | `make views` | hand-off views of A0 and B0 into `build/views/` (see `doc/integration.rst`) |
 | `make signoff` | every stage from a clean checkout to GDS and both rounds of A0's timing ECO, then `signoff run` with `--record` and the project's own checks on A0, then B0's build, `signoff run` and own checks; each log goes to `build/release/`, and one line for each result ends the output |
 | `make check-scan`, `make check-xcheck`, `make check-layout`, `make check-floorplan-final` | one of the own checks, on A0's final database where it needs one |
