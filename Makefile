@@ -222,17 +222,21 @@ endef
 # $(1) results folder, $(2) ORFS command, $(3) name of the step in messages. ECO_MEND_PREPARE_
 # and that name give a script that prepares the route's database for each pass of the mend, if
 # any: B0's first route edits clock wires that it does not route, and a mend of them needs their
-# guides; in B0's second round, nets with guides on the top routing layer lose those.
+# guides.
 ECO_MEND_PREPARE_b0 = eco/b0_mend_guides.tcl
-ECO_MEND_PREPARE_b0-2 = eco/b0_2_mend_guides.tcl
 # The mended nets are checked around each (flow/eco_route_check.tcl), or over the whole die by
 # ECO_MEND_CHECK_ and the step's name, for B0's thousands.
 ECO_MEND_CHECK_b0 = eco/b0_route_check.tcl
+# The mend's choice of nets is flow/eco_mend.tcl, and its route flow/eco_route_held.tcl, or
+# ECO_MEND_SCRIPT_ and ECO_MEND_ROUTE_ with the step's name: B0's second round holds wires by
+# their wire type and routes every net of a marker again on its own guides.
+ECO_MEND_SCRIPT_b0-2 = eco/b0_2_mend.tcl
+ECO_MEND_ROUTE_b0-2 = eco/b0_2_route.tcl
 ECO_MEND_FILES = flow/eco_mend.tcl flow/eco_route_held.tcl flow/eco_route_finish.tcl flow/eco_route_check.tcl
 ECO_MEND_PASSES = 3
 define eco_mend_step
 	@set -e; \
-	stamp=$$( { cat $(1)/route.stamp; sha256sum $(ECO_MEND_FILES) $(ECO_MEND_PREPARE_$(3)) $(ECO_MEND_CHECK_$(3)); } | sha256sum | cut -d' ' -f1 ); \
+	stamp=$$( { cat $(1)/route.stamp; sha256sum $(ECO_MEND_FILES) $(ECO_MEND_PREPARE_$(3)) $(ECO_MEND_CHECK_$(3)) $(ECO_MEND_ROUTE_$(3)) $(ECO_MEND_SCRIPT_$(3)); } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(1)/mend.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "$(3)-mend: inputs unchanged, results kept"; \
 	else \
@@ -251,8 +255,8 @@ define eco_mend_step
 	            if [ $$pass = 1 ]; then \
 	                $(if $(ECO_MEND_PREPARE_$(3)),$(2) run RUN_SCRIPT=$(ROOT)/$(ECO_MEND_PREPARE_$(3)) \
 	                    RUN_LOG_NAME_STEM=7_2_eco_mend_prepare;) \
-	                $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=7_2_eco_mend; \
-	                LANNER_ECO_ROUTE_INPUT=6_0_mended.odb $(2) run RUN_SCRIPT=$(ROOT)/flow/eco_route_held.tcl \
+	                $(2) run RUN_SCRIPT=$(ROOT)/$(or $(ECO_MEND_SCRIPT_$(3)),flow/eco_mend.tcl) RUN_LOG_NAME_STEM=7_2_eco_mend; \
+	                LANNER_ECO_ROUTE_INPUT=6_0_mended.odb $(2) run RUN_SCRIPT=$(ROOT)/$(or $(ECO_MEND_ROUTE_$(3)),flow/eco_route_held.tcl) \
 	                    RUN_LOG_NAME_STEM=7_2_eco_mend_route; \
 	                mv $(1)/6_1_fill.odb $(1)/6_1_route.odb; \
 	                mv $(1)/6_1_fill.spef $(1)/6_1_route.spef; \
@@ -267,10 +271,10 @@ define eco_mend_step
 	                cp $$reports/7_eco_mend_check.rpt $$pass_reports/7_eco_check.rpt; \
 	                $(if $(ECO_MEND_PREPARE_$(3)),$(2) FLOW_VARIANT=$$(basename $$folder) run \
 	                    RUN_SCRIPT=$(ROOT)/$(ECO_MEND_PREPARE_$(3)) RUN_LOG_NAME_STEM=7_2_eco_mend_prepare;) \
-	                $(2) FLOW_VARIANT=$$(basename $$folder) run RUN_SCRIPT=$(ROOT)/flow/eco_mend.tcl \
+	                $(2) FLOW_VARIANT=$$(basename $$folder) run RUN_SCRIPT=$(ROOT)/$(or $(ECO_MEND_SCRIPT_$(3)),flow/eco_mend.tcl) \
 	                    RUN_LOG_NAME_STEM=7_2_eco_mend; \
 	                LANNER_ECO_ROUTE_INPUT=6_0_mended.odb $(2) FLOW_VARIANT=$$(basename $$folder) run \
-	                    RUN_SCRIPT=$(ROOT)/flow/eco_route_held.tcl RUN_LOG_NAME_STEM=7_2_eco_mend_route; \
+	                    RUN_SCRIPT=$(ROOT)/$(or $(ECO_MEND_ROUTE_$(3)),flow/eco_route_held.tcl) RUN_LOG_NAME_STEM=7_2_eco_mend_route; \
 	                mv $$folder/6_1_fill.odb $(1)/6_1_route.odb; \
 	                mv $$folder/6_1_fill.spef $(1)/6_1_route.spef; \
 	                cp $$folder/7_eco_mend_routed_nets.txt $(1)/7_eco_mend_routed_nets.txt; \

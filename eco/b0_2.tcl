@@ -6,7 +6,9 @@
 # second round 11 of 56 such drivers had no stronger cell of their kind (OAI22x1, XNOR2x2,
 # AOI21x1, OA21x2 and the like), and the loads of 4 of them stayed over 90 ps (run 030). Such a
 # driver here gets a buffer at its own place: the buffer takes over the driver's net, with its
-# extracted wire and every load, and the driver drives only the buffer. The weakest buffer of the
+# extracted wire and every load, and the driver drives only the buffer. The extracted wire names
+# the driver's output pin, so the buffer is measured with the two instances' names swapped (see
+# below). The weakest buffer of the
 # driver's flavour that brings the loads under the aim and leaves the driver's setup slack at
 # least B0's setup margin is taken. On u_array/block[2].u_block/_6281_ a BUFx6f so placed took
 # its four loads from 95.1 ps to 21.1 ps and its setup slack from +85.8 ps to +92.2 ps (run 030,
@@ -83,6 +85,7 @@ foreach cell_name $drivers {
 # buffers of the whole fanout tree behind it in a trial (run 030, scratch).
 set buffered 0
 set left {}
+set swapped {}
 set index 0
 foreach {cell_name before} $unbuffered {
     set cell [get_cells $cell_name]
@@ -108,6 +111,25 @@ foreach {cell_name before} $unbuffered {
     # The buffer drives the driver's old net, with every load
     set buffer_pin [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
     set buffer_cell [get_cells -of_objects $buffer_pin]
+    # The old net's extracted wire starts at the driver's output pin, which is no longer on it, so
+    # the timer read the net without it: a BUFx4 so chosen for u_overflow/_28945_ (AND2x6) was
+    # measured at 83.2 ps, and its loads were at 111.6 ps once routed (run 031). While the buffer
+    # is measured, it takes the driver's name and the driver a name of its own; the output pins
+    # have the same name, so the extracted wire, read again, starts at the buffer's output, which
+    # stands at the driver's place. The names go back after the last buffer.
+    set driver_inst [sta::sta_to_db_inst $cell]
+    set buffer_inst [sta::sta_to_db_inst $buffer_cell]
+    set buffer_name [$buffer_inst getName]
+    set driver_name [$driver_inst getName]
+    set buffer_full [get_full_name $buffer_cell]
+    if {[get_property $output lib_pin_name] ne [get_property $buffer_pin lib_pin_name]} {
+        error "b0: $cell_name drives from [get_property $output lib_pin_name], the buffer from\
+            [get_property $buffer_pin lib_pin_name]"
+    }
+    if {![$driver_inst rename b0_driver_$index] || ![$buffer_inst rename $driver_name]} {
+        error "b0: the names of $cell_name and $buffer_name could not be swapped"
+    }
+    read_extracted
     set buffer ""
     foreach master $candidates {
         replace_cell $buffer_cell $master
@@ -120,6 +142,9 @@ foreach {cell_name before} $unbuffered {
         }
     }
     if {$buffer eq ""} {
+        if {![$buffer_inst rename $buffer_name] || ![$driver_inst rename $driver_name]} {
+            error "b0: the names of $cell_name and $buffer_name could not be swapped back"
+        }
         set short [get_full_name [get_nets -of_objects $output]]
         disconnect_pin $short $output
         delete_instance [get_full_name $buffer_cell]
@@ -129,10 +154,18 @@ foreach {cell_name before} $unbuffered {
         lappend left $cell_name
         continue
     }
-    puts "b0: $cell_name ($from) buffered by [get_full_name $buffer_cell] ($buffer), worst load\
+    lappend swapped $driver_inst $driver_name $buffer_inst $buffer_name
+    puts "b0: $cell_name ($from) buffered by $buffer_full ($buffer), worst load\
         [format %.1f $before] -> [format %.1f $after] ps, setup slack [format %.1f $slack_before] ->\
         [format %.1f $slack] ps"
     incr buffered
+}
+# Names back. The timer keeps the extracted wires that it read, which belong to the pins, not
+# to their names.
+foreach {driver_inst driver_name buffer_inst buffer_name} $swapped {
+    if {![$buffer_inst rename $buffer_name] || ![$driver_inst rename $driver_name]} {
+        error "b0: the names of $driver_name and $buffer_name could not be swapped back"
+    }
 }
 set_max_transition $limit [current_design]
 puts "b0: drivers over $aim ps [llength $drivers], upsized $upsized, buffered $buffered, left [llength $left]"
