@@ -9,8 +9,8 @@ B0 is A0's routed database with hold buffers and resized cells for the updated g
 of hold uncertainty, 90 ps on data nets), and sign-off's equivalence check must prove its netlist
 equal to A0's.
 
-A0 is signed off (runs 024, 027 and 029). B0 is not signed off yet. The last section lists what is open, with
-its figures.
+A0 and B0 give ``SIGNOFF PASS`` in release 1.0's release run (run 031). The last section lists
+what is open, with its figures.
 
 Outline and pins
 ----------------
@@ -156,34 +156,29 @@ layout, so their port delays name the register at the clock's mean arrival as re
 Open items
 ----------
 
-A0 is signed off: the whole sign-off run on its final database, the second round of the timing
-ECO on run 016's routed database, gave ``SIGNOFF PASS`` (run 024). B0 is not signed off: the
-whole sign-off run with its configuration found 84 data pins over its transition limit after the
-first of its two rounds (run 028). The second round left 19 pins on 6 nets over the limit on the
-flow's extraction after its route, and the first pass of its mend was stopped without
-converging (run 030), so B0 has no final database yet.
+A0 and B0 give ``SIGNOFF PASS`` in the same release run (run 031). The design is not signed off
+in full: the project's layout check fails on both on the clock aims below.
 The figures below come from the run records, named in each row.
 
 ==============================  =====================  ============================================  ======
 Item                            Requirement            Figure                                        Run
 ==============================  =====================  ============================================  ======
-clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9 ps of skew          024
-                                (aims)
+clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9 ps of skew on A0;   031
+                                (aims)                 391.1 ps and 90.4 ps on B0
 size                            about 50,000 cells     67,425 cells in the synthesized netlist       024
-B0 data transition at SS        90 ps                  84 pins over, worst 119.5 ps at               028
-                                                       u_overflow/_37002_/A1
-views of B0                     built                  not built: B0's final database is not built   030
 ==============================  =====================  ============================================  ======
 
-On B0's final database (run 028), setup (+6.4 ps at SS), hold (+2.1 ps with 10 ps of
-uncertainty), routing, DRC, LVS, equivalence with A0's netlist and the frozen ports, pins,
-outline and clock tree pass, and 224 cells (0.279% of A0's) moved.
+On B0's final database (run 031), setup (+6.39 ps at SS), hold (+2.02 ps with 10 ps of
+uncertainty), the worst data transition (87.1 ps at SS against 90 ps), routing, DRC, LVS,
+equivalence with A0's netlist and the frozen ports, pins, outline and clock tree pass, and 240
+cells (0.299% of A0's) moved. ``make views-b0`` built B0's views from it (run 031).
 
 On A0's final database, setup (+8.4 ps at SS), hold (+4.7 ps at FF), the worst data transition
 (116.1 ps at SS), the clock's transition (55.1 ps at TT) and port skew (28.2 ps), static IR drop
 (2.68% on the worse rail), routing, DRC and LVS pass (run 024). ``make views-a0`` built A0's
 views again from the rebuilt database of run 027 (run 028 record). Run 029 rebuilt that database
-bit for bit from an empty folder, and its sign-off run gave ``SIGNOFF PASS`` again.
+bit for bit from an empty folder, and its sign-off run gave ``SIGNOFF PASS`` again, as did
+release 1.0's release run (run 031).
 
-The power figure (101.35 mW at TT at the sustained workload, run 024) and every SRAM figure are
-estimates, for the reason given above.
+The power figures (101.35 mW for A0, run 024, and 101.45 mW for B0, run 031, at TT at the
+sustained workload) and every SRAM figure are estimates, for the reason given above.

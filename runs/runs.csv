@@ -94,3 +94,9 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 93,030-b0-second-round.rst,scratch,trial of the second-round edit on sign-off's extraction at 85.5 ps,+6.40,,+2.06,,,,,3d51f50,"56 drivers over, 45 upsized, 21 moved, 166 nets: as on the flow's own SPEF"
 94,030-b0-second-round.rst,scratch,trial of the second-round edit on sign-off's extraction at 81.0 ps,+6.40,,-1.85,,,,,3d51f50,"298 drivers over, 267 upsized, 31 with no stronger cell, 105 moved (0.12%), 977 nets; hold before any repair"
 95,030-b0-second-round.rst,base_eco2_b0,B0 second round: first pass of the mend,,,,,26 (router),,,3d51f50,"61 nets routed again among held wires with widened guides and keep-outs: markers 1,042 to 26 in 14 iterations (82 min); stopped in the 15th, not converging"
+96,031-b0-fixed-hold.rst,base_eco2_b0,B0 second round: edit and held route of flow/eco_route_held.tcl,,,-3.13,,38 (router),,,0dd8eda,"56 drivers over 85.5 ps: 45 upsized, 11 buffered; 188 nets; the special-net hold route stopped after 7 iterations at 38 markers; hold is the edit's estimate"
+97,031-b0-fixed-hold.rst,base_eco2_b0,B0 second round: route with wires held by wire type FIXED (first edit),+6.39,0.00,+2.02,,3 (check),,,0dd8eda,"217 nets among 81,267 held: router markers 990 to 0 in 18 iterations (37 min); window check of 133 of 217 nets: 3 shorts on M2 at moved or new cells; 14 pins over 90 ps on one buffered net, worst 111.6 ps (scratch slew)"
+98,031-b0-fixed-hold.rst,base_eco2_b0,B0 second round: edit with the buffer measured on the driver's extracted wire; route; mend; swaps,+6.39,0.00,+2.02,,0,,,2d54e82,"45 upsized, 10 buffered, 1 left (BUFx16f at 86.9 ps); 10 added, 21 moved (0.02%); route of 216 nets 967 to 0 in 18 iterations (35 min); tile check 1 short; one mend pass of 5 nets 13 to 0; no pin over 90 ps on the flow's extraction"
+99,031-b0-fixed-hold.rst,base_eco2_b0,make views-b0,,,,,,,,2d54e82,"all ten views; out_valid clock-to-output 431.6 ps in the SS Liberty and 255.6 ps in the FF one at the tables' smallest load"
+100,031-b0-fixed-hold.rst,base_eco2 and base_eco2_b0,make signoff (release run) at 2d54e82,+6.39,,+2.02,,0,10546.5,81192,2d54e82,"A0 SIGNOFF PASS (28 passed); B0 SIGNOFF FAIL (28 passed): electrical failed only on its signoff/pending row, no pin over 90 ps; own checks as in row 101"
+101,031-b0-fixed-hold.rst,base_eco2 and base_eco2_b0,make signoff (release 1.0's release run) at 5a4413b,+6.39,,+2.02,,0,10546.5,81192,5a4413b,"A0 SIGNOFF PASS (28 passed), B0 SIGNOFF PASS (29 passed); B0 worst slew 87.06 ps at SS; 240 cells moved (0.299%); check-layout fails on both on the clock aims (B0 391.1 ps insertion, 90.4 ps skew); every other own check passes; figures for B0 in columns 5 to 11"

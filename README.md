@@ -74,79 +74,86 @@ on its two clock aims (insertion and skew), which `signoff/pending` lists. The d
 level, so there is no flat timing across a hierarchy to check.
 
 B0, the revision for the updated aging guidance (10 ps of hold uncertainty, 90 ps of data
-transition), is a script on A0's routed database (`make b0`, configuration
-`signoff/lanner_pifo_b0.toml`). **B0 is not signed off**: 84 data pins were over its 90 ps limit
-at SS after one round (run 028), and its second round has not yet run to the end (run 030).
-The first round starts with A0's swap step at B0's limit, which changes no wire, then repairs
-hold and slew on sign-off's extraction with a 5 ps margin. On A0's final database it added 829
-cells, resized 710 and moved 224 (0.26%). Among held wires the route of its changed nets left
-1,339 corner-spacing and other markers that the router does not see (run 026), so B0 keeps the
-clock nets' wires and routes every data net again, which ended at no marker after 14 iterations
-in 81 minutes (run 028). The swaps after it brought setup from -68.8 ps back to +6.4 ps on the
-flow's extraction. The second round (`make b0`, from commit d1e9b2b) is A0's second round at
-B0's limit: each driver whose loads are still over 85.5 ps takes the weakest stronger cell of its
-kind that brings them under, and only the changed nets are routed, among held wires, checked and
-mended. Tried alone on A0's final database, its edit found a stronger cell for 1,838 of 1,953
-such drivers; the other 115 have none in the library (run 029). Run 030 ran both rounds on the
-rebuilt A0 database. The first round gave run 028's figures again. The second round upsized 45 of
-the 56 drivers over 85.5 ps; 11 have no stronger cell of their kind. After its held route of 206
-nets, 19 pins on 6 nets were still over 90 ps on the flow's extraction, worst 94.4 ps: four
-drivers have no stronger cell, and two upsized nets were routed again on longer paths. The check
-around the routed nets found 105 markers, mostly corner spacing against held wires. The mend now
-runs in up to three passes (commit 3d51f50); its first pass was still at 26 markers after 14
-iterations and was stopped. So upsizing alone does not close B0. The second round's edit is now B0's own
-(`eco/b0_2.tcl`, commit 460fff5): a driver with no stronger cell of its kind gets a buffer at its
-place. In a trial edit on the first round's final database all 11 such drivers took one and none
-was left, but the buffered nets' slews rest on the placement estimate and have not been routed
-(run 030). A margin for the route's detours is still to be written. The whole sign-off run with
-B0's configuration after the first round (run 028, commit 169752e) gave:
+transition), is a script on A0's routed database in two rounds (`make b0`, configuration
+`signoff/lanner_pifo_b0.toml`). **B0 gives SIGNOFF PASS** with B0's configuration on its final
+database, in the release run of run 031.
+
+- **First round** (`base_eco2_b0_1`, runs 028 and 030): A0's swap step at B0's limit, which
+  changes no wire, then a repair of hold and slew on sign-off's extraction with a 5 ps margin
+  (829 cells added, 710 resized, 224 moved). Among held wires the route of its changed nets left
+  1,339 markers that the router does not see (run 026), so this round keeps the clock nets' wires
+  and routes every data net again: no marker after 14 iterations in 89 minutes (run 030). The
+  swaps after it bring setup from -68.8 ps back to +6.4 ps on the flow's extraction. 84 pins were
+  still over 90 ps at SS after it (run 028 sign-off run).
+- **Second round** (`base_eco2_b0`, B0's final database, run 031, `eco/b0_2.tcl`): each driver
+  whose loads are over 85.5 ps on the first round's extracted wires takes the weakest stronger
+  cell of its kind that brings them under (45 of 56), or a buffer at its place where it has none
+  (10; one BUFx16f at 86.9 ps is left as it is). Only the 216 changed nets are routed. Every other
+  wire is held for the route as a copy of wire type FIXED (`eco/b0_2_route.tcl`), which the router
+  checks by every rule but does not move; the special-net hold of A0's second round left 105
+  markers that the router had not reported (run 030). The route ended with no router marker in 18
+  iterations (35 minutes); the check over the whole die in tiles found one short at a new buffer's
+  pin, and one pass of the mend (`eco/b0_2_mend.tcl`, 5 nets routed again) cleared it. On the
+  flow's extraction no pin is over 90 ps, setup is +6.39 ps and hold +2.02 ps.
+
+The whole sign-off run with B0's configuration on its final database (run 031, release run) gave:
 
 | target | B0 specification | before the script | result | from |
 |---|---|---|---|---|
-| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +8.39 ps | +6.4 ps | run 028 sign-off run |
-| hold at SS and FF, 10 ps uncertainty | 0 at sign-off | -0.32 ps | +2.1 ps | run 028 sign-off run |
-| data transition | 90 ps | 12,610 pins between 90 and 120 ps (run 018, run 016's database) | 84 pins over at SS, worst 119.5 ps (open) | run 028 sign-off run |
-| moved cells | at most 2% of A0's placed cells | | 224, 0.279% | run 028 sign-off run (frozen, goals) |
-| equivalence with A0, frozen ports, pins, outline and clock tree | required | | pass | run 028 sign-off run |
-| routing, DRC, LVS | as A0 | | pass | run 028 sign-off run |
+| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +8.39 ps | +6.39 ps | run 031 release run |
+| hold at SS and FF, 10 ps uncertainty | 0 at sign-off | -0.32 ps | +2.02 ps | run 031 release run |
+| data transition | 90 ps | 12,610 pins between 90 and 120 ps (run 018, run 016's database) | no pin over; worst 87.1 ps at SS (u_overflow/_38858_/B3) | run 031 release run |
+| moved cells | at most 2% of A0's placed cells | | 240, 0.299% | run 031 release run (frozen, goals) |
+| equivalence with A0, frozen ports, pins, outline and clock tree | required | | pass | run 031 release run |
+| routing, DRC, LVS | as A0 | | pass | run 031 release run |
 
-The frozen check's counts are 829 cells added, 0 removed, 2,639 resized (the threshold-voltage
-swaps included), 224 moved and 66,018 nets rerouted, since every data net was routed again. The
-run was made without `--record`, so its record check failed. On B0's final database the scan
-shift simulation passes through all eight chains, and `flow/check_layout.tcl` fails only on the
-clock aims that A0 also misses (391.1 ps insertion, 90.4 ps skew; SLVT 24.8%, hold buffers
-2.85%), and the SRAM and grid comparison with A0's final database passes (run 028). `doc/integration.rst`
+The frozen check's counts are 839 cells added, 0 removed, 2,653 resized (the threshold-voltage
+swaps included), 240 moved and 66,035 nets rerouted, since the first round routes every data net
+again. Power at TT on the sustained workload is 101.45 mW, an estimate, since it rests on the SRAM's
+typical-only model (run 031 release run). On B0's final database the scan shift simulation passes
+through all eight chains, the SRAM and grid comparison with A0's final database passes, and
+`flow/check_layout.tcl` fails only on the two clock aims that A0 also misses and
+`signoff/pending` lists (insertion 391.1 ps, skew 90.4 ps; SLVT 24.8%, hold buffers 2.85%)
+(run 031 release run). `make views-b0` built B0's ten views (run 031). `doc/integration.rst`
 describes the block for chip integration and the views that `make views` builds.
 
 ## Release
 
-Release 1.0 is not marked: its release run of `make signoff`, with B0 built and signed off in
-the same run, has not been made. A0 is signed off (runs 024, 027 and 029); B0 is open on data
-transition, and its second round has not produced a final database (run 030).
+**Release 1.0** is the release run of run 031: `make signoff NUM_CORES=12` from a clean clone of
+commit 5a4413b beside the project's folder, so that `lock` applies, with the build folder of run
+030, where every stage up to B0's final database was kept. Both revisions give SIGNOFF PASS in the
+same run. The design is not signed off in full, since `flow/check_layout.tcl` fails on A0 and B0
+alike on the two clock aims, which stand in `signoff/pending` with their figures and the tries
+made (runs 013, 016 and 022). The target therefore ends with an error. Its lines were:
 
-Run 029 is A0's part of it. `make signoff NUM_CORES=12` ran from a clean clone of commit 60c6268
-into an empty build folder on a replaced machine. It rebuilt A0 in 4 h 0 min at 12 threads, and
-every stage gave run 027's figures; the final database has the same SHA-256. Its lines were:
-
-    a0 signoff run: SIGNOFF PASS lanner_pifo: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    a0 signoff run: SIGNOFF PASS lanner_pifo: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     a0 check-scan: PASS
     a0 check-xcheck: PASS
     a0 check-layout: FAIL
     a0 check-floorplan-final: PASS
+    b0 build: PASS
+    b0 signoff run: SIGNOFF PASS lanner_pifo_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    b0 b0-check-macros-grid: PASS
+    b0 b0-check-scan: PASS
+    b0 b0-check-layout: FAIL
 
-`check-layout` fails on the two clock aims in `signoff/pending`. The floorplan check passes
-because its three faults are all listed there. `lock` was not applicable in a clone outside the
-project's folder, and `signoff lock` in the checkout passes. The run was stopped at B0's build,
-since B0 is made in two rounds from commit d1e9b2b on. `make b0` from the same folder at commit
-96f47b2 kept every A0 stage and had not finished when run 029's record was written.
+The figures of both sign-off runs are in `runs/signoff.csv` (`--record`). `check-layout` reads
+389.5 ps of insertion and 90.9 ps of skew on A0, and 391.1 ps and 90.4 ps on B0, against aims of
+300 ps and 30 ps. A release run at commit 2d54e82 just before gave the same lines and figures but
+for B0's sign-off, whose electrical check failed on its `signoff/pending` row, under which nothing
+failed any more (SIGNOFF FAIL, 28 passed); commit 5a4413b takes the row out.
+`signoff run signoff/lanner_pifo.toml -D layout=base_eco2 --release` on A0's final database gave
+`SIGNOFF PASS` (29 passed, the record check included, which compares the figures with
+`runs/signoff.csv`). B0's run with `--release` before its figures were in `runs/signoff.csv` gave
+29 passed and failed only on the record check ("no row for lanner_pifo_b0"); with them committed
+(commit 1baa8ed) it gave `SIGNOFF PASS` (30 passed). These two runs are not part of `make signoff`.
 
 A rebuild from an empty folder takes about 4 h for A0 (run 029). B0's first round then takes
-about 1 h 45 min (runs 028 and 030). In run 030 the second round's edit took 2 min, its held
-route 15 min and the check around the 206 routed nets 32 min; the first pass of its mend was
-stopped after 82 min without converging. Each
-sign-off run takes about 12 min. The release run therefore reuses the build folder of run 029, where each stage
-is kept while the content of its inputs is unchanged (runs 027 and 029 show that the stages
-repeat exactly at 12 threads).
+about 1 h 45 min (runs 028 and 030), and its second round about 2 h at 12 threads (run 031:
+edit 28 minutes, route 38, tile check 12, one mend pass 39, swaps and final 7). The release run
+itself, with every stage kept, took 28 minutes (run 031). The release run therefore reuses the
+build folder, where each stage is kept while the content of its inputs is unchanged (runs 027
+and 029 show that the stages repeat exactly at 12 threads).
 
 ## Layout of the repository
 
@@ -178,7 +185,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | one stage and those before it; a stage is redone when the content of its inputs changes |
 | `make eco` | A0's timing ECO on the routed database in two rounds, ending in the flow variant `base_eco2`, which is A0's final database. The first round (`base_eco`): sign-off's extraction of the routed database (`make eco-parasitics`), the repair with its new guides (`make eco-edit`, kept in `6_0_edited.odb`), a detailed route of every signal net on the kept guides (`make eco-route`, kept in `6_1_route.odb`), and threshold-voltage swaps and stronger drivers in place (`make eco-swap`, `flow/eco_upsize.tcl`) |
 | `make eco2` | the second round, into `base_eco2`: the weakest stronger cell that brings the loads of pins still over the slew aim under it (`make eco2-edit`), a route of only the changed nets among held wires with a rule check around them (`make eco2-route`, `flow/eco_route_held.tcl`, `flow/eco_route_check.tcl`; `ECO2_ROUTE=all` routes every signal net instead), a mend of the nets in any marker left (`make eco2-mend`, `flow/eco_mend.tcl`; while markers stay on the mended nets it runs again on its own result, up to `ECO_MEND_PASSES`, 3), and the swaps |
-| `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database in two rounds, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead). The first round (`base_eco2_b0_1`): swaps at B0's limit, the repair on sign-off's extraction (`make b0-edit`), a route of every data net with the clock wires kept (`make b0-route`), and the swaps (`make b0-swap`). The second round (`base_eco2_b0`, B0's final database) is A0's second round at B0's limit, with a buffer for a driver that has no stronger cell (`make b0-2-edit`, `eco/b0_2.tcl`), and `make b0-2-route`, `make b0-2-mend`, whose nets first lose their guides on the top routing layer (`eco/b0_2_mend_guides.tcl`) |
+| `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database in two rounds, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead). The first round (`base_eco2_b0_1`): swaps at B0's limit, the repair on sign-off's extraction (`make b0-edit`), a route of every data net with the clock wires kept (`make b0-route`), and the swaps (`make b0-swap`). The second round (`base_eco2_b0`, B0's final database) is A0's second round at B0's limit, with a buffer for a driver that has no stronger cell (`make b0-2-edit`, `eco/b0_2.tcl`), and `make b0-2-route`, `make b0-2-mend`, with every other wire held by its wire type (`eco/b0_2_route.tcl`, `eco/b0_2_mend.tcl`) |
 | `make views` | hand-off views of A0 and B0 into `build/views/` (see `doc/integration.rst`) |
 | `make signoff` | every stage from a clean checkout to GDS and both rounds of A0's timing ECO, then `signoff run` with `--record` and the project's own checks on A0, then B0's build, `signoff run` and own checks; each log goes to `build/release/`, and one line for each result ends the output |
 | `make check-scan`, `make check-xcheck`, `make check-layout`, `make check-floorplan-final` | one of the own checks, on A0's final database where it needs one |
