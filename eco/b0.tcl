@@ -9,12 +9,13 @@ foreach corner {slow fast} {
 }
 
 # Constraints as the flow holds them after the tree (flow/post_cts.tcl), with B0's figures.
-# scan_en stays free, so that hold repair also sees the shift paths into the scan flops. It is
-# held constant in every signed-off mode, so its own paths are false here.
+# scan_en stays free, so that hold repair also sees the shift paths into the scan flops and
+# scan_en's own hold, which sign-off checks in shift mode; its setup is timed there, at the shift
+# clock, and not at the functional one.
 set ::clock_tree_built 1
 set ::env(LANNER_SCAN_FREE) 1
 source $::env(LANNER_ROOT)/constraints/b0_func.sdc
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 puts "B0: A0's database with B0's constraints"

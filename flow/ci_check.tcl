@@ -25,14 +25,6 @@ foreach line [split $sdc_messages "\n"] {
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, which would leave every
-# register behind a clock gate unclocked in shift mode. There the constant goes on the scan
-# flops' SE pins instead of the scan_en port, so the gates stay transparent to the clock.
-if {$::env(LANNER_MODE) eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-}
-
 sta::with_output_to_variable setup_messages {
     check_setup -verbose
 }

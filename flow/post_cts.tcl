@@ -86,13 +86,15 @@ global_connect
 # Constraints
 # The SDC is read again now that the tree is built, so that at_mean_arrival puts the port
 # budgets on the registers' mean clock arrival. scan_en is left free here, so that hold repair
-# also sees the shift paths into the scan flops. It is held constant in every signed-off mode
-# (0 in func, 1 in shift), so its own paths are no timing paths in either, and are false here.
+# also sees the shift paths into the scan flops and scan_en's own paths, whose hold sign-off
+# checks in shift mode with the same minimum input delay (0) and hold uncertainty. scan_en
+# switches only in shift mode, whose 10 ns clock and 4 ns input delay sign-off times its setup
+# at; the functional mode holds it at 0. So its setup is not timed at the functional clock.
 set ::clock_tree_built 1
 set ::env(LANNER_SCAN_FREE) 1
 unset_case_analysis [get_ports scan_en]
 source $::env(LANNER_FUNC_SDC)
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Timing repair

@@ -26,6 +26,9 @@ if {$view eq "liberty"} {
     # from the functional SDC without it. It sets port delays, loads and derates aside itself.
     rename set_driving_cell ""
     proc set_driving_cell {args} {}
+    # scan_en is left free (LANNER_SCAN_FREE), so the model has its setup and hold arcs to clk,
+    # which the chip needs to time the switch between shift and capture, and the scan ports' arcs.
+    set ::env(LANNER_SCAN_FREE) 1
     read_sdc $::env(LANNER_SDC)
     write_timing_model -library_name lanner_pifo_$corner -cell_name lanner_pifo $out/lanner_pifo_$corner.lib
 } elseif {$view eq "sdc"} {

@@ -79,7 +79,6 @@ module pifo_flow_state (
     wire [3:0]  pipe_write;
     wire [3:0]  scrub_write;
 
-    wire [6:0] other_row = accept_wait ? accept_flow[8:2] : scrub_flow[8:2];
     wire       clear_write = clearing & ~rst;
     wire       scrub_write_ready = (scrub_phase == SCRUB_WRITE) & scrub_raise & ~scrub_cancel;
 
@@ -99,7 +98,10 @@ module pifo_flow_state (
 
             // The in_data row goes straight to the address, one mux from the pins.
             assign read_enable  = input_read[b] | reread[b] | (scrub_seek & (scrub_bank == b));
-            assign read_address = input_read[b] ? input_row : other_row;
+            // A held word rereads its own bank only; every other bank keeps the scrub's row.
+            assign read_address = input_read[b] ? input_row :
+                                  reread[b] ? accept_flow[8:2] :
+                                  scrub_flow[8:2];
 
             assign bank_write = clear_write | pipe_write[b] | scrub_write[b];
 

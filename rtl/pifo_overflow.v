@@ -457,8 +457,10 @@ module pifo_overflow (
         end
     end
 
-    // Floor: the lowest entry of the low list, else base
-    wire [31:0] floor_next = low_valid_next ? low_min_next : base_next;
+    // Floor: the lower of the low list's lowest entry and base. A step back can take base below
+    // the low list's minimum while that list's last entry is still on its way to the refill.
+    wire        low_below_base = less(low_min_next, base_next);
+    wire [31:0] floor_next = (low_valid_next & low_below_base) ? low_min_next : base_next;
 
     // Wide buckets
     reg [15:0] wide_next;

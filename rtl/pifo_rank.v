@@ -168,8 +168,13 @@ module pifo_rank (
     assign desc_payload = {operand_flow, operand_handle};
 
     // Write-back
-    // A strict-priority descriptor writes its finish tag back unchanged.
-    wire [31:0] tag_next = ~timed ? operand_finish :
+    // A strict-priority descriptor writes its finish tag back unchanged. So does a deadline
+    // descriptor whose finish tag leads its base by 2^27 or more: the tag stops growing until T
+    // catches up, so a flow's later ranks never fall below its earlier ones, and with the counter
+    // stop every deadline rank held in the block lies within 2^29 of every other.
+    wire [29:0] finish_lead = operand_finish[29:0] - operand_base[29:0];
+    wire        lead_full   = finish_later & (base_class == CLASS_DEADLINE) & (finish_lead[28] | finish_lead[27]);
+    wire [31:0] tag_next = (~timed | lead_full) ? operand_finish :
                            finish_later ? finish_next :
                            base_next;
 
