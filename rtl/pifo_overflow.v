@@ -419,7 +419,14 @@ module pifo_overflow (
         end
     end
 
-    // Lowest rank in the low list
+    // Lowest rank in the low list. A step back can take base below it while the list's last entry
+    // is still on its way to the refill, so the step back lowers it to the new base, and it stays
+    // a lower bound on the list and on base until the list is empty. Both compares are between
+    // registers; the step back only selects one.
+    wire        spill_back_below_low = less(spill_rank & shift_mask, low_min_q);
+    wire        desc_back_below_low = less(desc_rank & shift_mask, low_min_q);
+    wire        back_below_low = spill_back ? spill_back_below_low : desc_back_below_low;
+
     reg        low_valid_next;
     reg [31:0] low_min_next;
 
@@ -429,6 +436,8 @@ module pifo_overflow (
             low_min_next = spill_rank;
         end else if (desc_low && (!low_valid_q || desc_below_low)) begin
             low_min_next = desc_rank;
+        end else if (move_back && back_below_low) begin
+            low_min_next = back_base;
         end else begin
             low_min_next = low_min_q;
         end
@@ -457,10 +466,8 @@ module pifo_overflow (
         end
     end
 
-    // Floor: the lower of the low list's lowest entry and base. A step back can take base below
-    // the low list's minimum while that list's last entry is still on its way to the refill.
-    wire        low_below_base = less(low_min_next, base_next);
-    wire [31:0] floor_next = (low_valid_next & low_below_base) ? low_min_next : base_next;
+    // Floor: the lowest entry of the low list, else base
+    wire [31:0] floor_next = low_valid_next ? low_min_next : base_next;
 
     // Wide buckets
     reg [15:0] wide_next;
