@@ -2458,6 +2458,42 @@ def case_beyond_reach(program):
     p.write(BUCKET_SHIFT, SHIFT_RESET)
     p.end()
 
+# A word held after a descriptor of its flow rereads its own flow-state bank, and every other bank
+# must go on reading the scrub's row. The pairs are timed from reset so that flow 147's second word
+# is held while the scrub visits flow 261. The held row 36 is flow 145 in flow 261's bank, and flow
+# 145 is the only deadline flow, so a scrub that took the held row there would write a deadline tag
+# into fair-queuing flow 261. Every flow of that bank is read back. Each phase sends another access
+# to the flow as the second word of every pair.
+def case_scrub_held(program):
+    p = program
+    second_words = (
+        ("desc", lambda flow: p.descriptor(flow)),
+        ("rdparam", lambda flow: p.read(FLOW_PARAM + flow)),
+        ("wrparam", lambda flow: p.set_flow(flow, KIND_FAIR)),
+        ("rdfinish", lambda flow: p.read(FLOW_FINISH + flow)),
+        ("wrfinish", lambda flow: p.write(FLOW_FINISH + flow, make_rank(CLASS_FAIR, 0))),
+    )
+    for label, second_word in second_words:
+        p.reset(4)
+        p.label(label)
+        p.credit(MODE_HIGH)
+        p.out_ready(MODE_HIGH)
+
+        # cycles counted from the first one with rst_n high
+        p.idle(275)
+        p.set_flow(145, KIND_DEADLINE, 0xC000, 0)
+        cycle = 276
+        for first, flow in ((1151, 72), (1166, 47), (1169, 71), (1178, 147)):
+            p.idle(first - cycle)
+            p.descriptor(flow)
+            second_word(flow)
+            cycle = first + 2
+        p.quiet()
+        for flow in range(1, FLOWS, 4):
+            p.read(FLOW_FINISH + flow)
+        p.quiet()
+    p.end()
+
 CASES = [
     ("workload", case_workload, "sustained rates, overflow in use, every arrival bound for overflow (R3)"),
     ("single_flow", case_single_flow, "one flow offered every cycle, two flow-state banks in turn"),
@@ -2480,6 +2516,7 @@ CASES = [
     ("step_back", case_step_back, "spills below base while the top bucket is taken or the step would carry an entry past the last"),
     ("last_bucket", case_last_bucket, "a pointer move into the last bucket re-anchors base at its lowest rank"),
     ("beyond_reach", case_beyond_reach, "a spill mapped far above base, filed while the pointer moves up"),
+    ("scrub_held", case_scrub_held, "the scrub's bank reads while a word is held after its flow's descriptor"),
 ]
 
 VARIANTS = [

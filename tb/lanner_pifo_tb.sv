@@ -214,6 +214,7 @@ module lanner_pifo_tb;
   bit [31:0]  r_finish_low [READS];
   bit [31:0]  r_finish_high [READS];
   bit         r_finish_stale [READS];
+  bit [3:0]   r_finish_classes [READS];
   bit         r_expect    [READS];
   bit [31:0]  r_expected  [READS];
   int         r_mask      [READS];
@@ -369,6 +370,20 @@ module lanner_pifo_tb;
   function automatic bit [31:0] scrub_target(input bit [1:0] kind, input bit [31:0] time_value,
                                              input bit [31:0] virtual_value);
     return (kind == 2'd1) ? {2'b01, time_value[29:0]} : {2'b10, virtual_value[29:0]};
+  endfunction
+
+  // Classes a scrub value of the flow may have: its own kind's, and after a change of class the
+  // old kind's as well, since a scrub that read the flow before the change may land later.
+  function automatic bit [3:0] scrub_classes(input int flow);
+    bit [3:0] classes;
+    classes = 0;
+    if (f_kind[flow] != 2'd2) begin
+      classes[kind_class(f_kind[flow])] = 1;
+    end
+    if (f_alt_valid[flow]) begin
+      classes[f_alt[flow][31:30]] = 1;
+    end
+    return classes;
   endfunction
 
   function automatic bit [31:0] raise_tag(input bit [31:0] tag, input bit [31:0] target);
@@ -937,6 +952,7 @@ module lanner_pifo_tb;
       r_finish_low[index] = f_low[address[8:0]];
       r_finish_high[index] = f_high[address[8:0]];
       r_finish_stale[index] = f_stale[address[8:0]];
+      r_finish_classes[index] = scrub_classes(address[8:0]);
     end else if (address == A_BUCKET_SHIFT) begin
       r_value[index] = {27'd0, shift_reg};
     end else begin
@@ -1165,9 +1181,10 @@ module lanner_pifo_tb;
           fail($sformatf("read %h: expected %h, observed %h", address, r_value[index], value));
         end
       end else if (address < 14'h400) begin
-        if (!finish_read_ok(value, r_finish_low[index], r_finish_high[index], r_finish_stale[index])) begin
-          fail($sformatf("read FLOW_FINISH of flow %0d: expected %h (up to %h, or a scrub value up to {1, T} or {2, V}), observed %h",
-                         address[8:0], r_finish_low[index], r_finish_high[index], value));
+        if (!finish_read_ok(value, r_finish_low[index], r_finish_high[index], r_finish_stale[index],
+                            r_finish_classes[index])) begin
+          fail($sformatf("read FLOW_FINISH of flow %0d: expected %h (up to %h, or a scrub value up to {1, T} or {2, V} of a class set in %b), observed %h",
+                         address[8:0], r_finish_low[index], r_finish_high[index], r_finish_classes[index], value));
         end
       end else if (address == A_CYCLE || address == A_VTIME) begin
         if (!time_in_span(address == A_VTIME, value, r_accept[index], cycle)) begin
@@ -1252,11 +1269,12 @@ module lanner_pifo_tb;
   endtask
 
   // A FLOW_FINISH reply: the tag the bench expects, a value between its bounds, or one that a
-  // scrub may have written: of class 1 up to {1, T}, of class 2 up to {2, V}, and no earlier
-  // than the expected tag when that is of the same class. An idle flow's tag may lag anywhere
-  // within 2^29 behind.
+  // scrub may have written: of the flow's scrub class (classes), of class 1 up to {1, T}, of
+  // class 2 up to {2, V}, and no earlier than the expected tag when that is of the same class.
+  // An idle flow's tag may lag anywhere within 2^29 behind.
   function automatic bit finish_read_ok(input bit [31:0] value, input bit [31:0] low,
-                                        input bit [31:0] high, input bit stale);
+                                        input bit [31:0] high, input bit stale,
+                                        input bit [3:0] classes);
     bit [31:0] top;
     if (value == low || value == high) begin
       return 1;
@@ -1264,6 +1282,9 @@ module lanner_pifo_tb;
     if (value[31:30] == low[31:30] && value[31:30] == high[31:30] &&
         rank_gap(value, low) >= 0 && rank_gap(high, value) >= 0) begin
       return 1;
+    end
+    if (!classes[value[31:30]]) begin
+      return 0;
     end
     if (value[31:30] == 2'b01) begin
       top = {2'b01, time_high[29:0]};
@@ -2171,7 +2192,8 @@ module lanner_pifo_tb;
     // runs: workload (R3), single_flow, latency (R13), config (R8), full (R1, R4),
     // overflow (R2, R5, R6), wrap (R7), egress (R11), reset (R12), and the review cases
     // order_below_base, pause_hold, vtime_lead, strict_priority, reset_idle, vtime_class,
-    // spill_hold, step_back, last_bucket and beyond_reach
+    // spill_hold, step_back, last_bucket and beyond_reach, and scrub_held for the scrub's reads
+    // while a word is held
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
