@@ -35,6 +35,7 @@ FLOWS = 512
 CLEAR_CYCLES = 128
 SHIFT_RESET = 8
 HOLD_DISTANCE = 0x10000000
+LEAD_LIMIT = 0x08000000
 ROOM_SPREAD = 680
 ROOM_ONE_BUCKET = 896
 READS_TAKEN = 5
@@ -203,6 +204,12 @@ class PifoModel:
             base = make_rank(CLASS_FAIR, self.virtual)
         rank = later_tag(base, state.finish)
         increment = max(1, (length * state.cost) >> 12)
+        # A deadline tag 2^27 or more ahead of its base stops growing until T catches up, so it
+        # never runs 2^29 ahead and falls back behind the flow's waiting ranks.
+        finish_lead = (state.finish - base) & MASK30
+        if state.kind == KIND_DEADLINE and rank_class(state.finish) == CLASS_DEADLINE and \
+                time_later(state.finish & MASK30, base & MASK30) and finish_lead >= LEAD_LIMIT:
+            increment = 0
         state.finish = make_rank(rank_class(rank), rank + increment)
         # A rank is fixed whatever the timing only when neither T nor a moving V enters it.
         state.fixed = state.fixed and state.kind != KIND_DEADLINE and self.virtual_fixed
@@ -2458,6 +2465,49 @@ def case_beyond_reach(program):
     p.write(BUCKET_SHIFT, SHIFT_RESET)
     p.end()
 
+
+# deadline_lead: a deadline flow that sends faster than its cost. Flow 1 charges 262,124 a
+# descriptor and gains two cycles of T, so its tag runs ahead of its base until it leads by 2^27,
+# and then stays there. In "far" the tag is written 3 x 2^27 ahead and must not grow. In "limit"
+# it is written 32 descriptors short of the limit, reaches it about 100 ahead, and steps once more
+# when T catches up. Unbounded, the tag would pass 2^29 ahead during the last 20 descriptors, which
+# queue while credit stops, and the flow's next rank would fall back to T and leave first.
+def case_deadline_lead(program):
+    p = program
+    p.power_up()
+    p.probe_depth()
+    p.out_ready(MODE_HIGH)
+    length = 16383
+    increment = (length * 0xFFFF) >> 12
+    p.set_flow(1, KIND_DEADLINE, 0xFFFF, 0)
+    p.set_flow(2, KIND_DEADLINE, 0x0040, 200)
+
+    def pairs(count):
+        for index in range(count):
+            p.descriptor(1, length)
+            p.descriptor(2, 64)
+
+    p.label("far")
+    p.credit(MODE_DEMAND)
+    p.quiet()
+    p.timed_write(CYCLE, 0x01000000)
+    p.write(FLOW_FINISH + 1, make_rank(CLASS_DEADLINE, 0x01000000 + 3 * LEAD_LIMIT))
+    pairs(8)
+    p.quiet()
+    p.read(FLOW_FINISH + 1)
+
+    p.label("limit")
+    p.timed_write(CYCLE, 0x02000000)
+    p.write(FLOW_FINISH + 1, make_rank(CLASS_DEADLINE, 0x02000000 + LEAD_LIMIT + 100 - 32 * (increment - 2)))
+    pairs(1555)
+    p.credit(MODE_LOW)
+    pairs(20)
+    p.idle(12)
+    p.credit(MODE_DEMAND)
+    p.quiet()
+    p.read(FLOW_FINISH + 1)
+    p.end()
+
 CASES = [
     ("workload", case_workload, "sustained rates, overflow in use, every arrival bound for overflow (R3)"),
     ("single_flow", case_single_flow, "one flow offered every cycle, two flow-state banks in turn"),
@@ -2480,6 +2530,7 @@ CASES = [
     ("step_back", case_step_back, "spills below base while the top bucket is taken or the step would carry an entry past the last"),
     ("last_bucket", case_last_bucket, "a pointer move into the last bucket re-anchors base at its lowest rank"),
     ("beyond_reach", case_beyond_reach, "a spill mapped far above base, filed while the pointer moves up"),
+    ("deadline_lead", case_deadline_lead, "a deadline tag held at 2^27 ahead of its base, ranks that never fall back"),
 ]
 
 VARIANTS = [

@@ -76,6 +76,7 @@ module lanner_pifo_tb;
   localparam longint CLASS_APART = 64'h0000_0100_0000_0000;
   localparam bit [29:0] HOLD_DISTANCE = 30'h1000_0000;
   localparam bit [29:0] HOLD_WATCH = 30'h0800_0000;
+  localparam bit [29:0] LEAD_LIMIT = 30'h0800_0000;
   localparam int HOLD_SLACK = 2;
   localparam int RELEASE_SLACK = 4;
   localparam int PROGRAMS = 8;
@@ -340,6 +341,14 @@ module lanner_pifo_tb;
       return base;
     end
     return later(base, finish);
+  endfunction
+
+  // a deadline tag this far ahead of its base is written back unchanged
+  function automatic bit lead_full(input bit [31:0] base, input bit [31:0] finish);
+    bit [29:0] lead;
+    lead = finish[29:0] - base[29:0];
+    return base[31:30] == 2'b01 && finish[31:30] == 2'b01 && time_later(finish[29:0], base[29:0]) &&
+           lead >= LEAD_LIMIT;
   endfunction
 
   function automatic bit [31:0] time_add(input bit [31:0] value, input bit [31:0] amount);
@@ -745,6 +754,7 @@ module lanner_pifo_tb;
     bit [31:0] base_high;
     bit [31:0] candidates [6];
     int        count;
+    int        full;
     bit [31:0] rank_low;
     bit [31:0] rank_high;
     bit [31:0] increment;
@@ -769,12 +779,15 @@ module lanner_pifo_tb;
       candidates[1] = later_tag(base_low, f_high[flow]);
       candidates[2] = later_tag(base_high, f_low[flow]);
       candidates[3] = later_tag(base_high, f_high[flow]);
+      full = lead_full(base_low, f_low[flow]) + lead_full(base_low, f_high[flow]) +
+             lead_full(base_high, f_low[flow]) + lead_full(base_high, f_high[flow]);
       count = 4;
       // A scrub that read the flow before its kind changed may have landed since, with the old
       // kind's target in place of the tag. The descriptor's own write ends that.
       if (f_alt_valid[flow] && cycle <= f_kind_change[flow] + 8) begin
         candidates[4] = later_tag(base_low, f_alt[flow]);
         candidates[5] = later_tag(base_high, f_alt[flow]);
+        full = full + lead_full(base_low, f_alt[flow]) + lead_full(base_high, f_alt[flow]);
         count = 6;
       end
       rank_low = candidates[0];
@@ -792,8 +805,10 @@ module lanner_pifo_tb;
       if (increment == 0) begin
         increment = 1;
       end
-      f_low[flow] = time_add(rank_low, increment);
-      f_high[flow] = time_add(rank_high, increment);
+      // A tag held at the lead limit keeps its rank. Where only some of the candidates reach
+      // the limit, the new tag may lie anywhere from the lowest rank to the highest plus one step.
+      f_low[flow] = (full == 0) ? time_add(rank_low, increment) : rank_low;
+      f_high[flow] = (full == count) ? rank_high : time_add(rank_high, increment);
       f_stale[flow] = 0;
     end
     f_alt_valid[flow] = 0;
