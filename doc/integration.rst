@@ -65,9 +65,11 @@ polarity depends on its length and on any inverters in it. ``make check-scan`` t
 chain of a database, prints each chain's length and polarity, and flushes it in simulation.
 
 Shift uses ``clk`` at 100 MHz with ``scan_en`` high, which also opens every clock gate. In
-functional mode ``scan_en`` must stay low. It is a constant in both timed modes, so its own
-paths are timed in neither: the switch between shift and capture gets no budget from the block
-and must be timed by the chip's test plan.
+functional mode ``scan_en`` must stay low. Shift mode times ``scan_en`` as an input at the shift
+clock with the budget of every port there (below), so the block meets setup and hold from
+``scan_en`` to every scan flip-flop and clock gate when the switch between shift and capture
+keeps to that budget. The Liberty views carry setup and hold arcs from ``scan_en`` to ``clk``,
+from which the chip times the switch at its own test clock.
 
 Power
 -----
@@ -99,12 +101,13 @@ Ports                                                Outside  Inside  Note
 ``credit``, ``out_ready``                            500 ps   611 ps  from the egress pipe
 ``out_valid``, ``out_data``, ``in_ready``            555 ps   556 ps  to the egress pipe and buffer
                                                                       manager
-``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``    555 ps   556 ps  functional mode, half the period
+``rst_n``, ``scan_in``, ``scan_out``                 555 ps   556 ps  functional mode, half the period
 every port, shift mode                               4.0 ns   6.0 ns  40% of the 10 ns shift period
 ===================================================  =======  ======  ================================
 
 Setup uncertainty is 33 ps. Hold uncertainty is 5 ps in A0 and 10 ps in B0. Derates are 5% on
-cells and nets, early and late, and 10% on the SRAMs. Data nets are held to 120 ps of transition
+cells and nets, early and late, and 10% on the SRAMs' delays and on their setup and hold
+checks. Data nets are held to 120 ps of transition
 in A0 and 90 ps in B0, and clock nets to 90 ps in both. The minimum input and output delays are
 0 ps, so the chip's own hold at the block's ports is checked against the Liberty views' hold arcs
 and clock-to-output delays.
@@ -145,8 +148,9 @@ File                                            Content
 
 Each Liberty file is written in a session with only its own corner loaded, because with several
 loaded the fast model gets the slow clock-to-output. The functional SDC is read without its
-``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc. The
-models have setup and hold arcs from every input except ``scan_en`` to ``clk``, and
+``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc, and
+with ``scan_en`` free instead of held low. The models have setup and hold arcs from every input
+to ``clk``, ``scan_en`` included, and
 clock-to-output arcs to every output except ``out_data[62]``, which is always 0 (see
 :doc:`interface`). ASAP7 has one set of extraction rules, so the three SPEF files are one
 extraction, the final stage's, under each corner's name. Sign-off extracts again with its own

@@ -134,21 +134,21 @@ Addresses are 14 bits. Reads of an unmapped address return zero, and
 writes to an unmapped or read-only address are ignored. Counters are 32
 bits, wrap, and start at zero after reset.
 
-==============  ============  ====  ============  ================================================
+==============  ============  ====  ============  ==============================================================================
 Address         Name          Acc.  Reset         Meaning
-==============  ============  ====  ============  ================================================
+==============  ============  ====  ============  ==============================================================================
 0x0000+f        FLOW_PARAM    RW    0             parameters of flow f (0 to 511), below
 0x0200+f        FLOW_FINISH   RW    0             finish tag of flow f
-0x1000          CYCLE         RW    0             cycle counter T
+0x1000          CYCLE         RW    0             cycle counter T, 32 bits; ranks use bits [29:0]
 0x1001          VTIME         RW    0             virtual time V, bits [29:0]; bits [31:30] read zero
-0x1003          BUCKET_SHIFT  RW    8             bucket width 2^s, s in bits [4:0]
+0x1003          BUCKET_SHIFT  RW    8             bucket width 2^s, s in bits [4:0], bits [31:5] read zero
 0x1010          ACCEPTED      R     0             descriptors accepted
 0x1011          DEPARTED      R     0             descriptors transferred on the output
 0x1012          RESERVED_WORDS R    0             reserved words accepted
 0x1013          CREDITS_LOST  R     0             credit cycles lost at a full credit counter
 0x1014          SPILLS        R     0             entries displaced from the array into overflow
-0x1015          STATUS        R     --            [7:0] credit counter, [23:8] descriptors waiting (mod 2^16)
-==============  ============  ====  ============  ================================================
+0x1015          STATUS        R     --            [7:0] credit counter, [23:8] descriptors waiting (mod 2^16), [31:24] read zero
+==============  ============  ====  ============  ==============================================================================
 
 FLOW_PARAM holds three fields:
 
@@ -201,17 +201,21 @@ is. A deadline or fair-queuing descriptor gets:
     rank      = finish when it has the class of base and a later time,
                 otherwise base
     increment = max(1, floor(L * cost / 4096))
-    finish'   = {class of rank, time of rank + increment}
+    finish'   = rank       deadline, when rank is finish and its time
+                           leads the base's by 2^27 or more (mod 2^30)
+                {class of rank, time of rank + increment}   otherwise
 
 Times are added mod 2^30. V(*x*) is the virtual time in cycle *x* =
 *a* + 2, or *a* + 3 for a descriptor that the ingress holds (see Flow
 control). The flow's finish tag becomes finish'. A finish tag of another
 class than the flow's kind is never later, so the base is taken.
 
-A flow's descriptors therefore get ranks that never decrease, strictly
-increasing for deadline and fair-queuing flows and equal for a
-strict-priority flow, so they leave in order. There are three
-exceptions, and in each per-flow order holds again among the
+The finish tag of a deadline flow that sends faster than its cost allows
+therefore leads its base by less than 2^27 + 2^18, and while it leads by
+2^27 or more, the flow's ranks stay equal. A flow's descriptors get
+ranks that never decrease, strictly increasing for fair-queuing flows
+and equal for a strict-priority flow, so they leave in order. There are
+three exceptions, and in each per-flow order holds again among the
 descriptors accepted after the write:
 
 - A FLOW_FINISH write of a tag earlier than the flow's last rank lets
@@ -255,7 +259,10 @@ from cycle *w* to *w* + 4 may be ranked with the old or the new value. A
 write to BUCKET_SHIFT lands in cycle *w* + 3.
 
 Ranks of one class held in the block must lie within 2^29 of each other.
-For deadlines the counter stop keeps this. For fair queuing, an
+For deadlines the counter stop and the limit on the finish tag's lead
+keep this, apart from the long pause under Counter stop: the earliest
+deadline in the array is at most 2^28 + 1 behind T, and a new deadline
+rank less than 2^27 + 2^18 ahead of T + param. For fair queuing, an
 increment is below 2^18 and fewer than 2^11 descriptors can wait, so a
 flow's finish tag stays less than 2^29 ahead of virtual time. Both hold
 unless CYCLE, VTIME or FLOW_FINISH is written far from the ranks that
@@ -269,10 +276,13 @@ tags, so that an idle flow's tag never falls 2^29 behind. It raises a
 deadline flow's tag to {1, T} and a fair-queuing flow's tag to {2, V}
 when the tag has another class or an earlier time. It leaves
 strict-priority flows alone. This never changes a rank, since every base
-is at least as late, as long as the flow keeps its kind. A read of
+is at least as late, as long as the flow keeps its kind, unless T or V
+has been written backward since the scrub raised the tag (in serial
+order, which includes a jump of 2^29 or more forward). A read of
 FLOW_FINISH can therefore return the value written by the last
-descriptor or write, or a scrub value of the flow's class no later than
-the current T or V.
+descriptor or write, or a scrub value of a class that the flow has had
+since the tag was last written, no later than the current T or V unless
+T or V has been written backward since the scrub raised the tag.
 
 Ordering
 --------
@@ -307,7 +317,7 @@ smallest first.
 - Every accepted descriptor leaves exactly once, after reset aside.
 
 A BUCKET_SHIFT write takes effect in the calendar the next time overflow
-is empty; reads return the written value at once.
+is empty; reads return the written s at once.
 
 Configuration accesses
 ----------------------
@@ -322,7 +332,9 @@ later word. The scrub exception above applies to FLOW_FINISH.
 A register read returns, for CYCLE and VTIME, the value in some cycle
 from its acceptance to its reply; for counters and STATUS, the value in
 some cycle in the same span. A read of a counter when the block has been
-quiet for eight cycles returns the exact count.
+quiet for eight cycles returns the exact count (quiet: no descriptor or
+reserved word accepted, no descriptor transferred and ``credit`` low;
+reads may go on).
 
 Read replies leave in the order the reads were accepted.
 
@@ -345,7 +357,9 @@ Flow control
 - while the read replies waiting or in flight could fill the reply
   queue (with the output stopped, at most five reads are taken);
 - for one cycle when one flow-state bank (flow bits [1:0]) has been read
-  in each of the last 512 cycles, so that the scrub gets a slot.
+  in each of the last 512 cycles, so that the scrub gets a slot. A held
+  word's extra cycle counts as a read, so this also interrupts a single
+  flow offered in every cycle.
 
 Distinct flows offered in every cycle, with the output able to keep up,
 are accepted in every cycle.
@@ -353,7 +367,8 @@ are accepted in every cycle.
 Room: at least ``DEPTH`` + 680 descriptors can wait (accepted, not yet
 transferred on the output) before ``in_ready`` falls for lack of room;
 with every waiting descriptor in one rank bucket, at least ``DEPTH`` +
-896. No descriptor is ever dropped.
+896. ``in_ready`` can rise again before a departure, once words on
+their way have been filed. No descriptor is ever dropped.
 
 Egress
 ------

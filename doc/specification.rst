@@ -312,9 +312,13 @@ A spill falls below ``base`` when it was refilled before the pointer
 moved on, and a descriptor once the low list holds a lower rank, which
 takes the threshold below ``base``. When the top buckets are free and
 the low list is empty, the pointer and ``base`` step back so that the
-entry lies in the new current bucket. Otherwise the entry joins the low
-list, which is read before every bucket, and the floor follows its
-lowest rank down. The low list is a FIFO, so with ranks spread far
+entry lies in the new current bucket. The low list counts as empty
+here while its last entry is still on its way to the refill buffer, so
+a step back can take ``base`` below that entry. The step back then also
+lowers the low list's recorded minimum to the new ``base``, which keeps
+the floor at or below both until the list has drained. Otherwise the
+entry joins the low list, which is read before every bucket, and the
+floor follows its lowest rank down. The low list is a FIFO, so with ranks spread far
 below ``base`` (strict priorities arriving in random order, for
 example) it can grow long and return its entries in the order written.
 
@@ -366,8 +370,10 @@ clocks are the same net. Every flip-flop is a scan flip-flop (``SDFH``,
 swapped in after floorplanning), in eight chains of balanced length
 stitched by placement after global placement, with ``scan_in`` on the
 west half of the south edge and ``scan_out`` on the east half. Functional
-mode (``func``) holds ``scan_en`` low by case analysis at 1.111 ns;
-shift mode (``shift``) holds it high at 10 ns.
+mode (``func``) holds ``scan_en`` low by case analysis at 1.111 ns.
+Shift mode (``shift``) runs at 10 ns and times ``scan_en`` as an input
+like the other ports, so the switch between shift and capture has setup
+and hold checks at every scan flip-flop and clock gate.
 
 Clock gates sit on each array block (enabled on insert, dequeue or
 boundary activity, never on a compare result), the pipeline registers,
@@ -408,13 +414,13 @@ every output                 555 ps    556 ps    distant egress pipe
 
 Every port is registered next to its pins, except the flow-state read
 address, which goes from ``in_data`` to its bank in the same cycle. That
-path has 666 - 50 (SRAM setup) - 33 (uncertainty) = 583 ps, so the
+path has 666 - 55 (SRAM setup, derated) - 33 (uncertainty) = 578 ps, so the
 flow-state banks sit right beside the west pins.
 
 Setup is closed at SS (0.63 V, 100 C) with 5% OCV and 33 ps of
 uncertainty, hold at SS and FF with 5 ps. The SRAM has only a typical
-timing view, so its arcs are derated by 10% and every SRAM figure is an
-estimate. Data nets keep to 120 ps of transition and clock nets to 90 ps.
+timing view, so its delays and its setup and hold checks are derated by
+10%, and every SRAM figure is an estimate. Data nets keep to 120 ps of transition and clock nets to 90 ps.
 Signals use M1 to M7; M8 and M9 carry power only. SLVT cells stay under
 28% of all cells and hold buffers under 8% of cell area.
 

@@ -7,6 +7,7 @@ read_db $::env(LANNER_ODB)
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set faults {}
+set measured [dict create]
 set core   [$block getCoreArea]
 set die    [$block getDieArea]
 
@@ -20,6 +21,12 @@ proc area_um2 {x0 y0 x1 y1} {
 
 proc box_area {box} {
     return [area_um2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# A miss with its measured figures, which a row of signoff/pending can hold open
+proc miss {text figures} {
+    lappend ::faults $text
+    dict set ::measured $text $figures
 }
 
 # Outline
@@ -43,7 +50,8 @@ if {$synth_area eq ""} {
     set utilization [expr {100.0 * $synth_area / [box_area $core]}]
     puts [format "utilization: %.1f um2 at synthesis, %.1f%% of the core" $synth_area $utilization]
     if {abs($utilization - $::env(FLOORPLAN_UTILIZATION)) > 2.0} {
-        lappend faults [format "utilization: %.1f%% at synthesis, planned %s%%" $utilization $::env(FLOORPLAN_UTILIZATION)]
+        miss [format "utilization: %.1f%% at synthesis, planned %s%%" $utilization $::env(FLOORPLAN_UTILIZATION)] \
+            [dict create utilization $utilization]
     }
 }
 
@@ -126,11 +134,13 @@ if {$band_property eq "NULL"} {
     set rest_density [expr {100 * $outside / $rest_area}]
     puts [format "bands: array band %.1f%%, rest of the core %.1f%%, %d synthesized cells of other units in the array band" \
         $band_density $rest_density $strays]
+    set band_figures [dict create band $band_density rest $rest_density strays $strays]
     if {$band_density >= $rest_density} {
-        lappend faults [format "bands: the array band (%.1f%%) is not less dense than the rest (%.1f%%)" $band_density $rest_density]
+        miss [format "bands: the array band (%.1f%%) is not less dense than the rest (%.1f%%)" $band_density $rest_density] \
+            $band_figures
     }
     if {$strays > 0} {
-        lappend faults "bands: $strays cells of other units stand in the array band"
+        miss "bands: $strays cells of other units stand in the array band" $band_figures
     }
 }
 
@@ -332,30 +342,75 @@ if {$routed} {
 }
 
 # Verdict
-# A topic listed in signoff/pending as floorplan_TOPIC stays open: its faults are printed, and
-# only faults of other topics fail the check.
-set listed {}
+# A row floorplan_TOPIC of signoff/pending holds a measured miss of that topic open only while
+# the figures stay within what the row states: the utilization to its first decimal, the bands
+# within the row's bounds. A fault that measured nothing, or of a topic with no such row, fails.
+set rows [dict create]
 set pending_file $::env(LANNER_ROOT)/signoff/pending
-if {[file exists $pending_file]} {
+if {![file readable $pending_file]} {
+    lappend faults "pending: $pending_file cannot be read"
+} else {
     set pending [open $pending_file]
     foreach line [split [read $pending] "\n"] {
-        if {[regexp {^floorplan_(\S+)\s+\S} $line -> topic]} {
-            lappend listed $topic
+        if {[regexp {^floorplan_(\S+)\s+(\S.*)$} $line -> topic reason]} {
+            dict set rows $topic $reason
         }
     }
     close $pending
 }
+
+proc open_reason {topic figures reason} {
+    switch -- $topic {
+        utilization {
+            if {![regexp {([0-9.]+)% of the frozen core at synthesis} $reason -> listed]} {
+                return "its row gives no utilization at synthesis"
+            }
+            set now [format %.1f [dict get $figures utilization]]
+            if {$now != [format %.1f $listed]} {
+                return "its row gives $listed%, measured $now%"
+            }
+        }
+        bands {
+            if {![regexp {array band at most ([0-9.]+)%} $reason -> band_bound]
+                    || ![regexp {rest at least ([0-9.]+)%} $reason -> rest_bound]
+                    || ![regexp {at most ([0-9]+) cells of other units} $reason -> stray_bound]} {
+                return "its row gives no bounds for the array band, the rest and the cells of other units"
+            }
+            set band [dict get $figures band]
+            set rest [dict get $figures rest]
+            set strays [dict get $figures strays]
+            if {$band > $band_bound || $rest < $rest_bound || $strays > $stray_bound} {
+                return [format "measured %.1f%%, %.1f%% and %d cells, outside the row's %s%%, %s%% and %s" \
+                    $band $rest $strays $band_bound $rest_bound $stray_bound]
+            }
+        }
+        default {
+            return "no bound is read for this topic"
+        }
+    }
+    return ""
+}
+
 set failing 0
 foreach fault $faults {
     set topic [string map {- _} [lindex [split $fault :] 0]]
-    if {$topic in $listed} {
-        puts "OPEN $fault (listed in signoff/pending)"
-    } else {
+    if {![dict exists $rows $topic]} {
         puts "FAULT $fault"
         incr failing
+    } elseif {![dict exists $measured $fault]} {
+        puts "FAULT $fault (a failure to measure is never open)"
+        incr failing
+    } else {
+        set why [open_reason $topic [dict get $measured $fault] [dict get $rows $topic]]
+        if {$why eq ""} {
+            puts "OPEN $fault (within its row in signoff/pending)"
+        } else {
+            puts "FAULT $fault (listed in signoff/pending, but $why)"
+            incr failing
+        }
     }
 }
-puts "check_floorplan: [llength $faults] faults, [expr {[llength $faults] - $failing}] of them listed as open"
+puts "check_floorplan: [llength $faults] faults, [expr {[llength $faults] - $failing}] of them held open by signoff/pending"
 if {$failing > 0} {
     exit 1
 }
