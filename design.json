@@ -49,7 +49,7 @@
       "+test=reset",
       "+test=order_below_base,pause_hold,spill_hold,last_bucket",
       "+test=vtime_lead,strict_priority,priority_low_list,beyond_reach",
-      "+test=reset_idle,vtime_class,priority_order,step_back"
+      "+test=reset_idle,vtime_class,priority_order,step_back,floor_step_back"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2458,6 +2458,47 @@ def case_beyond_reach(program):
     p.write(BUCKET_SHIFT, SHIFT_RESET)
     p.end()
 
+# A step back while the low list's last entry is on its way to the refill buffer. With base 8
+# and four-unit buckets, the full array holds priority 4, and flows 100 (9) and 101 (12) wait in
+# the refill buffer, read from the current bucket and the next. One credit lets 9 into the array,
+# so the pointer moves on to base 12 just as flow 102 (11) is filed. That puts 11 in the low list,
+# from which it is read for the buffer. Flow 103 (8) follows three cycles behind and steps the
+# calendar back to base 8. The floor must drop to 8 with base, or the flow's next descriptor goes
+# to the array and leaves first. The credit is swept over eight cycles, since only some of them
+# meet the filing.
+def case_floor_step_back(program):
+    p = program
+    p.power_up()
+    p.probe_depth()
+    p.out_ready(MODE_HIGH)
+    p.write(BUCKET_SHIFT, 2)
+    for flow in range(96):
+        p.set_flow(flow, KIND_PRIORITY, 0, 4)
+    for flow, rank in ((100, 9), (101, 12), (102, 11), (103, 8)):
+        p.set_flow(flow, KIND_PRIORITY, 0, rank)
+    for delay in range(8):
+        p.label("pulse%d" % delay)
+        p.credit(MODE_LOW)
+        p.quiet()
+        for flow in range(96):
+            p.descriptor(flow, 64, FLAG_BELOW_DEPTH, flow)
+        p.idle(8)
+        p.descriptor(100)
+        p.idle(8)
+        p.descriptor(101)
+        p.idle(16)
+        p.pulse(delay, 1)
+        p.descriptor(102)
+        p.idle(2)
+        p.descriptor(103)
+        p.idle(24)
+        p.descriptor(103)
+        p.idle(12)
+        p.credit(MODE_DEMAND)
+        p.quiet()
+    p.write(BUCKET_SHIFT, SHIFT_RESET)
+    p.end()
+
 CASES = [
     ("workload", case_workload, "sustained rates, overflow in use, every arrival bound for overflow (R3)"),
     ("single_flow", case_single_flow, "one flow offered every cycle, two flow-state banks in turn"),
@@ -2480,6 +2521,7 @@ CASES = [
     ("step_back", case_step_back, "spills below base while the top bucket is taken or the step would carry an entry past the last"),
     ("last_bucket", case_last_bucket, "a pointer move into the last bucket re-anchors base at its lowest rank"),
     ("beyond_reach", case_beyond_reach, "a spill mapped far above base, filed while the pointer moves up"),
+    ("floor_step_back", case_floor_step_back, "a step back below the low list's entry on its way to the refill buffer"),
 ]
 
 VARIANTS = [

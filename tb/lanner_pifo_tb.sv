@@ -2171,7 +2171,7 @@ module lanner_pifo_tb;
     // runs: workload (R3), single_flow, latency (R13), config (R8), full (R1, R4),
     // overflow (R2, R5, R6), wrap (R7), egress (R11), reset (R12), and the review cases
     // order_below_base, pause_hold, vtime_lead, strict_priority, reset_idle, vtime_class,
-    // spill_hold, step_back, last_bucket and beyond_reach
+    // spill_hold, step_back, last_bucket, beyond_reach and floor_step_back
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

@@ -38,6 +38,7 @@ module pifo_overflow_tb;
     wire [63:0] refill_entry;
     wire [1:0] refill_count;
     wire       refill_take;
+    wire [63:0] spill_write_entry;
     wire [31:0] threshold;
     wire [31:0] floor_rank;
     wire       floor_valid;
@@ -72,6 +73,7 @@ module pifo_overflow_tb;
         .refill_entry         (refill_entry),
         .refill_count         (refill_count),
         .refill_take          (refill_take),
+        .spill_write_entry    (spill_write_entry),
         .threshold            (threshold),
         .overflow_floor       (floor_rank),
         .overflow_floor_valid (floor_valid),
@@ -86,7 +88,7 @@ module pifo_overflow_tb;
         .scan_en          (1'b0),
         .bucket_shift     (bucket_shift),
         .spill_valid      (spill_valid),
-        .spill_entry      (spill_entry),
+        .spill_entry      (spill_write_entry),
         .desc_write_valid (overflow_write_valid),
         .desc_write_entry (overflow_write_entry),
         .threshold_rank   (threshold),
@@ -304,11 +306,54 @@ module pifo_overflow_tb;
             if ({1'b0, u_overflow.queue_kept} + {1'b0, u_overflow.entry_valid} + {1'b0, u_overflow.second_valid} > 3'd3) begin
                 fail("write queue overflow");
             end
-            if (refill_valid && (refill_count == 2'd3) && !refill_take) begin
+            if (refill_valid && (u_insert.buffer_count_q == 2'd3) && !refill_take) begin
                 fail("refill buffer overflow");
             end
             if (u_overflow.read_go && !u_overflow.read_credit) begin
                 fail("read without credit");
+            end
+        end
+    end
+
+    // Floor against every rank in the banks and the refill buffer. An entry counts from its bank
+    // write until the array takes it from the buffer. Only the ranks are kept, because the spill
+    // exchange moves payloads between equal ranks.
+    bit [31:0] held_ranks [$];
+    bit [31:0] checked_floor = 32'd0;
+
+    task automatic check_floor(input bit [31:0] rank);
+        if (less(rank, floor_rank)) begin
+            fail($sformatf("floor %0d above rank %0d held in overflow", floor_rank[29:0], rank[29:0]));
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (rst) begin
+            held_ranks.delete();
+        end else begin
+            if (floor_valid && (floor_rank != checked_floor)) begin
+                foreach (held_ranks[i]) begin
+                    check_floor(held_ranks[i]);
+                end
+            end
+            checked_floor = floor_rank;
+            if (u_overflow.write_go) begin
+                held_ranks.push_back(u_overflow.queue_entry_q[0][63:32]);
+                check_floor(u_overflow.queue_entry_q[0][63:32]);
+            end
+            if (refill_take) begin
+                int found;
+                found = -1;
+                foreach (held_ranks[i]) begin
+                    if ((found < 0) && (held_ranks[i] == u_insert.buffer_first[63:32])) begin
+                        found = i;
+                    end
+                end
+                if (found < 0) begin
+                    fail("refill of a rank that overflow never held");
+                end else begin
+                    held_ranks.delete(found);
+                end
             end
         end
     end
@@ -323,6 +368,7 @@ module pifo_overflow_tb;
     int seen_blocked = 0;
     int seen_shared = 0;
     int seen_new_front = 0;
+    int seen_back_in_pipe = 0;
 
     always @(posedge clk) begin
         if (!rst) begin
@@ -335,6 +381,7 @@ module pifo_overflow_tb;
             seen_blocked += int'(u_overflow.read_blocked && u_overflow.read_credit);
             seen_shared += int'(u_overflow.read_go && u_overflow.read_same_bucket);
             seen_new_front += int'(u_overflow.write_go && u_overflow.write_new_front);
+            seen_back_in_pipe += int'(u_overflow.move_back && u_overflow.low_valid_q && u_overflow.in_pipe[16]);
         end
     end
 
@@ -713,6 +760,55 @@ module pifo_overflow_tb;
                 end
             end
             drain(30000);
+        end
+
+        // Step back while the low list's last entry is on its way to the refill buffer. With base 8
+        // and four-unit buckets, the array is full of rank 4, and A (9) from bucket 0 and B (12)
+        // from bucket 1 wait in the refill buffer. A dequeue in H's ALU 2 cycle lets A into the
+        // array, so the pointer moves to bucket 1 just as H (11) is filed into bucket 0, and H joins
+        // the low list. G (8) follows three cycles behind H, after H has been read from the low
+        // list, and the calendar steps back to base 8 for it. The floor must come down to 8 with
+        // base, or G's next descriptor (8) goes to the array and leaves ahead of G.
+        begin
+            int handle_h;
+            int backs_before;
+            start("step back while the low list's entry is on its way", 5'd2);
+            mixed_classes = 1'b0;
+            offer_enable = 1'b1;
+            for (int i = 0; i < DEPTH; i++) begin
+                offer(i, 4);
+            end
+            wait_offered(500);
+            offer(100, 9);
+            wait_offered(100);
+            offer(101, 12);
+            wait_offered(100);
+            if ((u_overflow.current_q != 4'd0) || (u_overflow.base_q[29:0] != 30'd8) || (u_insert.buffer_count_q != 2'd2)) begin
+                fail($sformatf("set-up: pointer %0d base %0d refill buffer %0d", u_overflow.current_q, u_overflow.base_q[29:0], u_insert.buffer_count_q));
+            end
+
+            // H, then G three cycles behind it
+            backs_before = seen_back_in_pipe;
+            handle_h = handles;
+            offer(102, 11);
+            while (handles == handle_h) begin
+                @(negedge clk);
+            end
+            wait_cycles(2);
+            offer(103, 8);
+            while (!(desc_valid && (desc_payload[22:0] == 23'(handle_h)))) begin
+                @(negedge clk);
+            end
+            deq_enable = 1'b1;
+            @(negedge clk);
+            deq_enable = 1'b0;
+            wait_cycles(20);
+            if (seen_back_in_pipe == backs_before) begin
+                fail("no step back while the low list's entry was on its way");
+            end
+            offer(103, 8);
+            wait_offered(100);
+            drain(2000);
         end
 
         $display("coverage: moves %0d, steps back %0d, low list %0d, passed %0d, anchors into last %0d, capped spills %0d, held reads %0d, shared read+write %0d, front chunks %0d",
