@@ -9,8 +9,9 @@ B0 is A0's routed database with hold buffers and resized cells for the updated g
 of hold uncertainty, 90 ps on data nets), and sign-off's equivalence check must prove its netlist
 equal to A0's.
 
-A0 and B0 give ``SIGNOFF PASS`` in release 1.0's release run (run 031). The last section lists
-what is open, with its figures.
+A0 and B0 of release 1.0 gave ``SIGNOFF PASS`` in its release run (run 031). The sources have
+changed since (commit 8d9723d), and neither revision has been signed off on them. The last
+section lists what is open, with its figures.
 
 Outline and pins
 ----------------
@@ -160,16 +161,20 @@ layout, so their port delays name the register at the clock's mean arrival as re
 Open items
 ----------
 
-A0 and B0 give ``SIGNOFF PASS`` in the same release run (run 031). The design is not signed off
-in full: the project's layout check fails on both on the clock aims below.
-The figures below come from the run records, named in each row.
+The design is not signed off. Commit 8d9723d changed the RTL (per-flow order and finish tags),
+derated the SRAM's setup and hold checks and timed ``scan_en`` in shift mode, and run 032 is
+taking these sources through the flow. Every figure of a layout below is of release 1.0, whose
+A0 and B0 gave ``SIGNOFF PASS`` in its release run (run 031), with the SRAM inputs checked
+against 50 ps of setup and hold instead of the derated 55 ps and no path from ``scan_en`` timed,
+and whose layout check failed on both on the clock aims below. The figures come from the run
+records, named in each row.
 
 ==============================  =====================  ============================================  ======
 Item                            Requirement            Figure                                        Run
 ==============================  =====================  ============================================  ======
 clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9 ps of skew on A0;   031
                                 (aims)                 391.1 ps and 90.4 ps on B0
-size                            about 50,000 cells     67,425 cells in the synthesized netlist       024
+size                            about 50,000 cells     66,440 cells in the synthesized netlist       032
 ==============================  =====================  ============================================  ======
 
 On B0's final database (run 031), setup (+6.39 ps at SS), hold (+2.02 ps with 10 ps of

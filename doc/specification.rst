@@ -84,10 +84,11 @@ first synthesis (run 001) showed that no accepted depth comes near the
 about 4,000 more for every further block of eight places. The RTL has
 since gained the rank classes, the counter stop and the order of equal
 ranks at the refill buffer (R16 to R18 and R20 in the design review).
-Run 013's synthesis of the current RTL (commit 022e80c, netlist
+Run 013's synthesis of the RTL of commit 022e80c (netlist
 ``1_2_yosys.v``) has 67,425 standard cells besides the twelve SRAMs, or
 60,146 with its 7,274 buffers and 5 tie cells left out, as the plan
-counted them.
+counted them, and the table below is of that netlist. Run 032's
+synthesis of the current RTL (commit 8d9723d) has 66,440.
 
 =============================  ======  ======  =====  =======  ======  ==========
 Unit                           Cells   Flops   ICGs   Buffers  Logic   Area (um2)

@@ -17,22 +17,30 @@ egress's output side along the east pins. The die is 228.96 x 118.80 um.
 
 ## Targets and results
 
-A0 is signed off. Run 016 took the current RTL (rank classes, the counter stop and the order of
-equal ranks at the refill buffer) through every stage to a routed database with no router
-marker. A0's final database is the timing ECO on it in two rounds (`make eco`, runs 022 to
+The design is not signed off. Commit 8d9723d mends three faults of per-flow order and finish
+tags in the RTL, derates the SRAM's setup and hold checks by 10% as the specification states, and
+times `scan_en` in shift mode. Run 032 is taking these sources through the flow, and no layout
+of them has been signed off yet (its state is in `runs/032-order-fixes.rst`). The table gives the
+results of release 1.0 (the sources of commit 6ca8aab), on which A0 gave `SIGNOFF PASS` (runs
+024, 027 and 029) and B0 too (run 031), while `flow/check_layout.tcl` failed on both on the two
+clock aims. Those sign-off runs checked each SRAM input against the library's 50 ps of setup and
+hold instead of the derated 55 ps, and timed no path from `scan_en`.
+
+A0's final database is the routed flow with a timing ECO in two rounds (`make eco`, runs 022 to
 024). The first repairs on sign-off's extraction, routes every signal net again on the kept
 guides, and then swaps threshold-voltage flavours for slew and setup and gives drivers stronger
-cells in place where every wire can stay. The second gives the one driver whose loads were still
-over the data transition limit a BUFx6f and routes only its 11 nets among held wires. A rule
-check in windows around those nets found the two corner-spacing faults that the router misses
-against held wires, and a mend routed that net again. The whole `signoff run` in both modes on
-it (`signoff run signoff/lanner_pifo.toml -j 14 --record`, run 024, commit 6252dac) gave
-`SIGNOFF PASS`: 28 checks passed, with setup +8.4 ps, hold +4.7 ps and the worst data
-transition at 116.1 ps. The items that stay open are aims of the plan that the project's own
-checks measure (clock insertion and skew, the planned size, the starting utilization and the
-floorplan bands), and `signoff/pending` lists them. A0's part of `make signoff` from an empty
-build folder (run 029, commit 60c6268, on a replaced machine) rebuilt the same final database bit
-for bit and gave `SIGNOFF PASS` with the same figures, and the own checks the same results.
+cells in place where every wire can stay. The second gives each driver whose loads are still over
+the data transition aim the weakest stronger cell that brings them under, and routes only the
+changed nets among held wires, with a rule check in windows around them and a mend for any fault
+found. In release 1.0 the second round gave one driver a BUFx6f and routed its 11 nets, and the
+check found the two corner-spacing faults that the router misses against held wires. The whole
+`signoff run` in both modes on that database (`signoff run signoff/lanner_pifo.toml -j 14
+--record`, run 024, commit 6252dac) gave 28 checks passed, with setup +8.4 ps, hold +4.7 ps and
+the worst data transition at 116.1 ps. The items that stayed open are aims of the plan that the
+project's own checks measure (clock insertion and skew, the planned size, the starting
+utilization and the floorplan bands), and `signoff/pending` lists them. A0's part of `make
+signoff` from an empty build folder (run 029, commit 60c6268, on a replaced machine) rebuilt the
+same final database bit for bit, with the same figures and own-check results.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -42,9 +50,9 @@ for bit and gave `SIGNOFF PASS` with the same figures, and the own checks the sa
 | eligible latency, idle | at most 7 cycles | 7 | run 024 whole sign-off run (bench) |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors reach no port (run 025) | `signoff --only mutants,coverage,bench`, commit dcad87f |
 | coverage, lines and branches | 90% | 99.8% and 99.8% | `signoff --only mutants,coverage,bench`, commit dcad87f |
-| size | about 50,000 cells planned | 67,425 cells at synthesis (the specification's Size section gives them by unit) | run 024 whole sign-off run (size) |
+| size | about 50,000 cells planned | 67,425 cells at synthesis (the specification's Size section gives them by unit); 66,440 for the current sources | run 024 whole sign-off run (size); run 032 synthesis |
 | die outline | at most 27,201 um2 | 27,200 um2 (228.96 x 118.80 um, frozen) | run 024 whole sign-off run (goals) |
-| starting utilization | 48% | 47.1% at the freeze; 45.3% for the current RTL (open) | floorplan check at the freeze; run 016 floorplan check |
+| starting utilization | 48% | 47.1% at the freeze; 45.3% for release 1.0, 44.9% for the current sources (open) | floorplan check at the freeze; runs 016 and 032 floorplan check |
 | setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +8.4 ps | run 024 whole sign-off run |
 | hold at SS and FF, 5 ps uncertainty | 0 at sign-off | +4.7 ps (FF) | run 024 whole sign-off run |
 | data transition | 120 ps | 116.1 ps at SS, none over at any corner | run 024 whole sign-off run |
@@ -61,7 +69,8 @@ for bit and gave `SIGNOFF PASS` with the same figures, and the own checks the sa
 
 Figures that rest on the SRAM's typical-only Liberty (power, IR drop and every path through an
 SRAM) are estimates. The open items are listed in `signoff/pending` and in runs/. The floorplan
-check lists a topic named in `signoff/pending` as open instead of failing it.
+check holds a miss open only while its figures stay within the row of `signoff/pending` that
+lists it, and a fault that measured nothing fails.
 
 The own checks that `make signoff` runs beside the sign-off command are the scan shift
 simulation through every chain (`tests/scan`), the four-state simulation in Icarus
@@ -75,8 +84,9 @@ level, so there is no flat timing across a hierarchy to check.
 
 B0, the revision for the updated aging guidance (10 ps of hold uncertainty, 90 ps of data
 transition), is a script on A0's routed database in two rounds (`make b0`, configuration
-`signoff/lanner_pifo_b0.toml`). **B0 gives SIGNOFF PASS** with B0's configuration on its final
-database, in the release run of run 031.
+`signoff/lanner_pifo_b0.toml`). In release 1.0, B0 gave `SIGNOFF PASS` with B0's configuration
+on its final database, in the release run of run 031. B0 has not yet been built on A0's layout of
+the current sources.
 
 - **First round** (`base_eco2_b0_1`, runs 028 and 030): A0's swap step at B0's limit, which
   changes no wire, then a repair of hold and slew on sign-off's extraction with a 5 ps margin
