@@ -2585,6 +2585,48 @@ def case_floor_step_back(program):
     p.write(BUCKET_SHIFT, SHIFT_RESET)
     p.end()
 
+
+# A spill below base with the low list empty steps the calendar back. Flow 110's two equal ranks
+# (0x400) are refilled from the current bucket, and the pointer moves up five buckets to flow
+# 100's entries (0x450), which fill the refill buffer. Flow 111 then pushes the flow's later
+# descriptor out of the full array below base, and its earlier one a few cycles after. The first
+# spill takes base back to 0x400, so the second is written ahead of it at the front of the current
+# bucket. Had the first joined the low list, the second would step back behind it and the flow's
+# later descriptor would leave first.
+def case_low_list_step(program):
+    p = program
+    p.power_up()
+    p.probe_depth()
+    p.out_ready(MODE_HIGH)
+    p.write(BUCKET_SHIFT, 4)
+    for flow in range(96):
+        p.set_flow(flow, KIND_PRIORITY, 0, 0x100)
+    p.set_flow(100, KIND_PRIORITY, 0, 0x450)
+    p.set_flow(110, KIND_PRIORITY, 0, 0x400)
+    p.set_flow(111, KIND_PRIORITY, 0, 0x0F0)
+    p.credit(MODE_LOW)
+    p.quiet()
+    for flow in range(96):
+        p.descriptor(flow, 64, FLAG_BELOW_DEPTH, flow)
+    p.idle(8)
+    p.descriptor(110)
+    p.idle(4)
+    p.descriptor(110)
+    p.idle(8)
+    for index in range(6):
+        p.descriptor(100)
+    p.idle(12)
+    p.pulse(0, 2)
+    p.idle(24)
+    p.descriptor(111)
+    p.idle(8)
+    p.descriptor(111)
+    p.idle(12)
+    p.credit(MODE_DEMAND)
+    p.quiet()
+    p.write(BUCKET_SHIFT, SHIFT_RESET)
+    p.end()
+
 CASES = [
     ("workload", case_workload, "sustained rates, overflow in use, every arrival bound for overflow (R3)"),
     ("single_flow", case_single_flow, "one flow offered every cycle, two flow-state banks in turn"),
@@ -2610,6 +2652,7 @@ CASES = [
     ("scrub_held", case_scrub_held, "the scrub's bank reads while a word is held after its flow's descriptor"),
     ("deadline_lead", case_deadline_lead, "a deadline tag held at 2^27 ahead of its base, ranks that never fall back"),
     ("floor_step_back", case_floor_step_back, "a step back below the low list's entry on its way to the refill buffer"),
+    ("low_list_step", case_low_list_step, "a spill below base with the low list empty steps the calendar back"),
 ]
 
 VARIANTS = [

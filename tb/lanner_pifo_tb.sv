@@ -2207,8 +2207,8 @@ module lanner_pifo_tb;
     // runs: workload (R3), single_flow, latency (R13), config (R8), full (R1, R4),
     // overflow (R2, R5, R6), wrap (R7), egress (R11), reset (R12), and the review cases
     // order_below_base, pause_hold, vtime_lead, strict_priority, reset_idle, vtime_class,
-    // spill_hold, step_back, last_bucket, beyond_reach, floor_step_back, scrub_held (the scrub's
-    // reads while a word is held) and deadline_lead
+    // spill_hold, step_back, last_bucket, beyond_reach, floor_step_back, low_list_step,
+    // scrub_held (the scrub's reads while a word is held) and deadline_lead
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
