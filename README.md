@@ -48,8 +48,8 @@ same final database bit for bit, with the same figures and own-check results.
 | dequeue rate, sustained, overflow in use | 100% | 100% | run 024 whole sign-off run (bench) |
 | single-flow rate | at least 50% | 50% | run 024 whole sign-off run (bench) |
 | eligible latency, idle | at most 7 cycles | 7 | run 024 whole sign-off run (bench) |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors reach no port (run 025) | `signoff --only mutants,coverage,bench`, commit dcad87f |
-| coverage, lines and branches | 90% | 99.8% and 99.8% | `signoff --only mutants,coverage,bench`, commit dcad87f |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 for the current sources; the three survivors (5, 10 and 14) reach no port (run 025) | `signoff --only design,bench,mutants,coverage`, commit f2655cf |
+| coverage, lines and branches | 90% | 99.8% and 99.8% for the current sources | `signoff --only design,bench,mutants,coverage`, commit f2655cf |
 | size | about 50,000 cells planned | 67,425 cells at synthesis (the specification's Size section gives them by unit); 66,440 for the current sources | run 024 whole sign-off run (size); run 032 synthesis |
 | die outline | at most 27,201 um2 | 27,200 um2 (228.96 x 118.80 um, frozen) | run 024 whole sign-off run (goals) |
 | starting utilization | 48% | 47.1% at the freeze; 45.3% for release 1.0, 44.9% for the current sources (open) | floorplan check at the freeze; runs 016 and 032 floorplan check |
