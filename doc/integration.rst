@@ -174,7 +174,7 @@ Item                            Requirement            Figure                   
 ==============================  =====================  ============================================  ======
 clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9 ps of skew on A0;   031
                                 (aims)                 391.1 ps and 90.4 ps on B0
-size                            about 50,000 cells     66,440 cells in the synthesized netlist       032
+size                            about 50,000 cells     67,074 cells in the synthesized netlist       032
 ==============================  =====================  ============================================  ======
 
 On B0's final database (run 031), setup (+6.39 ps at SS), hold (+2.02 ps with 10 ps of

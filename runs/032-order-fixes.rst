@@ -21,8 +21,9 @@ Run 032: the per-flow order fixes, the derated SRAM checks and scan_en, through 
 Synthesis
 ---------
 
-66,440 cells (67,425 before), 11,538.8 um2 of cells and SRAMs, 44.9% of the frozen core (45.3%
-before). ``signoff/pending`` takes both figures.
+At 8d9723d: 66,440 cells, 11,538.8 um2 of cells and SRAMs, 44.9% of the frozen core. At
+0ccacac: 67,074 cells, 11,613.2 um2, 45.2% (release 1.0: 67,425 cells, 45.3%).
+``signoff/pending`` takes the figures of 0ccacac.
 
 First try: the floor compared with the new base (commit 8d9723d)
 -----------------------------------------------------------------
@@ -56,8 +57,9 @@ Floorplan check
 ---------------
 
 ``flow/check_floorplan.tcl`` now holds a miss open only within its row of ``signoff/pending``.
-On the globally placed database it gave utilization 44.9%, the array band 42.2% against 33.9%
-for the rest, and 96 cells of other units in the band. It was seen to fail on these inputs:
+On the first try's globally placed database (8d9723d) it gave utilization 44.9%, the array
+band 42.2% against 33.9% for the rest, and 96 cells of other units in the band. It was seen to
+fail on these inputs:
 
 - the old row's 45.3%: ``FAULT utilization: 44.9% at synthesis, planned 48% (listed in
   signoff/pending, but its row gives 45.3%, measured 44.9%)``;
@@ -70,7 +72,10 @@ for the rest, and 96 cells of other units in the band. It was seen to fail on th
   open)`` and ``FAULT bands: the block records no array band (a failure to measure is never
   open)``.
 
-With the rows as committed it passes with 3 faults held open.
+A CI dry run at commit b4a43d3 (sources of 0ccacac) then failed it on the utilization row,
+which still gave the first try's 44.9%: ``FAULT utilization: 45.2% at synthesis, planned 48%
+(listed in signoff/pending, but its row gives 44.9%, measured 45.2%)``, with the bands at 42.5%
+against 34.3% and 80 cells held open. The row now gives 45.2%.
 
 Bench
 -----

@@ -100,7 +100,7 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 99,031-b0-fixed-hold.rst,base_eco2_b0,make views-b0,,,,,,,,2d54e82,"all ten views; out_valid clock-to-output 431.6 ps in the SS Liberty and 255.6 ps in the FF one at the tables' smallest load"
 100,031-b0-fixed-hold.rst,base_eco2 and base_eco2_b0,make signoff (release run) at 2d54e82,+6.39,,+2.02,,0,10546.5,81192,2d54e82,"A0 SIGNOFF PASS (28 passed); B0 SIGNOFF FAIL (28 passed): electrical failed only on its signoff/pending row, no pin over 90 ps; own checks as in row 101"
 101,031-b0-fixed-hold.rst,base_eco2 and base_eco2_b0,make signoff (release 1.0's release run) at 5a4413b,+6.39,,+2.02,,0,10546.5,81192,5a4413b,"A0 SIGNOFF PASS (28 passed), B0 SIGNOFF PASS (29 passed); B0 worst slew 87.06 ps at SS; 240 cells moved (0.299%); check-layout fails on both on the clock aims (B0 391.1 ps insertion, 90.4 ps skew); every other own check passes; figures for B0 in columns 5 to 11"
-102,032-order-fixes.rst,base,synthesis of the per-flow order fixes,,,,,,,66440,8d9723d,"11,538.8 um2 with the SRAMs, 44.9% of the frozen core"
+102,032-order-fixes.rst,base,synthesis of the per-flow order fixes,,,,,,,66440 (8d9723d); 67074 (0ccacac),8d9723d and 0ccacac,"11,538.8 um2 with the SRAMs, 44.9% of the frozen core; at 0ccacac 11,613.2 um2, 45.2%"
 103,032-order-fixes.rst,base,placement (stopped at the clock tree),-57.9,-8226.2,,,,,,8d9723d,"floor compared with the new base after both multiplexers: u_overflow/floor_q[29] worst from -535.7 ps, 355 endpoints left after repair"
 104,032-order-fixes.rst,base,placement,-1.3,,,,,,72410,0ccacac,"step back lowers the low list's minimum instead; one endpoint left, an SRAM wmask_in with the derated 55 ps setup"
 105,032-order-fixes.rst,base,clock tree,-5.30,-23.42,+13.97,,,,,0ccacac,"placement parasitics; scan_en's hold timed after the tree"

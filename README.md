@@ -50,9 +50,9 @@ same final database bit for bit, with the same figures and own-check results.
 | eligible latency, idle | at most 7 cycles | 7 | run 024 whole sign-off run (bench) |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 for the current sources; the three survivors (5, 10 and 14) reach no port (run 025) | `signoff --only design,bench,mutants,coverage`, commit f2655cf |
 | coverage, lines and branches | 90% | 99.8% and 99.8% for the current sources | `signoff --only design,bench,mutants,coverage`, commit f2655cf |
-| size | about 50,000 cells planned | 67,425 cells at synthesis (the specification's Size section gives them by unit); 66,440 for the current sources | run 024 whole sign-off run (size); run 032 synthesis |
+| size | about 50,000 cells planned | 67,425 cells at synthesis (the specification's Size section gives them by unit); 67,074 for the current sources | run 024 whole sign-off run (size); run 032 synthesis at 0ccacac |
 | die outline | at most 27,201 um2 | 27,200 um2 (228.96 x 118.80 um, frozen) | run 024 whole sign-off run (goals) |
-| starting utilization | 48% | 47.1% at the freeze; 45.3% for release 1.0, 44.9% for the current sources (open) | floorplan check at the freeze; runs 016 and 032 floorplan check |
+| starting utilization | 48% | 47.1% at the freeze; 45.3% for release 1.0, 45.2% for the current sources (open) | floorplan check at the freeze; runs 016 and 032 floorplan check |
 | setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +8.4 ps | run 024 whole sign-off run |
 | hold at SS and FF, 5 ps uncertainty | 0 at sign-off | +4.7 ps (FF) | run 024 whole sign-off run |
 | data transition | 120 ps | 116.1 ps at SS, none over at any corner | run 024 whole sign-off run |
