@@ -129,7 +129,8 @@ describes the block for chip integration and the views that `make views` builds.
 
 ## Release
 
-**Release 1.0** is the release run of run 031: `make signoff NUM_CORES=12` from a clean clone of
+The current sources (since commit 8d9723d) have no release yet. **Release 1.0** is the release
+run of run 031: `make signoff NUM_CORES=12` from a clean clone of
 commit 5a4413b beside the project's folder, so that `lock` applies, with the build folder of run
 030, where every stage up to B0's final database was kept. Both revisions give SIGNOFF PASS in the
 same run. The design is not signed off in full, since `flow/check_layout.tcl` fails on A0 and B0
