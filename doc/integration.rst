@@ -162,8 +162,9 @@ Open items
 ----------
 
 The design is not signed off. Commit 8d9723d changed the RTL (per-flow order and finish tags),
-derated the SRAM's setup and hold checks and timed ``scan_en`` in shift mode, and run 032 is
-taking these sources through the flow. Every figure of a layout below is of release 1.0, whose
+derated the SRAM's setup and hold checks and timed ``scan_en`` in shift mode. Run 032 took
+these sources through A0's flow and ECO, and sign-off of that database failed on one data slew
+and on the clock slew at 19 flip-flops. A0 has no final database for them yet. Every figure of a layout below is of release 1.0, whose
 A0 and B0 gave ``SIGNOFF PASS`` in its release run (run 031), with the SRAM inputs checked
 against 50 ps of setup and hold instead of the derated 55 ps and no path from ``scan_en`` timed,
 and whose layout check failed on both on the clock aims below. The figures come from the run

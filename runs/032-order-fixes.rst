@@ -90,7 +90,72 @@ that, and the same command with ``design,bench,mutants,coverage`` at f2655cf gav
 (survivors 5, 10 and 14), 20 of 20 in control, and 99.8% of lines and branches. On the mutant
 the case fails with ``flow order: flow 110 sent its packet 1, expected packet 0``.
 
+Detailed route and A0's ECO
+---------------------------
+
+The detailed route ended with no marker after 14 iterations (33,184, 8,508, 8,089, 901, 295,
+182, 131, 110, 76, 50, 12, 5, 5, 0; 1 h 21 min, 31.1 GB). The routed database had setup -12.15
+ps, TNS -21.05 ps and no hold violation (release 1.0: -9.06 ps).
+
+The first ECO round's edit on sign-off's extraction removed 19 constant-tree cells, added 168
+ties, fixed 532 slew violations, and gave setup +10.47 ps and hold +5.21 ps: 775 cells added, 19
+removed, 294 resized, 98 moved of 84,140 (0.12%), 2,106 nets to route. Its route of every signal
+net ended with no marker after 13 iterations (33,276 ... 4, 4, 0). The swaps took setup from
+-35.23 ps to +6.98 ps (16 slew swaps, 93 setup swaps), hold +5.57 ps.
+
+The second round's edit then found two drivers over 114 ps. One took a BUFx3. The other was an
+HB1xp67 that the first round's repair had used for slew (``u_overflow/load_slew58119``, 165.0 ps
+at its load), which has no stronger cell of its kind. Its held route and mend closed, and setup
+and hold stayed at +6.98 ps and +5.57 ps.
+
+Sign-off of that database (``signoff run signoff/lanner_pifo.toml -j 12 --record``, commit
+b4be91b, 12 min) gave ``SIGNOFF FAIL``, 26 passed, failing two checks::
+
+    FAIL  electrical   11 of 13 items passed, 137 s
+            fail slew/func/SS: 2 pins over; worst u_overflow/wire58118/A 0.1611 ns (at most 0.12), ...
+    FAIL  clocks       8 of 10 items passed, 280 s
+            fail slew/func/TT: 73.071 ps (at most 60), u_overflow/link_group[5].link[84].link_q[2]$_SDFFE_PP1P_/CLK; 19 of 7620 pins over
+
+Slack passed in both modes with ``scan_en`` timed in shift mode and the derated SRAM checks:
+setup +6.976 ps, hold +5.571 ps, 40,852 timed endpoints (33,174 in release 1.0), one
+exception. Power was 101.73 mW (an estimate). Every other check passed, DRC and LVS included.
+The figures were taken back out of ``runs/signoff.csv``, since the run failed.
+
+The clock pins over the bar all hang on one BUFx12, ``clkbuf_3_0_0_u_overflow/link_group[5].group_clk``,
+placed 15 to 26 um east of its 20 flip-flops: 36 ps at its output and up to 77.7 ps at the
+flip-flops at SS, so the wire sets the slew and no stronger cell would help. Commit af6645d
+(see the next section) moves such a buffer to the middle of its flip-flops, and gives a hold
+buffer used for slew a plain buffer of its flavour.
+
+Second round again (commit af6645d)
+-----------------------------------
+
+``make eco NUM_CORES=12`` kept every stage up to the first round's swaps ("inputs unchanged") and
+ran the second round again. Its edit moved ``clkbuf_4_15__f_u_insert/entry_clk`` (7 flip-flops
+over 57 ps) 54 um east and ``clkbuf_3_0_0_u_overflow/link_group[5].group_clk`` 20 um west,
+changed the HB1xp67 to a BUFx2 (165.0 to 60.9 ps at its load) and the other driver to a BUFx3,
+and left 8 nets to route. Setup and hold on the edit's estimate stayed at +6.98 and +5.57 ps.
+
+The held route of those 8 nets did not converge: 159, 72, 45, 35, 35, 12, 12, 7 markers, then 7
+or 8 up to the 25th iteration. The window check found 19 markers on 3 nets: corner spacing,
+end-of-line keep-out and two shorts on M5 and M6, all between a routed net and a held one, on the
+two nets of the moved ``link_group[5]`` buffer and on ``u_overflow/net58116``. The parent clock
+net ``clknet_0_u_overflow/link_group[5].group_clk`` now runs from x = 25.7 to 87.2 um, since the
+buffer moved away from the other buffers it feeds. The mend's first pass stayed at 15 markers
+for 21 iterations and left 4 on 3 nets. Its second pass stopped at once::
+
+    [ERROR DRT-0155] Guide in net clknet_0_u_overflow\/link_group\[5\].group_clk uses layer M8 (16)
+    that is outside the allowed routing range [M2 (4), M7 (14)] with via access on [M1 (2)].
+
+So A0 has no final database for the current sources, and ``make eco`` stops at
+``eco2-mend``. The second round can route every signal net again instead (``ECO2_ROUTE=all``,
+about 1 h 10 min as in the first round), which leaves no held wire to miss. Moving a clock buffer
+by 54 um, as the edit did for ``entry_clk`` with only 7 flip-flops slightly over the aim, also
+lengthens its parent net, and a smaller move or a new buffer beside the far flip-flops may be
+the better fix. Neither has been tried.
+
 Not done in this run
 --------------------
 
-Detailed routing, A0's ECO rounds, sign-off of A0, B0 on the new database and the release run.
+A0's final database and sign-off on the current sources, B0 on it, the views, the release run.
+

@@ -105,3 +105,9 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 104,032-order-fixes.rst,base,placement,-1.3,,,,,,72410,0ccacac,"step back lowers the low list's minimum instead; one endpoint left, an SRAM wmask_in with the derated 55 ps setup"
 105,032-order-fixes.rst,base,clock tree,-5.30,-23.42,+13.97,,,,,0ccacac,"placement parasitics; scan_en's hold timed after the tree"
 106,032-order-fixes.rst,base,global route,-2.12,-2.32,0 violations,0,,,79546,0ccacac,"720,665 um of wire (run 016: 722,436 um and -9.0 ps)"
+107,032-order-fixes.rst,base,detailed route and final,-12.15,-21.05,0 violations,,0 (router),,,0ccacac,"14 iterations, 1 h 21 min, 31.1 GB at 12 threads (release 1.0: -9.06 ps)"
+108,032-order-fixes.rst,base_eco,first ECO round: edit on sign-off's extraction,+10.47,0,+5.21,,,,,0ccacac,"775 added, 19 removed, 294 resized, 98 moved of 84,140 (0.12%); 2,106 nets to route"
+109,032-order-fixes.rst,base_eco,first ECO round: route of every signal net and swaps,+6.98,0.00,+5.57,,0 (router),,,0ccacac,"13 iterations, 33,276 to 0 markers; swaps from -35.23 ps: 16 for slew, 93 for setup"
+110,032-order-fixes.rst,base_eco2,second ECO round (upsizing only),+6.98,0.00,+5.57,,0,,,0ccacac,"2 drivers over 114 ps: 1 BUFx3, 1 HB1xp67 with no stronger cell of its kind; held route and mend closed"
+111,032-order-fixes.rst,base_eco2,whole sign-off run,+6.976,,+5.571,,pass,10460,,b4be91b,"SIGNOFF FAIL: 26 passed; electrical (HB1xp67 load at 161.1 ps at SS) and clocks (19 clock pins over 60 ps at TT, worst 73.07 ps, one BUFx12 20 um from its flip-flops); 101.73 mW (estimate); 40,852 timed endpoints"
+112,032-order-fixes.rst,base_eco2,second ECO round again: moved clock buffers and the HB1xp67 as a BUFx2,+6.98,,+5.57,,19 (check),,,af6645d,"8 nets; held route 159 to 7 or 8 markers, not converging after 25 iterations; window check 19 markers on 3 nets; mend pass 1 stuck at 15 for 21 iterations, pass 2 stopped with DRT-0155 (guide on M8); no final database"

@@ -19,8 +19,13 @@ egress's output side along the east pins. The die is 228.96 x 118.80 um.
 
 The design is not signed off. Commit 8d9723d mends three faults of per-flow order and finish
 tags in the RTL, derates the SRAM's setup and hold checks by 10% as the specification states, and
-times `scan_en` in shift mode. Run 032 is taking these sources through the flow, and no layout
-of them has been signed off yet (its state is in `runs/032-order-fixes.rst`). The table gives the
+times `scan_en` in shift mode. No layout of these sources is signed off yet. In run 032
+(`runs/032-order-fixes.rst`), A0's flow and both ECO rounds ran, and the whole sign-off run on
+that database gave `SIGNOFF FAIL`: 26 checks passed, slack included (setup +6.98 ps, hold +5.57
+ps), and electrical and clocks failed. One HB1xp67 left its load at 161 ps, and one clock buffer
+placed 20 um from its flip-flops left 19 clock pins over 60 ps at TT. The second round now changes
+both (commit af6645d), but its route among held wires did not converge, so `make eco` stops at
+`eco2-mend` and A0 has no final database for these sources. B0 has not been built on them. The table gives the
 results of release 1.0 (the sources of commit 6ca8aab), on which A0 gave `SIGNOFF PASS` (runs
 024, 027 and 029) and B0 too (run 031), while `flow/check_layout.tcl` failed on both on the two
 clock aims. Those sign-off runs checked each SRAM input against the library's 50 ps of setup and
