@@ -226,13 +226,14 @@ endef
 ECO_MEND_PREPARE_b0 = eco/b0_mend_guides.tcl
 # The mended nets are checked around each (flow/eco_route_check.tcl), or over the whole die by
 # ECO_MEND_CHECK_ and the step's name, for B0's thousands.
-ECO_MEND_CHECK_b0 = eco/b0_route_check.tcl
+ECO_MEND_CHECK_b0 = flow/eco_route_tiles.tcl
 # The mend's choice of nets is flow/eco_mend.tcl, and its route flow/eco_route_held.tcl, or
 # ECO_MEND_SCRIPT_ and ECO_MEND_ROUTE_ with the step's name: B0's second round holds wires by
 # their wire type and routes every net of a marker again on its own guides.
-ECO_MEND_SCRIPT_b0-2 = eco/b0_2_mend.tcl
-ECO_MEND_ROUTE_b0-2 = eco/b0_2_route.tcl
-ECO_MEND_FILES = flow/eco_mend.tcl flow/eco_route_held.tcl flow/eco_route_finish.tcl flow/eco_route_check.tcl
+ECO_MEND_SCRIPT_b0-2 = flow/eco_mend_fixed.tcl
+ECO_MEND_ROUTE_b0-2 = flow/eco_route_fixed.tcl
+ECO_MEND_FILES = flow/eco_mend.tcl flow/eco_route_held.tcl flow/eco_route_finish.tcl flow/eco_route_check.tcl \
+	flow/eco_wires_over.tcl
 ECO_MEND_PASSES = 3
 define eco_mend_step
 	@set -e; \
@@ -328,9 +329,15 @@ eco-swap: eco-route
 # loads under the aim (flow/eco2.tcl), on the flow's extraction of the first round's final
 # database, and routes only the nets that it changed, with every other wire held. The router's
 # own incremental mode stalled at about 500 markers (run 022), and run 023's route of every
-# signal net ended with one short against a supply via stack that no mend cleared. The held
-# route misses corner spacing against held wires, so its nets are checked in windows around
-# them and the faults are mended (run 024). Its swap step is the first round's.
+# signal net ended with one short against a supply via stack that no mend cleared. Every other
+# wire is held by its wire type (flow/eco_route_fixed.tcl), as in B0's second round, so that the
+# router checks its wires against them by every rule. The routed nets are checked in windows
+# around them, and a marker's nets, with any wire over a cell at a marker, are routed again
+# (flow/eco_mend_fixed.tcl). Held as special nets (flow/eco_route_held.tcl), a clock buffer
+# moved under other nets' wires had no pin access that the mend could find (run 032), and held
+# by wire type the route stayed at 34 markers around the moved buffers (run 033), so a net with a
+# wire over a changed cell is routed again too (flow/eco_wires_over.tcl). Its swap step is the
+# first round's.
 ECO2_SETTINGS = LANNER_ECO_SPEF_SLOW=$(ECO2_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(ECO2_RESULTS)/6_0_routed.spef
 # The edit of a second round: the previous round's final database is copied in and flow/eco2.tcl,
 # or the script named, runs on it.
@@ -342,7 +349,7 @@ define eco2_edit_step
 	@set -e; \
 	stamp=$$( { cat $(1)/swap.stamp; \
 	            sha256sum $(or $(7),flow/eco2.tcl) flow/eco_upsize.tcl flow/eco_start.tcl flow/eco_constants.tcl \
-	            flow/eco_place.tcl flow/eco.mk flow/pre_global_route.tcl; \
+	            flow/eco_place.tcl flow/eco_wires_over.tcl flow/eco.mk flow/pre_global_route.tcl; \
 	            $(call spef_hash,$(1)/6_final.spef); echo "$(subst $(WORK)/,,$(4))"; } \
 	          | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(2)/edit.stamp 2>/dev/null)" = "$$stamp" ]; then \
@@ -360,11 +367,17 @@ endef
 eco2-edit: eco-swap
 	$(call eco2_edit_step,$(ECO_RESULTS),$(ECO2_RESULTS),$(ECO2_ORFS),$(ECO2_SETTINGS),eco2-edit,$(WORK)/logs/asap7/lanner_pifo/$(ECO2_VARIANT) $(WORK)/reports/asap7/lanner_pifo/$(ECO2_VARIANT))
 
-# ECO2_ROUTE=all routes every signal net again on the kept guides instead (run 023).
-ECO2_ROUTE ?= held
+# The held route of run 033 left the moved link_group[5] buffer's parent net inside an SRAM's
+# edge, among held wires at the SRAM's pins, and its mend did not converge (55 markers after 8
+# iterations). The second round therefore routes every signal net again on the kept guides
+# (ECO2_ROUTE=all), as the first round does; ECO2_ROUTE=held gives the held route and its mend.
+ECO2_ROUTE ?= all
 ECO_HELD_ROUTE = flow/eco_route_held.tcl flow/eco_route_finish.tcl
+ECO_FIXED_ROUTE = flow/eco_route_fixed.tcl flow/eco_route_finish.tcl
+ECO_MEND_SCRIPT_eco2 = flow/eco_mend_fixed.tcl
+ECO_MEND_ROUTE_eco2 = flow/eco_route_fixed.tcl
 eco2-route: eco2-edit
-	$(call eco_route_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,LANNER_ECO_REROUTE=all,$(if $(filter held,$(ECO2_ROUTE)),$(ECO_HELD_ROUTE)))
+	$(call eco_route_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2,LANNER_ECO_REROUTE=all,$(if $(filter held,$(ECO2_ROUTE)),$(ECO_FIXED_ROUTE)))
 
 eco2-mend: eco2-route
 	$(call eco_mend_step,$(ECO2_RESULTS),$(ECO2_ORFS),eco2)

@@ -83,12 +83,12 @@ b0-edit: $(if $(filter $(B0_PARASITICS)/%,$(B0_SPEF_SLOW)),b0-parasitics,$(if $(
 # B0 keeps the clock nets' wires and routes every data net again on the kept guides, as A0's
 # first ECO round did in run 021 (0 markers after 14 iterations). With B0_ROUTE=held it routes
 # only the nets that its edit changed, among held wires, as A0's second round does, and the
-# whole die is checked around them (eco/b0_route_check.tcl). On A0's final database that route
+# whole die is checked around them (flow/eco_route_tiles.tcl). On A0's final database that route
 # ended at 173 router markers and 1,339 in the check, most of them corner spacing against held
 # wires that the router does not see, and the mend of those nets diverged (run 026). Its swaps
 # aim at its own transition limit.
 B0_ROUTE ?= data
-ECO_ROUTE_CHECK_b0 = eco/b0_route_check.tcl
+ECO_ROUTE_CHECK_b0 = flow/eco_route_tiles.tcl
 b0-route: b0-edit
 	$(call eco_route_step,$(B0_1_RESULTS),$(B0_1_ORFS),b0,LANNER_ECO_REROUTE=data,$(if $(filter held,$(B0_ROUTE)),$(ECO_HELD_ROUTE)))
 

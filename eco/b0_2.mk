@@ -18,15 +18,15 @@ B0_2_SETTINGS = LANNER_SWAP_LIMIT=90 LANNER_ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) 
 b0-2-edit: b0-swap
 	$(call eco2_edit_step,$(B0_1_RESULTS),$(B0_RESULTS),$(B0_ORFS),$(B0_2_SETTINGS),b0-2-edit,$(B0_LOGS) $(B0_REPORTS),eco/b0_2.tcl)
 
-# The route holds every other wire by its wire type (eco/b0_2_route.tcl), so that the router
+# The route holds every other wire by its wire type (flow/eco_route_fixed.tcl), so that the router
 # checks its wires against them by every rule; flow/eco_route_held.tcl holds them as special nets,
 # against which the router checks only spacing (run 030).
-B0_2_ROUTE = eco/b0_2_route.tcl flow/eco_route_finish.tcl
+B0_2_ROUTE = flow/eco_route_fixed.tcl flow/eco_route_finish.tcl
 # The route and each pass of the mend are checked over the whole die in tiles
-# (eco/b0_route_check.tcl, 8 minutes in run 026): the window around each routed net
+# (flow/eco_route_tiles.tcl, 8 minutes in run 026): the window around each routed net
 # (flow/eco_route_check.tcl) took 13 s a net, 29 minutes for 133 of the route's 217 nets (run 031).
-ECO_ROUTE_CHECK_b0-2 = eco/b0_route_check.tcl
-ECO_MEND_CHECK_b0-2 = eco/b0_route_check.tcl
+ECO_ROUTE_CHECK_b0-2 = flow/eco_route_tiles.tcl
+ECO_MEND_CHECK_b0-2 = flow/eco_route_tiles.tcl
 b0-2-route: b0-2-edit
 	$(call eco_route_step,$(B0_RESULTS),$(B0_ORFS),b0-2,LANNER_ECO_REROUTE=all,$(B0_2_ROUTE))
 

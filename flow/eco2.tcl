@@ -109,4 +109,8 @@ report_worst_slack -min
 
 source $::env(LANNER_FLOW)/eco_place.tcl
 
+# A held wire over a changed cell can leave its pins without access (flow/eco_wires_over.tcl)
+source $::env(LANNER_FLOW)/eco_wires_over.tcl
+wires_over_changed $block $eco_cells
+
 orfs_write_db $::env(RESULTS_DIR)/6_0_edited.odb

@@ -1,10 +1,10 @@
-# Mend of B0's second-round route: every signal net in a marker loses its wire, and
-# eco/b0_2_route.tcl routes it again on its own guides with every other wire held
+# Mend of a second ECO round's route (A0's and B0's): every signal net in a marker loses its
+# wire, and flow/eco_route_fixed.tcl routes it again on its own guides with every other wire held
 #
 # flow/eco_mend.tcl routes again only the nets that the held route routed, in guides widened to
 # a box around each net, with keep-outs around the held shapes of the marker: the held route of
 # flow/eco_route_held.tcl kept no guide of a held net, and its router did not see every rule
-# against held wires. eco/b0_2_route.tcl keeps every net's guides and holds wires by their wire
+# against held wires. flow/eco_route_fixed.tcl keeps every net's guides and holds wires by their wire
 # type, so that the router checks every rule against them but cannot move them. A marker between
 # a routed net and a held wire that the routed net cannot avoid, such as a held wire over a
 # moved cell's pin, is then mended only if the held net is routed again too. So here both go, on
@@ -20,7 +20,7 @@ foreach name {7_eco_drc.rpt 7_eco_check.rpt} {
     set report $::env(REPORTS_DIR)/$name
     if {![file exists $report]} {
         if {$name eq "7_eco_drc.rpt"} {
-            error "b0: no marker report $report"
+            error "eco: no marker report $report"
         }
         continue
     }
@@ -35,7 +35,7 @@ foreach {-> sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
     foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
-            error "b0: net $name of a marker is not in the database"
+            error "eco: net $name of a marker is not in the database"
         }
         if {![$net isSpecial]} {
             dict set nets $name $net
@@ -43,10 +43,10 @@ foreach {-> sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
     }
 }
 if {$markers != [regexp -all {violation type:} $text]} {
-    error "b0: the marker reports were not read in full"
+    error "eco: the marker reports were not read in full"
 }
 if {$markers > 0 && [dict size $nets] == 0} {
-    error "b0: the markers name no signal net to route again"
+    error "eco: the markers name no signal net to route again"
 }
 
 # Wires over the cells at a marker
@@ -54,8 +54,6 @@ if {$markers > 0 && [dict size $nets] == 0} {
 # over that cell on M2 (run 031): the router reads a held net as fixed and does not report it
 # there. So every signal net with a wire on M1 to M3 over a cell that touches a marker is routed
 # again too, and the cells' pins are then reached among wires that the router sees.
-set tech [ord::get_db_tech]
-set pin_layers [lmap name {M1 M2 M3} {$tech findLayer $name}]
 set cells {}
 foreach {-> x0 y0 x1 y1} [regexp -all -inline \
         {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
@@ -66,61 +64,31 @@ foreach {-> x0 y0 x1 y1} [regexp -all -inline \
         if {[[$inst getMaster] getType] ne "CORE"} continue
         set bbox [$inst getBBox]
         if {[$bbox xMax] >= [$box xMin] && [$bbox xMin] <= [$box xMax]
-            && [$bbox yMax] >= [$box yMin] && [$bbox yMin] <= [$box yMax]} {
-            lappend cells [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax] [$inst getName]]
+            && [$bbox yMax] >= [$box yMin] && [$bbox yMin] <= [$box yMax]
+            && [lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
         }
     }
 }
+source $::env(LANNER_FLOW)/eco_wires_over.tcl
 set over 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} continue
-    set itr [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $itr begin [$net getWire]
-    set hit ""
-    while {$hit eq "" && [$itr getNextPath $path]} {
-        while {[$itr getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set layers [list [$via getBottomLayer] [$via getTopLayer]]
-            } else {
-                set layers [list [$shape getTechLayer]]
-            }
-            if {[llength [lmap layer $layers {expr {$layer in $pin_layers ? 1 : [continue]}}]] == 0} continue
-            foreach cell $cells {
-                lassign $cell cx0 cy0 cx1 cy1 name
-                if {[$shape xMax] > $cx0 && [$shape xMin] < $cx1 && [$shape yMax] > $cy0
-                    && [$shape yMin] < $cy1} {
-                    set hit $name
-                    break
-                }
-            }
-            if {$hit ne ""} break
-        }
-    }
-    if {$hit ne ""} {
-        dict set nets [$net getName] $net
-        incr over
-        puts "b0: [$net getName] has a wire over $hit"
-    }
+foreach {name cell} [wires_over_cells $block $cells $nets] {
+    dict set nets $name [$block findNet $name]
+    incr over
+    puts "eco: $name has a wire over $cell"
 }
-puts "b0: cells at the markers [llength $cells], nets with a wire over them [expr {$over}]"
+puts "eco: cells at the markers [llength $cells], nets with a wire over them [expr {$over}]"
 dict for {name net} $nets {
     if {[llength [$net getGuides]] == 0} {
-        error "b0: $name has no guide"
+        error "eco: $name has no guide"
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    puts "b0: $name loses its wire ([$net getSigType])"
+    puts "eco: $name loses its wire ([$net getSigType])"
 }
-puts "b0: markers $markers, signal nets in them routed again [dict size $nets]"
+puts "eco: markers $markers, signal nets in them routed again [dict size $nets]"
 
-# Fill goes, as after the edit step, and eco/b0_2_route.tcl places it again.
+# Fill goes, as after the edit step, and flow/eco_route_fixed.tcl places it again.
 remove_fillers
 orfs_write_db $::env(RESULTS_DIR)/6_0_mended.odb

@@ -1,4 +1,4 @@
-# Rule check of the whole die after B0's held route, and after its mend
+# Rule check of the whole die after a held route of B0, and after its mend
 #
 # The router does not report corner spacing against held wires (run 023), and B0's edit routes
 # thousands of nets among them, too many for flow/eco_route_check.tcl's window around each net.
@@ -23,7 +23,7 @@ foreach name [split [string trim [read $stream]] \n] {
 }
 close $stream
 if {[dict size $routed] == 0} {
-    error "b0: no routed net listed"
+    error "eco: no routed net listed"
 }
 
 set die [$block getDieArea]
@@ -53,7 +53,7 @@ for {set x [$die xMin]} {$x < [$die xMax]} {incr x $tile} {
         set markers [regexp -all -inline \
             {violation type: [^\n]+\n\s*srcs: [^\n]*\n\s*bbox = [^\n]+} $text]
         if {[llength $markers] != [[$block findMarkerCategory tile$tiles] getMarkerCount]} {
-            error "b0: $report was not read in full"
+            error "eco: $report was not read in full"
         }
         foreach marker $markers {
             regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $marker -> bx0 by0 bx1 by1
@@ -69,12 +69,12 @@ for {set x [$die xMin]} {$x < [$die xMax]} {incr x $tile} {
             if {!$named} continue
             incr found
             puts $output $marker
-            puts "b0: [join [split $marker \n] { }]"
+            puts "eco: [join [split $marker \n] { }]"
         }
     }
 }
 close $output
-puts "b0: tiles $tiles, markers on [dict size $routed] routed nets $found"
+puts "eco: tiles $tiles, markers on [dict size $routed] routed nets $found"
 if {$found > 0 && [info exists ::env(LANNER_CHECK_STRICT)] && $::env(LANNER_CHECK_STRICT)} {
-    error "b0: $found markers left on the routed nets"
+    error "eco: $found markers left on the routed nets"
 }

@@ -1,5 +1,5 @@
-# B0's second round: detailed routing of the changed nets, with every other wire held by its
-# wire type
+# Detailed routing of a second ECO round's changed nets (A0's and B0's), with every other wire
+# held by its wire type
 #
 # flow/eco_route_held.tcl holds each wired net as a special net. The router then checks a routed
 # wire against the held shapes only for spacing and shorts: in run 030 it ended with 2 markers,

@@ -104,11 +104,11 @@ the current sources.
   whose loads are over 85.5 ps on the first round's extracted wires takes the weakest stronger
   cell of its kind that brings them under (45 of 56), or a buffer at its place where it has none
   (10; one BUFx16f at 86.9 ps is left as it is). Only the 216 changed nets are routed. Every other
-  wire is held for the route as a copy of wire type FIXED (`eco/b0_2_route.tcl`), which the router
+  wire is held for the route as a copy of wire type FIXED (`flow/eco_route_fixed.tcl`), which the router
   checks by every rule but does not move; the special-net hold of A0's second round left 105
   markers that the router had not reported (run 030). The route ended with no router marker in 18
   iterations (35 minutes); the check over the whole die in tiles found one short at a new buffer's
-  pin, and one pass of the mend (`eco/b0_2_mend.tcl`, 5 nets routed again) cleared it. On the
+  pin, and one pass of the mend (`flow/eco_mend_fixed.tcl`, 5 nets routed again) cleared it. On the
   flow's extraction no pin is over 90 ps, setup is +6.39 ps and hold +2.02 ps.
 
 The whole sign-off run with B0's configuration on its final database (run 031, release run) gave:
@@ -200,8 +200,8 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `bash .ci/run` | the test command: sign-off of sources and bench, the four-state check, the flow through global placement, early sign-off on the placed database, the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | one stage and those before it; a stage is redone when the content of its inputs changes |
 | `make eco` | A0's timing ECO on the routed database in two rounds, ending in the flow variant `base_eco2`, which is A0's final database. The first round (`base_eco`): sign-off's extraction of the routed database (`make eco-parasitics`), the repair with its new guides (`make eco-edit`, kept in `6_0_edited.odb`), a detailed route of every signal net on the kept guides (`make eco-route`, kept in `6_1_route.odb`), and threshold-voltage swaps and stronger drivers in place (`make eco-swap`, `flow/eco_upsize.tcl`) |
-| `make eco2` | the second round, into `base_eco2`: the weakest stronger cell that brings the loads of pins still over the slew aim under it (`make eco2-edit`), a route of only the changed nets among held wires with a rule check around them (`make eco2-route`, `flow/eco_route_held.tcl`, `flow/eco_route_check.tcl`; `ECO2_ROUTE=all` routes every signal net instead), a mend of the nets in any marker left (`make eco2-mend`, `flow/eco_mend.tcl`; while markers stay on the mended nets it runs again on its own result, up to `ECO_MEND_PASSES`, 3), and the swaps |
-| `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database in two rounds, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead). The first round (`base_eco2_b0_1`): swaps at B0's limit, the repair on sign-off's extraction (`make b0-edit`), a route of every data net with the clock wires kept (`make b0-route`), and the swaps (`make b0-swap`). The second round (`base_eco2_b0`, B0's final database) is A0's second round at B0's limit, with a buffer for a driver that has no stronger cell (`make b0-2-edit`, `eco/b0_2.tcl`), and `make b0-2-route`, `make b0-2-mend`, with every other wire held by its wire type (`eco/b0_2_route.tcl`, `eco/b0_2_mend.tcl`) |
+| `make eco2` | the second round, into `base_eco2`: the weakest stronger cell that brings the loads of pins still over the slew aim under it, and a clock buffer whose flip-flops are over 57 ps at SS moved to their middle (`make eco2-edit`), a detailed route of every signal net again on the kept guides (`make eco2-route`, `flow/eco_route.tcl`; with `ECO2_ROUTE=held`, only the changed nets and those with a wire over a changed cell, with every other wire held by its wire type and a rule check around them, `flow/eco_route_fixed.tcl`, `flow/eco_route_check.tcl`), a mend of the nets in any marker left and of the wires over cells at a marker (`make eco2-mend`, `flow/eco_mend_fixed.tcl`; while markers stay on the mended nets it runs again on its own result, up to `ECO_MEND_PASSES`, 3), and the swaps |
+| `make b0`, `make b0-signoff` | the B0 revision as the same kind of ECO on A0's final database in two rounds, and its sign-off with the B0 configuration and own checks (`B0_FROM=base` starts from the routed flow instead). The first round (`base_eco2_b0_1`): swaps at B0's limit, the repair on sign-off's extraction (`make b0-edit`), a route of every data net with the clock wires kept (`make b0-route`), and the swaps (`make b0-swap`). The second round (`base_eco2_b0`, B0's final database) is A0's second round at B0's limit, with a buffer for a driver that has no stronger cell (`make b0-2-edit`, `eco/b0_2.tcl`), and `make b0-2-route`, `make b0-2-mend`, with every other wire held by its wire type (`flow/eco_route_fixed.tcl`, `flow/eco_mend_fixed.tcl`) |
 | `make views` | hand-off views of A0 and B0 into `build/views/` (see `doc/integration.rst`) |
 | `make signoff` | every stage from a clean checkout to GDS and both rounds of A0's timing ECO, then `signoff run` with `--record` and the project's own checks on A0, then B0's build, `signoff run` and own checks; each log goes to `build/release/`, and one line for each result ends the output |
 | `make check-scan`, `make check-xcheck`, `make check-layout`, `make check-floorplan-final` | one of the own checks, on A0's final database where it needs one |
