@@ -10,8 +10,8 @@ of hold uncertainty, 90 ps on data nets), and sign-off's equivalence check must 
 equal to A0's.
 
 A0 and B0 of release 1.0 gave ``SIGNOFF PASS`` in its release run (run 031). The sources have
-changed since (commit 8d9723d), and neither revision has been signed off on them. The last
-section lists what is open, with its figures.
+changed since (commit 8d9723d). A0 of the current sources gave ``SIGNOFF PASS`` (run 033); B0
+has not been built on it yet. The last section lists what is open, with its figures.
 
 Outline and pins
 ----------------
@@ -124,7 +124,7 @@ at every corner, with 10% of derate on each side, and it has no layout: the bloc
 the twelve SRAMs as empty cells of that name, and the chip takes their layout from the memory's
 own views. Everything that passes through an SRAM therefore rests on the typical view and is an
 estimate: the read address path from ``in_data``, the read data into the flow-state and overflow
-registers, hold at the SRAM inputs, the block's power (83.7 mW of the 101.35 mW in run 024 are the
+registers, hold at the SRAM inputs, the block's power (83.7 mW of the 101.73 mW in run 033 are the
 SRAMs'), and its IR drop. The Liberty views are written with the derates set aside, so their arcs
 through an SRAM carry its typical delays alone.
 
@@ -161,34 +161,33 @@ layout, so their port delays name the register at the clock's mean arrival as re
 Open items
 ----------
 
-The design is not signed off. Commit 8d9723d changed the RTL (per-flow order and finish tags),
-derated the SRAM's setup and hold checks and timed ``scan_en`` in shift mode. Run 032 took
-these sources through A0's flow and ECO, and sign-off of that database failed on one data slew
-and on the clock slew at 19 flip-flops. A0 has no final database for them yet. Every figure of a layout below is of release 1.0, whose
+The design is not signed off in full. Commit 8d9723d changed the RTL (per-flow order and finish
+tags), derated the SRAM's setup and hold checks and timed ``scan_en`` in shift mode. A0's final
+database of these sources gave ``SIGNOFF PASS`` (run 033), and its layout check fails on the
+clock aims below. B0 has not been built on it, so B0's figures below are release 1.0's, whose
 A0 and B0 gave ``SIGNOFF PASS`` in its release run (run 031), with the SRAM inputs checked
-against 50 ps of setup and hold instead of the derated 55 ps and no path from ``scan_en`` timed,
-and whose layout check failed on both on the clock aims below. The figures come from the run
-records, named in each row.
+against 50 ps of setup and hold instead of the derated 55 ps and no path from ``scan_en``
+timed. The figures come from the run records, named in each row.
 
 ==============================  =====================  ============================================  ======
 Item                            Requirement            Figure                                        Run
 ==============================  =====================  ============================================  ======
-clock insertion and skew at SS  300 ps and 30 ps       389.5 ps at most and 90.9 ps of skew on A0;   031
-                                (aims)                 391.1 ps and 90.4 ps on B0
+clock insertion and skew at SS  300 ps and 30 ps       392.3 ps at most and 94.7 ps of skew on A0    033
+                                (aims)                 (run 033); 391.1 ps and 90.4 ps on B0 of
+                                                       release 1.0 (run 031)
 size                            about 50,000 cells     67,074 cells in the synthesized netlist       032
 ==============================  =====================  ============================================  ======
 
-On B0's final database (run 031), setup (+6.39 ps at SS), hold (+2.02 ps with 10 ps of
+On B0's final database of release 1.0 (run 031), setup (+6.39 ps at SS), hold (+2.02 ps with 10 ps of
 uncertainty), the worst data transition (87.1 ps at SS against 90 ps), routing, DRC, LVS,
 equivalence with A0's netlist and the frozen ports, pins, outline and clock tree pass, and 240
 cells (0.299% of A0's) moved. ``make views-b0`` built B0's views from it (run 031).
 
-On A0's final database, setup (+8.4 ps at SS), hold (+4.7 ps at FF), the worst data transition
-(116.1 ps at SS), the clock's transition (55.1 ps at TT) and port skew (28.2 ps), static IR drop
-(2.68% on the worse rail), routing, DRC and LVS pass (run 024). ``make views-a0`` built A0's
-views again from the rebuilt database of run 027 (run 028 record). Run 029 rebuilt that database
-bit for bit from an empty folder, and its sign-off run gave ``SIGNOFF PASS`` again, as did
-release 1.0's release run (run 031).
+On A0's final database of the current sources, setup (+5.7 ps at SS), hold (+3.8 ps at FF),
+the worst data transition (116.6 ps at SS), the clock's transition (50.5 ps at TT) and port skew
+(27.7 ps), static IR drop (2.53% on the worse rail), routing, DRC and LVS pass, and ``scan_en``
+is timed in shift mode (setup +5.33 ns at SS) (run 033). ``make views-a0`` built A0's views
+from it (run 033).
 
-The power figures (101.35 mW for A0, run 024, and 101.45 mW for B0, run 031, at TT at the
-sustained workload) and every SRAM figure are estimates, for the reason given above.
+The power figures (101.73 mW for A0, run 033, and 101.45 mW for B0 of release 1.0, run 031, at
+TT at the sustained workload) and every SRAM figure are estimates, for the reason given above.

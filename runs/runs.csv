@@ -111,3 +111,9 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 110,032-order-fixes.rst,base_eco2,second ECO round (upsizing only),+6.98,0.00,+5.57,,0,,,0ccacac,"2 drivers over 114 ps: 1 BUFx3, 1 HB1xp67 with no stronger cell of its kind; held route and mend closed"
 111,032-order-fixes.rst,base_eco2,whole sign-off run,+6.976,,+5.571,,pass,10460,,b4be91b,"SIGNOFF FAIL: 26 passed; electrical (HB1xp67 load at 161.1 ps at SS) and clocks (19 clock pins over 60 ps at TT, worst 73.07 ps, one BUFx12 20 um from its flip-flops); 101.73 mW (estimate); 40,852 timed endpoints"
 112,032-order-fixes.rst,base_eco2,second ECO round again: moved clock buffers and the HB1xp67 as a BUFx2,+6.98,,+5.57,,19 (check),,,af6645d,"8 nets; held route 159 to 7 or 8 markers, not converging after 25 iterations; window check 19 markers on 3 nets; mend pass 1 stuck at 15 for 21 iterations, pass 2 stopped with DRT-0155 (guide on M8); no final database"
+113,033-a0-second-round.rst,base_eco2,"second ECO round: route with wires held by wire type (first try, stopped)",+6.98,,+5.57,,34 (router),,,7bd4371 working tree,"8 nets; markers 233, 65, 39, 34, 34 in five iterations; the moved clock buffers sit under held wires"
+114,033-a0-second-round.rst,base_eco2,"second ECO round: held route with the nets over changed cells, and its mend (stopped)",,,,,3 (router); 6 (check),,,6e5df23 working tree,"42 nets (34 over the 4 changed cells); 30 iterations, 1 h 19 min; parent net of the moved link_group[5] buffer inside an SRAM's east edge on M4; mend of 68 nets 1,182 to 55 markers in 7 iterations, stopped"
+115,033-a0-second-round.rst,base_eco2,second ECO round: route of every signal net and swaps,+5.71,0.00,+3.84,,0 (router),,,6e5df23,"80,566 nets; 33,452 to 0 markers in 13 iterations, 1 h 21 min, 30.4 GB at 12 threads; 585,249 um; swaps: 2 flavours, 1 INVx2"
+116,033-a0-second-round.rst,base_eco2,whole sign-off run,+5.706,,+3.838,,pass,10460.1,,6e5df23,"SIGNOFF PASS: 28 passed; worst data transition 116.6 ps at SS; clock pins at most 50.46 ps at TT; port skew 27.7 ps; IR 2.53%; 101.73 mW (estimate); 40,852 endpoints"
+117,033-a0-second-round.rst,base_eco2,own checks on the final database,,,,,,,,6e5df23,"scan and four-state pass; floorplan faults held within their rows (bands 51.1% against 44.2%, 355 cells); check-layout fails on the clock aims (392.3 ps, 94.7 ps)"
+118,033-a0-second-round.rst,views_a0,make views-a0,,,,,,,,6e5df23,"ten views; scan_en arcs to clk: setup 281.4/269.1 ps and hold 98.0/110.2 ps at SS, setup 159.2/166.8 ps and hold 59.4/61.0 ps at FF"

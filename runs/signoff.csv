@@ -7,18 +7,18 @@ lanner_pifo,bench_insert_rate_pct,100
 lanner_pifo,bench_single_flow_rate_pct,50
 lanner_pifo,bench_window_end_ns,4914
 lanner_pifo,bench_window_start_ns,1581
-lanner_pifo,cell_area_um2,10467.6
+lanner_pifo,cell_area_um2,10460.1
 lanner_pifo,core_area_um2,25716.8
 lanner_pifo,die_area_um2,27200.4
 lanner_pifo,excepted_endpoints,0
-lanner_pifo,exceptions,2
-lanner_pifo,hold_slack_ns,0.004684
+lanner_pifo,exceptions,1
+lanner_pifo,hold_slack_ns,0.003838
 lanner_pifo,period_ns,1.111
-lanner_pifo,power_mw,101.354
-lanner_pifo,setup_slack_ns,0.008394
-lanner_pifo,synth_cells,67425
-lanner_pifo,timed_endpoints,33174
-lanner_pifo,wire_length_um,585107
+lanner_pifo,power_mw,101.727
+lanner_pifo,setup_slack_ns,0.005706
+lanner_pifo,synth_cells,67062
+lanner_pifo,timed_endpoints,40852
+lanner_pifo,wire_length_um,585250
 lanner_pifo_b0,bench_array_depth,48
 lanner_pifo_b0,bench_cycles,4926
 lanner_pifo_b0,bench_dequeue_rate_pct,100

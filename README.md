@@ -7,9 +7,9 @@ entries backed by a 1,024-entry overflow calendar in SRAM. Each egress credit se
 smallest rank out on the 64-bit valid/ready output. Configuration reads and writes share the
 same ports. The block is one flat level in ASAP7 at 900 MHz with twelve 128x64 SRAMs.
 
-![Routed layout, run 024](doc/layout.png)
+![Routed layout, run 033](doc/layout.png)
 
-The picture is A0's final database, the second round of the timing ECO (run 024), drawn by
+The picture is A0's final database, the second round of the timing ECO (run 033), drawn by
 `flow/routed_picture.tcl` with the supply nets hidden. West, the four flow-state SRAMs with the
 ingress and rank unit; middle, the eight overflow SRAMs in two rows, each row in two facing
 pairs, with the overflow control in the strip between the rows; east, the sorted array with the
@@ -17,60 +17,55 @@ egress's output side along the east pins. The die is 228.96 x 118.80 um.
 
 ## Targets and results
 
-The design is not signed off. Commit 8d9723d mends three faults of per-flow order and finish
-tags in the RTL, derates the SRAM's setup and hold checks by 10% as the specification states, and
-times `scan_en` in shift mode. No layout of these sources is signed off yet. In run 032
-(`runs/032-order-fixes.rst`), A0's flow and both ECO rounds ran, and the whole sign-off run on
-that database gave `SIGNOFF FAIL`: 26 checks passed, slack included (setup +6.98 ps, hold +5.57
-ps), and electrical and clocks failed. One HB1xp67 left its load at 161 ps, and one clock buffer
-placed 20 um from its flip-flops left 19 clock pins over 60 ps at TT. The second round now changes
-both (commit af6645d), but its route among held wires did not converge, so `make eco` stops at
-`eco2-mend` and A0 has no final database for these sources. B0 has not been built on them. The table gives the
-results of release 1.0 (the sources of commit 6ca8aab), on which A0 gave `SIGNOFF PASS` (runs
-024, 027 and 029) and B0 too (run 031), while `flow/check_layout.tcl` failed on both on the two
-clock aims. Those sign-off runs checked each SRAM input against the library's 50 ps of setup and
-hold instead of the derated 55 ps, and timed no path from `scan_en`.
+A0 of the current sources is signed off; B0 is not built on them yet, and the current sources
+have no release. Commit 8d9723d mends three faults of per-flow order and finish tags in the RTL,
+derates the SRAM's setup and hold checks by 10% as the specification states, and times
+`scan_en` in shift mode. On A0's final database of these sources (run 033,
+`runs/033-a0-second-round.rst`, commit 6e5df23) the whole sign-off run in both modes
+(`signoff run signoff/lanner_pifo.toml -D layout=base_eco2 -j 10 --record`) gave `SIGNOFF PASS`,
+28 checks passed; the table gives its figures. The project's own layout check still fails on
+the two clock aims (insertion and skew), as in release 1.0, and `signoff/pending` lists them.
+Release 1.0 (the sources of commit 6ca8aab) gave `SIGNOFF PASS` for A0 and B0 in its release
+run (run 031), with each SRAM input checked against the library's 50 ps of setup and hold instead
+of the derated 55 ps and no path from `scan_en` timed.
 
-A0's final database is the routed flow with a timing ECO in two rounds (`make eco`, runs 022 to
-024). The first repairs on sign-off's extraction, routes every signal net again on the kept
+A0's final database is the routed flow with a timing ECO in two rounds (`make eco`, runs 032 and
+033). The first repairs on sign-off's extraction, routes every signal net again on the kept
 guides, and then swaps threshold-voltage flavours for slew and setup and gives drivers stronger
-cells in place where every wire can stay. The second gives each driver whose loads are still over
-the data transition aim the weakest stronger cell that brings them under, and routes only the
-changed nets among held wires, with a rule check in windows around them and a mend for any fault
-found. In release 1.0 the second round gave one driver a BUFx6f and routed its 11 nets, and the
-check found the two corner-spacing faults that the router misses against held wires. The whole
-`signoff run` in both modes on that database (`signoff run signoff/lanner_pifo.toml -j 14
---record`, run 024, commit 6252dac) gave 28 checks passed, with setup +8.4 ps, hold +4.7 ps and
-the worst data transition at 116.1 ps. The items that stayed open are aims of the plan that the
-project's own checks measure (clock insertion and skew, the planned size, the starting
-utilization and the floorplan bands), and `signoff/pending` lists them. A0's part of `make
-signoff` from an empty build folder (run 029, commit 60c6268, on a replaced machine) rebuilt the
-same final database bit for bit, with the same figures and own-check results.
+cells in place where every wire can stay (run 032: 775 cells added, 294 resized, 98 moved;
+setup +6.98 ps, hold +5.57 ps). The second gives each driver whose loads are still over the data
+transition aim the weakest stronger cell that brings them under, and moves a clock buffer whose
+flip-flops' clock pins are over 57 ps at SS to their middle: in run 033 a BUFx2 for an HB1xp67
+that the repair had used for slew, a BUFx3, and two clock-tree buffers moved 54 um and 20 um.
+It then routes every signal net again on the kept guides (no marker after 13 iterations, 1 h 21
+min at 12 threads). Routes of only the changed nets among held wires, held as special nets (run
+032) or by their wire type (run 033), did not converge around the moved clock buffers;
+`ECO2_ROUTE=held` still gives the second of them.
 
 | target | specification | result | from |
 |---|---|---|---|
-| insert rate, sustained, overflow in use | 100% | 100% | run 024 whole sign-off run (bench) |
-| dequeue rate, sustained, overflow in use | 100% | 100% | run 024 whole sign-off run (bench) |
-| single-flow rate | at least 50% | 50% | run 024 whole sign-off run (bench) |
-| eligible latency, idle | at most 7 cycles | 7 | run 024 whole sign-off run (bench) |
+| insert rate, sustained, overflow in use | 100% | 100% | run 033 whole sign-off run (bench) |
+| dequeue rate, sustained, overflow in use | 100% | 100% | run 033 whole sign-off run (bench) |
+| single-flow rate | at least 50% | 50% | run 033 whole sign-off run (bench) |
+| eligible latency, idle | at most 7 cycles | 7 | run 033 whole sign-off run (bench) |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 for the current sources; the three survivors (5, 10 and 14) reach no port (run 025) | `signoff --only design,bench,mutants,coverage`, commit f2655cf |
 | coverage, lines and branches | 90% | 99.8% and 99.8% for the current sources | `signoff --only design,bench,mutants,coverage`, commit f2655cf |
-| size | about 50,000 cells planned | 67,425 cells at synthesis (the specification's Size section gives them by unit); 67,074 for the current sources | run 024 whole sign-off run (size); run 032 synthesis at 0ccacac |
-| die outline | at most 27,201 um2 | 27,200 um2 (228.96 x 118.80 um, frozen) | run 024 whole sign-off run (goals) |
-| starting utilization | 48% | 47.1% at the freeze; 45.3% for release 1.0, 45.2% for the current sources (open) | floorplan check at the freeze; runs 016 and 032 floorplan check |
-| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +8.4 ps | run 024 whole sign-off run |
-| hold at SS and FF, 5 ps uncertainty | 0 at sign-off | +4.7 ps (FF) | run 024 whole sign-off run |
-| data transition | 120 ps | 116.1 ps at SS, none over at any corner | run 024 whole sign-off run |
-| clock transition, port skew | sign-off's bars | 55.1 ps at TT (at most 60), port skew 28.2 ps at SS | run 024 whole sign-off run |
-| clock insertion and skew at SS | 300 ps and 30 ps (aims) | 389.5 ps at most (332.8 ps mean) and 90.9 ps of skew (open) | run 024, `flow/check_layout.tcl` on the final database |
-| SLVT share of cells | at most 28% | 23.5% | run 024, `flow/check_layout.tcl` |
-| hold buffers | under 8% of cell area | 2.84% (4,080 buffers) | run 024, `flow/check_layout.tcl` |
-| scan chains | 8, balanced | 8 of 952 or 953 flops; the shift simulation passes through all of them | `make check-scan` on run 024's final database |
-| four-state check | no unknown control output after reset | passes | `make check-xcheck`, run 024 |
-| static IR drop | at most 3% per rail, SRAMs at 2 mW | 2.68% on the worse rail, an estimate | run 024 whole sign-off run |
-| detailed routing | no marker | none: the first round's route of every signal net ended at none after 17 iterations (2 h 10 min at 12 threads), the second round's held route and its mend left none in the rule check around their nets, and sign-off's own check found none | routes: runs 022 and 024; check: run 024 whole sign-off run |
-| DRC and LVS | no class of error beyond a stock block's | both pass (DRC on 56 of 276 windows; LVS by tracing the GDS's metal to the cells' pins) | run 024 whole sign-off run |
-| power at the workload | reported | 101.35 mW at TT, 83.7 mW of it in the SRAMs (an estimate) | run 024 whole sign-off run |
+| size | about 50,000 cells planned | 67,074 cells at synthesis with the SRAMs (the specification's Size section gives them by unit; sign-off's size check counts 67,062) | run 032 synthesis at 0ccacac; run 033 whole sign-off run (size) |
+| die outline | at most 27,201 um2 | 27,200 um2 (228.96 x 118.80 um, frozen) | run 033 whole sign-off run (goals) |
+| starting utilization | 48% | 47.1% at the freeze; 45.2% for the current sources (open) | floorplan check at the freeze; run 032 floorplan check |
+| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +5.7 ps | run 033 whole sign-off run |
+| hold at SS and FF, 5 ps uncertainty | 0 at sign-off | +3.8 ps (FF) | run 033 whole sign-off run |
+| data transition | 120 ps | 116.6 ps at SS, none over at any corner | run 033 whole sign-off run |
+| clock transition, port skew | sign-off's bars | 50.5 ps at TT (at most 60), port skew 27.7 ps at SS | run 033 whole sign-off run |
+| clock insertion and skew at SS | 300 ps and 30 ps (aims) | 392.3 ps at most (338.9 ps mean) and 94.7 ps of skew (open) | run 033, `flow/check_layout.tcl` on the final database |
+| SLVT share of cells | at most 28% | 23.8% | run 033, `flow/check_layout.tcl` |
+| hold buffers | under 8% of cell area | 3.11% (4,458 buffers) | run 033, `flow/check_layout.tcl` |
+| scan chains | 8, balanced | 8 of 952 or 953 flops; the shift simulation passes through all of them | `make check-scan` on run 033's final database |
+| four-state check | no unknown control output after reset | passes | `make check-xcheck`, run 033 |
+| static IR drop | at most 3% per rail, SRAMs at 2 mW | 2.53% on the worse rail, an estimate | run 033 whole sign-off run |
+| detailed routing | no marker | none: both rounds' routes of every signal net ended at none (13 iterations each), and sign-off's own check found none | routes: runs 032 and 033; check: run 033 whole sign-off run |
+| DRC and LVS | no class of error beyond a stock block's | both pass (DRC on 56 of 276 windows; LVS by tracing the GDS's metal to the cells' pins) | run 033 whole sign-off run |
+| power at the workload | reported | 101.73 mW at TT, 83.7 mW of it in the SRAMs (an estimate) | run 033 whole sign-off run |
 
 Figures that rest on the SRAM's typical-only Liberty (power, IR drop and every path through an
 SRAM) are estimates. The open items are listed in `signoff/pending` and in runs/. The floorplan
@@ -81,7 +76,7 @@ The own checks that `make signoff` runs beside the sign-off command are the scan
 simulation through every chain (`tests/scan`), the four-state simulation in Icarus
 (`tests/xcheck`), `flow/check_layout.tcl` (utilization, SLVT share, hold-buffer share, clock
 insertion and skew) and the floorplan check on the final database (`flow/check_floorplan.tcl`:
-outline, bands, keep-outs, pin sides, chains, routing layers). On run 024's final database the
+outline, bands, keep-outs, pin sides, chains, routing layers). On run 033's final database the
 scan and four-state checks pass, the floorplan check reports only items listed in
 `signoff/pending` (the bands and the starting utilization), and `flow/check_layout.tcl` fails
 on its two clock aims (insertion and skew), which `signoff/pending` lists. The design is one flat
@@ -90,8 +85,10 @@ level, so there is no flat timing across a hierarchy to check.
 B0, the revision for the updated aging guidance (10 ps of hold uncertainty, 90 ps of data
 transition), is a script on A0's routed database in two rounds (`make b0`, configuration
 `signoff/lanner_pifo_b0.toml`). In release 1.0, B0 gave `SIGNOFF PASS` with B0's configuration
-on its final database, in the release run of run 031. B0 has not yet been built on A0's layout of
-the current sources.
+on its final database, in the release run of run 031. B0 has not yet been built on A0's final
+database of the current sources (run 033); the figures below are release 1.0's. Its second
+round now also routes again each net with a wire over a cell that it changed
+(`flow/eco_wires_over.tcl`), which run 031 left to the mend.
 
 - **First round** (`base_eco2_b0_1`, runs 028 and 030): A0's swap step at B0's limit, which
   changes no wire, then a repair of hold and slew on sign-off's extraction with a 5 ps margin
@@ -115,9 +112,9 @@ The whole sign-off run with B0's configuration on its final database (run 031, r
 
 | target | B0 specification | before the script | result | from |
 |---|---|---|---|---|
-| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +8.39 ps | +6.39 ps | run 031 release run |
+| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +5.7 ps | run 033 whole sign-off run |
 | hold at SS and FF, 10 ps uncertainty | 0 at sign-off | -0.32 ps | +2.02 ps | run 031 release run |
-| data transition | 90 ps | 12,610 pins between 90 and 120 ps (run 018, run 016's database) | no pin over; worst 87.1 ps at SS (u_overflow/_38858_/B3) | run 031 release run |
+| data transition | 120 ps | 116.6 ps at SS, none over at any corner | run 033 whole sign-off run |
 | moved cells | at most 2% of A0's placed cells | | 240, 0.299% | run 031 release run (frozen, goals) |
 | equivalence with A0, frozen ports, pins, outline and clock tree | required | | pass | run 031 release run |
 | routing, DRC, LVS | as A0 | | pass | run 031 release run |
@@ -134,7 +131,8 @@ describes the block for chip integration and the views that `make views` builds.
 
 ## Release
 
-The current sources (since commit 8d9723d) have no release yet. **Release 1.0** is the release
+The current sources (since commit 8d9723d) have no release yet: A0 is signed off on them (run
+033), B0 is not built on them, and `make signoff` has not run on them. **Release 1.0** is the release
 run of run 031: `make signoff NUM_CORES=12` from a clean clone of
 commit 5a4413b beside the project's folder, so that `lock` applies, with the build folder of run
 030, where every stage up to B0's final database was kept. Both revisions give SIGNOFF PASS in the
@@ -164,7 +162,8 @@ failed any more (SIGNOFF FAIL, 28 passed); commit 5a4413b takes the row out.
 29 passed and failed only on the record check ("no row for lanner_pifo_b0"); with them committed
 (commit 1baa8ed) it gave `SIGNOFF PASS` (30 passed). These two runs are not part of `make signoff`.
 
-A rebuild from an empty folder takes about 4 h for A0 (run 029). B0's first round then takes
+A rebuild from an empty folder takes about 4 h for A0 (run 029; the current sources' second
+ECO round routes every signal net, about 1 h 30 min more, run 033). B0's first round then takes
 about 1 h 45 min (runs 028 and 030), and its second round about 2 h at 12 threads (run 031:
 edit 28 minutes, route 38, tile check 12, one mend pass 39, swaps and final 7). The release run
 itself, with every stage kept, took 28 minutes (run 031). The release run therefore reuses the
