@@ -48,7 +48,7 @@
       "+test=egress",
       "+test=reset",
       "+test=order_below_base,pause_hold,spill_hold,last_bucket,floor_step_back",
-      "+test=vtime_lead,strict_priority,priority_low_list,beyond_reach,low_list_step",
+      "+test=vtime_lead,strict_priority,priority_low_list,beyond_reach,low_list_step,step_back_last",
       "+test=reset_idle,vtime_class,priority_order,step_back,scrub_held,deadline_lead"
     ]
   },

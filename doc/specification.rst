@@ -313,7 +313,10 @@ A spill falls below ``base`` when it was refilled before the pointer
 moved on, and a descriptor once the low list holds a lower rank, which
 takes the threshold below ``base``. When the top buckets are free and
 the low list is empty, the pointer and ``base`` step back so that the
-entry lies in the new current bucket. The low list counts as empty
+entry lies in the new current bucket and every other entry keeps its
+bucket. The last bucket then starts 15 buckets above the new ``base``,
+and a later move into it re-anchors ``base`` at or above that edge and
+within one bucket of the bucket's lowest entry. The low list counts as empty
 here while its last entry is still on its way to the refill buffer, so
 a step back can take ``base`` below that entry. The step back then also
 lowers the low list's recorded minimum to the new ``base``, which keeps

@@ -2627,6 +2627,53 @@ def case_low_list_step(program):
     p.write(BUCKET_SHIFT, SHIFT_RESET)
     p.end()
 
+# A step back of 15 buckets followed by a move into the last bucket. With one-unit buckets, flow 1
+# (0x3fff) fills the array and overflow's current bucket, and flow 5 (0x100) spills flow 1's
+# entries to that bucket's front and puts one entry in the low list. The credit that starts that
+# entry toward the refill lets flow 3 (0x3ff0) reach overflow 15 below base, so the calendar steps
+# back and flow 1's bucket becomes the last one. When flow 3's bucket is empty, the pointer moves
+# into flow 1's bucket, and base must come back to 0x3fff. A flow-5 descriptor then spills flow
+# 1's youngest array entry, which must go to the front of that bucket, ahead of the flow's later
+# descriptors. The cycles count from the first one with rst_n high, and the credit and flow 3's
+# descriptor are swept from three cycles apart in one order to three in the other.
+def case_step_back_last(program):
+    p = program
+    for offset in range(-3, 4):
+        p.reset(4)
+        p.label("offset%+d" % offset)
+        p.credit(MODE_LOW)
+        p.out_ready(MODE_HIGH)
+        p.idle(130)
+        p.set_flow(1, KIND_PRIORITY, 0, 0x3FFF)
+        p.set_flow(3, KIND_PRIORITY, 0, 0x3FF0)
+        p.set_flow(5, KIND_PRIORITY, 0, 0x100)
+        p.write(BUCKET_SHIFT, 0)
+        p.idle(10)
+        for index in range(68):
+            p.descriptor(1)
+        p.idle(30)
+        for index in range(49):
+            p.descriptor(5)
+        if offset < 0:
+            p.idle(40 + offset)
+            p.pulse(-offset, 1)
+            p.descriptor(3)
+            p.idle(40)
+        else:
+            p.idle(40)
+            p.pulse(0, 1)
+            p.idle(offset)
+            p.descriptor(3)
+            p.idle(40 - offset)
+        p.pulse(0, 56)
+        p.idle(108)
+        p.descriptor(5)
+        p.idle(30)
+        p.credit(MODE_DEMAND)
+        p.quiet()
+    p.write(BUCKET_SHIFT, SHIFT_RESET)
+    p.end()
+
 CASES = [
     ("workload", case_workload, "sustained rates, overflow in use, every arrival bound for overflow (R3)"),
     ("single_flow", case_single_flow, "one flow offered every cycle, two flow-state banks in turn"),
@@ -2653,6 +2700,7 @@ CASES = [
     ("deadline_lead", case_deadline_lead, "a deadline tag held at 2^27 ahead of its base, ranks that never fall back"),
     ("floor_step_back", case_floor_step_back, "a step back below the low list's entry on its way to the refill buffer"),
     ("low_list_step", case_low_list_step, "a spill below base with the low list empty steps the calendar back"),
+    ("step_back_last", case_step_back_last, "a move into the last bucket after a step back of 15 buckets re-anchors base at its edge"),
 ]
 
 VARIANTS = [

@@ -354,6 +354,13 @@ module pifo_overflow (
     wire        spill_back = spill_below & (~desc_below | spill_below_desc);
     wire [31:0] back_rank = spill_back ? spill_rank : desc_rank;
     wire [31:0] back_base = back_rank & shift_mask;
+    // Lower edge of the last bucket after a step back, 15 buckets above the new base in its class.
+    // Each entry's edge is added up beside the list choice, which then only selects one.
+    wire [29:0] last_span = {26'd0, 4'd15} << shift_q;
+    wire [29:0] spill_back_edge = (spill_rank[29:0] & shift_mask[29:0]) + last_span;
+    wire [29:0] desc_back_edge = (desc_rank[29:0] & shift_mask[29:0]) + last_span;
+    wire [31:0] back_edge = spill_back ? {spill_rank[31:30], spill_back_edge} :
+                                         {desc_rank[31:30], desc_back_edge};
     wire [7:0]  back_gap = spill_back ? spill_gap : desc_gap;
     wire [7:0]  back_distance = 8'd0 - back_gap;
     wire [3:0]  back_steps = back_distance[3:0];
@@ -541,11 +548,12 @@ module pifo_overflow (
             low_valid_q <= low_valid_next;
             low_min_q <= low_min_next;
             floor_q <= floor_next;
-            // After a step back the new last bucket holds only entries within its own range
+            // After a step back the new last bucket holds only entries within its own range, which
+            // starts at its lower edge
             if (move_back) begin
                 last_min_valid_q <= occupied_turned[4'd15 - back_steps];
-                last_min_q <= back_base;
-                last_edge <= back_base;
+                last_min_q <= back_edge;
+                last_edge <= back_edge;
             end else if (move || anchor_empty) begin
                 last_min_valid_q <= 1'b0;
             end else begin

@@ -2208,7 +2208,7 @@ module lanner_pifo_tb;
     // overflow (R2, R5, R6), wrap (R7), egress (R11), reset (R12), and the review cases
     // order_below_base, pause_hold, vtime_lead, strict_priority, reset_idle, vtime_class,
     // spill_hold, step_back, last_bucket, beyond_reach, floor_step_back, low_list_step,
-    // scrub_held (the scrub's reads while a word is held) and deadline_lead
+    // step_back_last, scrub_held (the scrub's reads while a word is held) and deadline_lead
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

@@ -358,6 +358,130 @@ module pifo_overflow_tb;
         end
     end
 
+    // Ranks in each overflow list (16 is the low list) and on their way to the array, in the order
+    // the design keeps them: a write joins the front or back of its list, a read takes the front,
+    // and the refill buffer gives them up in read order. Each list is a ring of 1,024 places, as
+    // many as the banks hold. We use rings rather than an array of queues because Verilator 5.046
+    // drops pushes and pops on an element of an unpacked array of queues.
+    bit [31:0] list_ranks [17][1024];
+    int        list_front [17];
+    int        list_size [17];
+    bit [31:0] pipe_ranks [$];
+    bit [4:0]  pipe_lists [$];
+    bit [31:0] read_rank;
+    bit        read_pending;
+    int        last_moves = 0;
+
+    // After a move into the last bucket, base must lie at or below every rank that bucket holds,
+    // and at its lower edge, less than one bucket below its lowest rank. The second half is left
+    // out for a bucket that took entries beyond the calendar's reach, since those lie above its
+    // range and spills past it go to its front.
+    task automatic check_last_move();
+        bit [4:0]  target;
+        bit [31:0] base;
+        bit [31:0] lowest;
+        bit [29:0] distance;
+        bit        found;
+        target = {1'b0, u_overflow.moved_current};
+        base = u_overflow.base_next;
+        lowest = 32'd0;
+        found = 1'b0;
+        for (int i = 0; i < list_size[target]; i++) begin
+            bit [31:0] rank;
+            rank = list_ranks[target][(list_front[target] + i) % 1024];
+            if (!found || less(rank, lowest)) lowest = rank;
+            found = 1'b1;
+        end
+        for (int i = 0; i < 3; i++) begin
+            if (u_overflow.queue_valid_q[i] && (u_overflow.queue_list_q[i] == target) &&
+                (!found || less(u_overflow.queue_entry_q[i][63:32], lowest))) begin
+                lowest = u_overflow.queue_entry_q[i][63:32];
+                found = 1'b1;
+            end
+        end
+        foreach (pipe_ranks[i]) begin
+            if ((pipe_lists[i] == target) && (!found || less(pipe_ranks[i], lowest))) begin
+                lowest = pipe_ranks[i];
+                found = 1'b1;
+            end
+        end
+        last_moves = last_moves + 1;
+        distance = lowest[29:0] - base[29:0];
+
+        if (!found) begin
+            fail($sformatf("move into last bucket %0d, which holds nothing", target));
+        end else if (less(lowest, base)) begin
+            fail($sformatf("move into last bucket %0d: base %0h above its rank %0h", target, base[29:0], lowest[29:0]));
+        end else if (!u_overflow.wide_q[target[3:0]] &&
+                     ((lowest[31:30] != base[31:30]) || ((distance >> u_overflow.shift_q) != 30'd0))) begin
+            fail($sformatf("move into last bucket %0d: base %0h is %0d buckets below its lowest rank %0h",
+                           target, base[29:0], distance >> u_overflow.shift_q, lowest[29:0]));
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (rst) begin
+            for (int l = 0; l < 17; l++) begin
+                list_front[l] = 0;
+                list_size[l] = 0;
+            end
+            pipe_ranks.delete();
+            pipe_lists.delete();
+            read_pending = 1'b0;
+        end else begin
+            if (u_overflow.move_to_last) begin
+                check_last_move();
+            end
+
+            // Sizes against the design
+            for (int l = 0; l < 17; l++) begin
+                if (list_size[l] != int'(u_overflow.count_q[l])) begin
+                    fail($sformatf("list model: list %0d holds %0d, design %0d", l, list_size[l], u_overflow.count_q[l]));
+                end
+            end
+
+            // Read, read data, write, take
+            if (read_pending && (refill_entry[63:32] != read_rank)) begin
+                fail($sformatf("list model: refill of rank %0h, expected %0h", refill_entry[63:32], read_rank));
+            end
+            read_pending = 1'b0;
+            if (u_overflow.read_go) begin
+                int l;
+                l = int'(u_overflow.read_bucket);
+                if (list_size[l] == 0) begin
+                    fail($sformatf("list model: read from empty list %0d", l));
+                end else begin
+                    read_rank = list_ranks[l][list_front[l]];
+                    list_front[l] = (list_front[l] + 1) % 1024;
+                    list_size[l] = list_size[l] - 1;
+                    read_pending = 1'b1;
+                    pipe_ranks.push_back(read_rank);
+                    pipe_lists.push_back(5'(l));
+                end
+            end
+            if (u_overflow.write_go) begin
+                int l;
+                l = int'(u_overflow.write_bucket);
+                if (u_overflow.write_front) begin
+                    list_front[l] = (list_front[l] + 1023) % 1024;
+                    list_ranks[l][list_front[l]] = u_overflow.queue_entry_q[0][63:32];
+                end else begin
+                    list_ranks[l][(list_front[l] + list_size[l]) % 1024] = u_overflow.queue_entry_q[0][63:32];
+                end
+                list_size[l] = list_size[l] + 1;
+            end
+            if (refill_take) begin
+                if ((pipe_ranks.size() == 0) || (pipe_ranks[0] != u_insert.buffer_first[63:32])) begin
+                    fail("list model: refill taken out of read order");
+                end
+                if (pipe_ranks.size() != 0) begin
+                    void'(pipe_ranks.pop_front());
+                    void'(pipe_lists.pop_front());
+                end
+            end
+        end
+    end
+
     // Coverage of the calendar's special cases over the whole run
     int seen_move = 0;
     int seen_move_back = 0;
@@ -811,8 +935,78 @@ module pifo_overflow_tb;
             drain(2000);
         end
 
-        $display("coverage: moves %0d, steps back %0d, low list %0d, passed %0d, anchors into last %0d, capped spills %0d, held reads %0d, shared read+write %0d, front chunks %0d",
-                 seen_move, seen_move_back, seen_low, seen_passed, seen_anchor_last, seen_capped, seen_blocked, seen_shared, seen_new_front);
+        // Step back by k buckets, then a pointer move into the new last bucket. The array is full
+        // of rank 0x100, base sits at flow 1's rank (0x3fff) and the refill buffer holds flow 1's
+        // three descriptors. Flow 2 waits 15 - k buckets above base, in the bucket that the step
+        // back makes the last one (flow 1's own when k is 15). One more rank 0x100 spills to the
+        // low list, and a dequeue starts it towards the refill. A descriptor k buckets below base
+        // then finds the low list empty and the top k buckets free, and the calendar steps back.
+        // Once that descriptor has left, the pointer moves into flow 2's bucket, and base must
+        // come to that bucket's lower edge. Otherwise flow 2's later spills map 15 buckets away
+        // from the rest of the flow.
+        for (int run = 0; run < 2; run++) begin
+            int steps;
+            int width;
+            int backs_before;
+            int anchors_before;
+            int waited;
+            bit [29:0] edge_rank;
+            steps = (run == 0) ? 15 : 5;
+            start($sformatf("step back by %0d buckets, then a move into the last bucket", steps), (run == 0) ? 5'd0 : 5'd2);
+            mixed_classes = 1'b0;
+            width = 1 << bucket_shift;
+            edge_rank = 30'h3fff & ~30'(width - 1);
+            offer_enable = 1'b1;
+            for (int i = 0; i < DEPTH; i++) begin
+                offer(10 + i, 32'h100);
+            end
+            wait_offered(500);
+            for (int i = 0; i < 3; i++) begin
+                offer(1, 32'h3fff);
+            end
+            for (int i = 0; i < 12; i++) begin
+                offer(2, 32'(edge_rank + 30'((15 - steps) * width)));
+            end
+            wait_offered(200);
+            offer(10 + DEPTH, 32'h100);
+            wait_offered(100);
+            if ((u_overflow.base_q[29:0] != edge_rank) || (u_insert.buffer_count_q != 2'd3) || !u_overflow.low_valid_q) begin
+                fail($sformatf("set-up: base %0h refill buffer %0d low list %0d", u_overflow.base_q[29:0], u_insert.buffer_count_q, u_overflow.low_valid_q));
+            end
+
+            // Low list on its way, then the descriptor below base
+            deq_enable = 1'b1;
+            @(negedge clk);
+            deq_enable = 1'b0;
+            wait_cycles(4);
+            backs_before = seen_move_back;
+            offer(3, 32'(edge_rank - 30'(steps * width)));
+            wait_offered(100);
+            if ((seen_move_back == backs_before) || (u_overflow.base_q[29:0] != edge_rank - 30'(steps * width))) begin
+                fail($sformatf("no step back by %0d buckets: base %0h", steps, u_overflow.base_q[29:0]));
+            end
+
+            // Move into the last bucket, then spills of flow 2
+            anchors_before = seen_anchor_last;
+            deq_enable = 1'b1;
+            waited = 0;
+            while ((seen_anchor_last == anchors_before) && (waited < 100)) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            deq_enable = 1'b0;
+            if (seen_anchor_last == anchors_before) begin
+                fail("no move into the last bucket after the step back");
+            end
+            wait_cycles(20);
+            offer(11 + DEPTH, 32'h100);
+            offer(12 + DEPTH, 32'h100);
+            wait_offered(100);
+            drain(2000);
+        end
+
+        $display("coverage: moves %0d, steps back %0d, low list %0d, passed %0d, anchors into last %0d, moves into last %0d, capped spills %0d, held reads %0d, shared read+write %0d, front chunks %0d",
+                 seen_move, seen_move_back, seen_low, seen_passed, seen_anchor_last, last_moves, seen_capped, seen_blocked, seen_shared, seen_new_front);
         $display("rank operands: finish later %0d, base later %0d, equal %0d", split_count[0], split_count[1], split_count[2]);
         for (int shape = 0; shape < 3; shape++) begin
             if (split_count[shape] == 0) begin

@@ -17,14 +17,17 @@ egress's output side along the east pins. The die is 228.96 x 118.80 um.
 
 ## Targets and results
 
-A0 of the current sources is signed off; B0 is not built on them yet, and the current sources
-have no release. Commit 8d9723d mends three faults of per-flow order and finish tags in the RTL,
-derates the SRAM's setup and hold checks by 10% as the specification states, and times
-`scan_en` in shift mode. On A0's final database of these sources (run 033,
+The design is not signed off. Commit 8d9723d mends three faults of per-flow order and finish
+tags in the RTL, derates the SRAM's setup and hold checks by 10% as the specification states, and
+times `scan_en` in shift mode. On A0's final database of those sources (run 033,
 `runs/033-a0-second-round.rst`, commit 6e5df23) the whole sign-off run in both modes
 (`signoff run signoff/lanner_pifo.toml -D layout=base_eco2 -j 10 --record`) gave `SIGNOFF PASS`,
-28 checks passed; the table gives its figures. The project's own layout check still fails on
+28 checks passed, and the table gives its figures. The project's own layout check fails there on
 the two clock aims (insertion and skew), as in release 1.0, and `signoff/pending` lists them.
+The current sources differ from those of run 033 in the overflow calendar's step back (the
+lower edge of the last bucket), and neither A0 nor B0 of them has been laid out. `make signoff`
+has not run on them.
+
 Release 1.0 (the sources of commit 6ca8aab) gave `SIGNOFF PASS` for A0 and B0 in its release
 run (run 031), with each SRAM input checked against the library's 50 ps of setup and hold instead
 of the derated 55 ps and no path from `scan_en` timed.
@@ -85,8 +88,8 @@ level, so there is no flat timing across a hierarchy to check.
 B0, the revision for the updated aging guidance (10 ps of hold uncertainty, 90 ps of data
 transition), is a script on A0's routed database in two rounds (`make b0`, configuration
 `signoff/lanner_pifo_b0.toml`). In release 1.0, B0 gave `SIGNOFF PASS` with B0's configuration
-on its final database, in the release run of run 031. B0 has not yet been built on A0's final
-database of the current sources (run 033); the figures below are release 1.0's. Its second
+on its final database, in the release run of run 031. B0 has not been built on the current
+sources, and the figures below are release 1.0's. Its second
 round now also routes again each net with a wire over a cell that it changed
 (`flow/eco_wires_over.tcl`), which run 031 left to the mend.
 
@@ -112,9 +115,9 @@ The whole sign-off run with B0's configuration on its final database (run 031, r
 
 | target | B0 specification | before the script | result | from |
 |---|---|---|---|---|
-| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +5.7 ps | run 033 whole sign-off run |
+| setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +8.39 ps | +6.39 ps | run 031 release run |
 | hold at SS and FF, 10 ps uncertainty | 0 at sign-off | -0.32 ps | +2.02 ps | run 031 release run |
-| data transition | 120 ps | 116.6 ps at SS, none over at any corner | run 033 whole sign-off run |
+| data transition | 90 ps | 12,610 pins between 90 and 120 ps (run 018, run 016's database) | no pin over; worst 87.1 ps at SS (u_overflow/_38858_/B3) | run 031 release run |
 | moved cells | at most 2% of A0's placed cells | | 240, 0.299% | run 031 release run (frozen, goals) |
 | equivalence with A0, frozen ports, pins, outline and clock tree | required | | pass | run 031 release run |
 | routing, DRC, LVS | as A0 | | pass | run 031 release run |
@@ -131,8 +134,7 @@ describes the block for chip integration and the views that `make views` builds.
 
 ## Release
 
-The current sources (since commit 8d9723d) have no release yet: A0 is signed off on them (run
-033), B0 is not built on them, and `make signoff` has not run on them. **Release 1.0** is the release
+The current sources have no release. **Release 1.0** is the release
 run of run 031: `make signoff NUM_CORES=12` from a clean clone of
 commit 5a4413b beside the project's folder, so that `lock` applies, with the build folder of run
 030, where every stage up to B0's final database was kept. Both revisions give SIGNOFF PASS in the
