@@ -354,13 +354,6 @@ module pifo_overflow (
     wire        spill_back = spill_below & (~desc_below | spill_below_desc);
     wire [31:0] back_rank = spill_back ? spill_rank : desc_rank;
     wire [31:0] back_base = back_rank & shift_mask;
-    // Lower edge of the last bucket after a step back, 15 buckets above the new base in its class.
-    // Each entry's edge is added up beside the list choice, which then only selects one.
-    wire [29:0] last_span = {26'd0, 4'd15} << shift_q;
-    wire [29:0] spill_back_edge = (spill_rank[29:0] & shift_mask[29:0]) + last_span;
-    wire [29:0] desc_back_edge = (desc_rank[29:0] & shift_mask[29:0]) + last_span;
-    wire [31:0] back_edge = spill_back ? {spill_rank[31:30], spill_back_edge} :
-                                         {desc_rank[31:30], desc_back_edge};
     wire [7:0]  back_gap = spill_back ? spill_gap : desc_gap;
     wire [7:0]  back_distance = 8'd0 - back_gap;
     wire [3:0]  back_steps = back_distance[3:0];
@@ -473,6 +466,11 @@ module pifo_overflow (
         end
     end
 
+    // Lower edge of the last bucket after a step back
+    reg         stepped_back;
+    wire [29:0] last_span = {26'd0, 4'd15} << shift_q;
+    wire [31:0] back_edge = {base_q[31:30], base_q[29:0] + last_span};
+
     // Floor: the lowest entry of the low list, else base
     wire [31:0] floor_next = low_valid_next ? low_min_next : base_next;
 
@@ -535,9 +533,11 @@ module pifo_overflow (
             last_min_valid_q <= 1'b0;
             last_min_q <= 32'd0;
             last_edge <= 32'd0;
+            stepped_back <= 1'b0;
             wide_q <= 16'd0;
         end else begin
             current_q <= current_next;
+            stepped_back <= move_back;
             base_q <= base_next;
             // The shift is taken from the configuration only while overflow is empty, so a flow's
             // later entries never map below its earlier ones.
@@ -548,14 +548,16 @@ module pifo_overflow (
             low_valid_q <= low_valid_next;
             low_min_q <= low_min_next;
             floor_q <= floor_next;
-            // After a step back the new last bucket holds only entries within its own range, which
-            // starts at its lower edge
-            if (move_back) begin
-                last_min_valid_q <= occupied_turned[4'd15 - back_steps];
+            // After a step back the new last bucket holds only entries of its own range, which
+            // starts 15 buckets above the new base. We set its minimum to that edge in the next
+            // cycle, from registers, once the entries filed in the step back show as queued. No
+            // move can come in that cycle, since a move is planned a cycle ahead.
+            if (move_back || move || anchor_empty) begin
+                last_min_valid_q <= 1'b0;
+            end else if (stepped_back && occupied_turned[15]) begin
+                last_min_valid_q <= 1'b1;
                 last_min_q <= back_edge;
                 last_edge <= back_edge;
-            end else if (move || anchor_empty) begin
-                last_min_valid_q <= 1'b0;
             end else begin
                 last_min_valid_q <= last_min_next_valid;
                 last_min_q <= last_min_next;
