@@ -81,8 +81,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # The netlist with rank classes made the placer diverge (GPL-0305) at the stock step growth of
 # 1.05, with or without timing-driven mode and at a target of 0.66 as well: the top level's
 # wire length grew twentyfold once its overflow passed 0.2. At 1.03 it converged in 746
-# iterations.
-export MAX_PLACE_STEP_COEF    = 1.03
+# iterations, until the netlist of commit 00d5878 did the same at 1.03 (run 034: from 349,007 um
+# at iteration 640 and overflow 0.20 to 3,592,911 um at iteration 768, with no error), so the
+# density penalty now grows by at most 2% an iteration.
+export MAX_PLACE_STEP_COEF    = 1.02
 
 export POST_GLOBAL_PLACE_TCL  = $(LANNER_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL         = $(LANNER_FLOW)/fanout_trees.tcl
