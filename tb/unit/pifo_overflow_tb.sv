@@ -493,6 +493,7 @@ module pifo_overflow_tb;
     int seen_shared = 0;
     int seen_new_front = 0;
     int seen_back_in_pipe = 0;
+    int seen_back_into_last = 0;
 
     always @(posedge clk) begin
         if (!rst) begin
@@ -506,6 +507,11 @@ module pifo_overflow_tb;
             seen_shared += int'(u_overflow.read_go && u_overflow.read_same_bucket);
             seen_new_front += int'(u_overflow.write_go && u_overflow.write_new_front);
             seen_back_in_pipe += int'(u_overflow.move_back && u_overflow.low_valid_q && u_overflow.in_pipe[16]);
+            seen_back_into_last += int'(u_overflow.move_back && !u_overflow.occupied_turned[4'd15 - u_overflow.back_steps] &&
+                                        ((u_overflow.spill_filed && !u_overflow.spill_below &&
+                                          (u_overflow.spill_list == {1'b0, u_overflow.back_current + 4'd15})) ||
+                                         (u_overflow.desc_filed && !u_overflow.desc_below &&
+                                          (u_overflow.desc_list == {1'b0, u_overflow.back_current + 4'd15}))));
         end
     end
 
@@ -1002,6 +1008,93 @@ module pifo_overflow_tb;
             offer(11 + DEPTH, 32'h100);
             offer(12 + DEPTH, 32'h100);
             wait_offered(100);
+            drain(2000);
+        end
+
+        // Step back in the cycle that files the other entry into the new last bucket. With
+        // four-unit buckets, E (0x1000) is refilled from bucket 0 and then sits at the array's
+        // tail, and the pointer moves on to flow 2 in bucket 5 (base 0x1014). D1 (0x200) pushes E
+        // out and D2 (0x103d) follows a cycle behind, so both are filed in one cycle: E five
+        // buckets below base, and D2 ten buckets above it, into the bucket that the step back
+        // makes the last one and that is otherwise empty. D2 is not queued yet in that cycle, so
+        // the step back alone cannot see it. D3 (0x10a0) is then clamped into the last bucket,
+        // and once E has left, the pointer moves there. Base must then come to rest at or below D2.
+        begin
+            int backs_before;
+            int anchors_before;
+            int waited;
+            bit waiting;
+            start("step back with the other entry filed into the new last bucket", 5'd2);
+            mixed_classes = 1'b0;
+            offer_enable = 1'b1;
+            for (int i = 0; i < DEPTH; i++) begin
+                offer(10 + i, 32'h100);
+            end
+            wait_offered(500);
+            offer(1, 32'h1000);
+            wait_offered(100);
+            for (int i = 0; i < 3; i++) begin
+                offer(2, 32'h1014 + 32'(i));
+            end
+            wait_offered(100);
+            if ((u_overflow.current_q != 4'd0) || (u_overflow.base_q[29:0] != 30'h1000) ||
+                (u_insert.buffer_count_q != 2'd3) || (u_overflow.count_q[5] != 11'd1)) begin
+                fail($sformatf("set-up: pointer %0d base %0h refill buffer %0d bucket 5 holds %0d",
+                               u_overflow.current_q, u_overflow.base_q[29:0], u_insert.buffer_count_q, u_overflow.count_q[5]));
+            end
+
+            // E into the array, pointer on to bucket 5
+            deq_enable = 1'b1;
+            @(negedge clk);
+            deq_enable = 1'b0;
+            wait_cycles(10);
+            if ((u_overflow.current_q != 4'd5) || (u_overflow.base_q[29:0] != 30'h1014) ||
+                (tail_rank[29:0] != 30'h1000) || (u_insert.buffer_count_q != 2'd3) || u_overflow.low_valid_q) begin
+                fail($sformatf("set-up: pointer %0d base %0h array tail %0h refill buffer %0d low list %0d",
+                               u_overflow.current_q, u_overflow.base_q[29:0], tail_rank[29:0], u_insert.buffer_count_q, u_overflow.low_valid_q));
+            end
+
+            // D1 and D2 on consecutive cycles
+            backs_before = seen_back_into_last;
+            offer(3, 32'h200);
+            offer(4, 32'h103d);
+            wait_offered(100);
+            if ((seen_back_into_last == backs_before) || (u_overflow.current_q != 4'd0) ||
+                (u_overflow.base_q[29:0] != 30'h1000) || (u_overflow.count_q[15] != 11'd1)) begin
+                fail($sformatf("no step back with D2 filed into the new last bucket: pointer %0d base %0h bucket 15 holds %0d",
+                               u_overflow.current_q, u_overflow.base_q[29:0], u_overflow.count_q[15]));
+            end
+
+            // D3 beyond the calendar's reach
+            offer(5, 32'h10a0);
+            wait_offered(100);
+            if ((u_overflow.count_q[15] != 11'd2) || !u_overflow.last_min_valid_q || (u_overflow.current_q != 4'd0)) begin
+                fail($sformatf("set-up: bucket 15 holds %0d, last bucket minimum valid %0d, pointer %0d",
+                               u_overflow.count_q[15], u_overflow.last_min_valid_q, u_overflow.current_q));
+            end
+
+            // Dequeues stop once E is taken, so D2 still waits in the refill buffer when the
+            // pointer moves into the last bucket two cycles later.
+            anchors_before = seen_anchor_last;
+            deq_enable = 1'b1;
+            waited = 0;
+            while (!(refill_take && (u_insert.buffer_first[61:32] == 30'h1000)) && (waited < 100)) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            @(negedge clk);
+            deq_enable = 1'b0;
+            wait_cycles(4);
+            if (seen_anchor_last == anchors_before) begin
+                fail("no move into the last bucket after the step back");
+            end
+            waiting = 1'b0;
+            foreach (held_ranks[i]) begin
+                if (held_ranks[i][29:0] == 30'h103d) waiting = 1'b1;
+            end
+            if (!waiting) begin
+                fail("set-up: D2 left overflow before the move into the last bucket");
+            end
             drain(2000);
         end
 
