@@ -37,9 +37,21 @@ proc clock_leaves {block} {
 }
 
 # SRAM clock pins
-# Each SRAM gets a buffer of its own beside its clock pins, driven from the net above the nearest
-# leaf, so that its two 25 fF pins reach the clock at the level of the flops without loading
-# their leaf.
+# Each SRAM gets a buffer of its own beside its clock pins, driven from the net above a leaf, so
+# that its two 25 fF pins reach the clock at the level of the flops without loading the leaf. We
+# take the net whose driver lies nearest to the SRAM's pins, since that wire is the one the new
+# buffer adds. Choosing by the nearest leaf buffer instead hung three flow-state SRAMs on a net
+# driven from across the die, which left them 175 ps later than the ports' reference at SS and
+# their read addresses 28 ps short of hold at FF (run 034).
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 set leaves [clock_leaves $block]
 if {![llength $leaves]} {
     utl::error FLW 721 "Clock tree: no ungated leaf net found for the SRAM clock pins."
@@ -58,7 +70,11 @@ dict for {inst_name pin_names} $sram_pins {
     set best_distance 0
     foreach leaf $leaves {
         lassign $leaf buffer net
-        lassign [$buffer getLocation] bx by
+        set parent [net_driver [[$buffer findITerm A] getNet]]
+        if {$parent eq ""} {
+            set parent $buffer
+        }
+        lassign [$parent getLocation] bx by
         set distance [expr {abs($bx - $x) + abs($by - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $buffer
@@ -78,8 +94,9 @@ dict for {inst_name pin_names} $sram_pins {
     set side [expr {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 1 : -1}]
     $driver setLocation [expr {$x + $side * [$block getDbUnitsPerMicron]}] $y
     $driver setPlacementStatus PLACED
-    utl::info FLW 722 [format "Clock tree: %s clocked by %s beside it, from %s." \
-        $inst_name [$driver getName] [[[$best findITerm A] getNet] getName]]
+    utl::info FLW 722 [format "Clock tree: %s clocked by %s beside it, from %s, whose driver is %.1f um away." \
+        $inst_name [$driver getName] [[[$best findITerm A] getNet] getName] \
+        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 global_connect
 
