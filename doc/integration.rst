@@ -163,8 +163,10 @@ Open items
 
 The design is not signed off in full. Commit 8d9723d changed the RTL (per-flow order and finish
 tags), derated the SRAM's setup and hold checks and timed ``scan_en`` in shift mode. A0's final
-database of these sources gave ``SIGNOFF PASS`` (run 033), and its layout check fails on the
-clock aims below. B0 has not been built on it, so B0's figures below are release 1.0's, whose
+database of those sources gave ``SIGNOFF PASS`` (run 033), and its layout check fails on the
+clock aims below. Commit 00d5878 then changed the overflow calendar's step back, and the layout
+of the current sources has not reached a final database yet (run 034), so the A0 figures below
+are run 033's. B0 has not been built on either, so B0's figures below are release 1.0's, whose
 A0 and B0 gave ``SIGNOFF PASS`` in its release run (run 031), with the SRAM inputs checked
 against 50 ps of setup and hold instead of the derated 55 ps and no path from ``scan_en``
 timed. The figures come from the run records, named in each row.
@@ -175,7 +177,7 @@ Item                            Requirement            Figure                   
 clock insertion and skew at SS  300 ps and 30 ps       392.3 ps at most and 94.7 ps of skew on A0    033
                                 (aims)                 (run 033); 391.1 ps and 90.4 ps on B0 of
                                                        release 1.0 (run 031)
-size                            about 50,000 cells     67,074 cells in the synthesized netlist       032
+size                            about 50,000 cells     66,409 cells in the synthesized netlist       034
 ==============================  =====================  ============================================  ======
 
 On B0's final database of release 1.0 (run 031), setup (+6.39 ps at SS), hold (+2.02 ps with 10 ps of

@@ -87,8 +87,8 @@ ranks at the refill buffer (R16 to R18 and R20 in the design review).
 Run 013's synthesis of the RTL of commit 022e80c (netlist
 ``1_2_yosys.v``) has 67,425 standard cells besides the twelve SRAMs, or
 60,146 with its 7,274 buffers and 5 tie cells left out, as the plan
-counted them, and the table below is of that netlist. Run 032's
-synthesis of the current RTL (commit 0ccacac) has 67,074.
+counted them, and the table below is of that netlist. Run 034's
+synthesis of the current RTL (commit 00d5878) has 66,409.
 
 =============================  ======  ======  =====  =======  ======  ==========
 Unit                           Cells   Flops   ICGs   Buffers  Logic   Area (um2)

@@ -117,3 +117,9 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 116,033-a0-second-round.rst,base_eco2,whole sign-off run,+5.706,,+3.838,,pass,10460.1,,6e5df23,"SIGNOFF PASS: 28 passed; worst data transition 116.6 ps at SS; clock pins at most 50.46 ps at TT; port skew 27.7 ps; IR 2.53%; 101.73 mW (estimate); 40,852 endpoints"
 117,033-a0-second-round.rst,base_eco2,own checks on the final database,,,,,,,,6e5df23,"scan and four-state pass; floorplan faults held within their rows (bands 51.1% against 44.2%, 355 cells); check-layout fails on the clock aims (392.3 ps, 94.7 ps)"
 118,033-a0-second-round.rst,views_a0,make views-a0,,,,,,,,6e5df23,"ten views; scan_en arcs to clk: setup 281.4/269.1 ps and hold 98.0/110.2 ps at SS, setup 159.2/166.8 ps and hold 59.4/61.0 ps at FF"
+119,034-step-back-edge.rst,base,"clock tree, edge adders of a6f4464 (stopped)",-71.61,,,,,,,a6f4464,"start of the tree's repair, u_overflow/last_edge[20] (StTNS -2982.8 ps, 380 endpoints); the two edge adders shared behind the spill/descriptor select; with ideal clocks after placement the path was +6.4 ps at 1,047.7 ps"
+120,034-step-back-edge.rst,base,"synthesis and global placement, step growth 1.03 (stopped)",,,,,,11528.6,66409,00d5878,"44.8% of the frozen core; global placement blew up after overflow 0.20 (349,007 um at iteration 640 to 3,592,911 um at 768, no error); detailed placement's repair started at -4,132 ps, 7,066 endpoints"
+121,034-step-back-edge.rst,base,"global route, SRAM clock buffers on the nearest leaf's parent net (stopped)",-68.74,-1773.24,-28.14,0,,,,e341227,"placement -28.76 ps; tree -6.83 ps, TNS -90.73 ps; bank 3 read clock 483.6 ps at SS, 316.0 ps at FF; hold at its raddr_in[5] from in_data[62] not repaired at FF; a scratch ECO-style repair reached setup +10.15 ps, hold still -28.2 ps"
+122,034-step-back-edge.rst,base,"clock tree, SRAM buffers on the nearest driver's net",-2.92,-6.78,+13.36,,,,,27fc6be,"flow-state SRAM read clocks at 396 to 415 ps at SS on placement parasitics"
+123,034-step-back-edge.rst,base,global route,-12.55,-522.05,+12.95,0,,,,27fc6be,"713,589 um; hold margin of 15 ps not reached everywhere (RSZ-0064), no hold violation"
+124,034-step-back-edge.rst,base,"detailed route (not finished at landing)",,,,,317 (router),,,27fc6be,"27,707, 9,656, 8,762, 2,185, 1,588, 1,217, 1,003, 779, 708, 624, 504, 383, 317 in 13 iterations (2 h 10 min, 30.1 GB peak at 12 threads); markers at iteration 10 all within x 60 to 80 um, y 12 to 24 um, between overflow banks 4 and 5, where cells fill 64% of the area"

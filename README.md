@@ -25,8 +25,9 @@ times `scan_en` in shift mode. On A0's final database of those sources (run 033,
 28 checks passed, and the table gives its figures. The project's own layout check fails there on
 the two clock aims (insertion and skew), as in release 1.0, and `signoff/pending` lists them.
 The current sources differ from those of run 033 in the overflow calendar's step back (the
-lower edge of the last bucket), and neither A0 nor B0 of them has been laid out. `make signoff`
-has not run on them.
+lower edge of the last bucket), the placer's step growth and the clock taps of the SRAMs. Their
+layout has reached detailed routing (run 034, `runs/034-step-back-edge.rst`), so neither A0 nor
+B0 of them has a final database, and `make signoff` has not run on them.
 
 Release 1.0 (the sources of commit 6ca8aab) gave `SIGNOFF PASS` for A0 and B0 in its release
 run (run 031), with each SRAM input checked against the library's 50 ps of setup and hold instead
@@ -51,11 +52,11 @@ min at 12 threads). Routes of only the changed nets among held wires, held as sp
 | dequeue rate, sustained, overflow in use | 100% | 100% | run 033 whole sign-off run (bench) |
 | single-flow rate | at least 50% | 50% | run 033 whole sign-off run (bench) |
 | eligible latency, idle | at most 7 cycles | 7 | run 033 whole sign-off run (bench) |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 for the current sources; the three survivors (5, 10 and 14) reach no port (run 025) | `signoff --only design,bench,mutants,coverage`, commit f2655cf |
-| coverage, lines and branches | 90% | 99.8% and 99.8% for the current sources | `signoff --only design,bench,mutants,coverage`, commit f2655cf |
-| size | about 50,000 cells planned | 67,074 cells at synthesis with the SRAMs (the specification's Size section gives them by unit; sign-off's size check counts 67,062) | run 032 synthesis at 0ccacac; run 033 whole sign-off run (size) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 for the current sources; the three survivors (5, 10 and 14) reach no port (run 025) | `signoff run ... --only lock,design,bench,mutants,coverage`, commit 00d5878 (run 034) |
+| coverage, lines and branches | 90% | 99.8% and 99.8% for the current sources | `signoff run ... --only lock,design,bench,mutants,coverage`, commit 00d5878 (run 034) |
+| size | about 50,000 cells planned | 66,409 cells at synthesis with the SRAMs for the current sources (the specification's Size section gives them by unit); 67,074 at 0ccacac, of which sign-off's size check counts 67,062 | run 034 synthesis at 00d5878; run 032 synthesis and run 033 whole sign-off run (size) |
 | die outline | at most 27,201 um2 | 27,200 um2 (228.96 x 118.80 um, frozen) | run 033 whole sign-off run (goals) |
-| starting utilization | 48% | 47.1% at the freeze; 45.2% for the current sources (open) | floorplan check at the freeze; run 032 floorplan check |
+| starting utilization | 48% | 47.1% at the freeze; 44.8% for the current sources (open) | floorplan check at the freeze; run 034 floorplan check at global placement |
 | setup at SS, 1.111 ns, 5% OCV | 0 at sign-off | +5.7 ps | run 033 whole sign-off run |
 | hold at SS and FF, 5 ps uncertainty | 0 at sign-off | +3.8 ps (FF) | run 033 whole sign-off run |
 | data transition | 120 ps | 116.6 ps at SS, none over at any corner | run 033 whole sign-off run |
