@@ -86,13 +86,14 @@ Fourth try: global and detailed route
 Global routing with the new tree had no overflow and 713,589 um of wire. Its repair ended at
 setup -12.55 ps (TNS -522.05 ps) and hold +12.95 ps, short of the 15 ps hold margin in places
 (RSZ-0064) but with no hold violation (run 032: -2.12 ps, TNS -2.32 ps). The detailed route
-converges more slowly than run 032's (33,184 ... 295 after five iterations, 0 after 14)::
+did not converge, where run 032's reached no marker after 14 iterations (33,184 ... 295 after
+five)::
 
-    27707 9656 8762 2185 1588 1217 1003 779 708 624 504 383 317
+    27707 9656 8762 2185 1588 1217 1003 779 708 624 504 383 317 210 170 146 137 155
 
-after 13 iterations, 2 h 10 min at 12 threads and 30.1 GB at peak. The 504 markers of iteration
-10 (``5_route_drc.rpt-10.rpt``: 256 end-of-line keep-out, 93 shorts, 66 end-of-line spacing, 60
-metal spacing, 29 cut) all lie within x 60 to 80 um and y 12 to 24 um, in the channel between
+It was stopped in its 19th iteration, after about 3 h 5 min at 12 threads and 30.1 GB at peak.
+The 504 markers of iteration 10 (``5_route_drc.rpt-10.rpt``: 256 end-of-line keep-out, 93
+shorts, 66 end-of-line spacing, 60 metal spacing, 29 cut) all lie within x 60 to 80 um and y 12 to 24 um, in the channel between
 overflow banks 4 and 5, on the overflow unit's fanout-tree nets. Cells fill 64% of the window at
 x 58 to 80 um, y 10 to 26 um (224.0 um2 of 352 um2, 1,826 cells, 1,777 of them the overflow
 unit's), against the placement target of 62%. Run 032's placement of nearly the same netlist left
@@ -101,7 +102,6 @@ no such spot.
 Not done in this run
 --------------------
 
-The detailed route had not finished when this record was written, so A0 of the current sources
-has no routed database, no ECO rounds and no sign-off yet, and B0, ``make signoff`` and the views
-wait for it. If the route does not converge, the channel between overflow banks 4 and 5 needs
+A0 of the current sources has no routed database, no ECO rounds and no sign-off, and B0,
+``make signoff`` and the views wait for it. The channel between overflow banks 4 and 5 needs
 less cell density before the next placement.

@@ -122,4 +122,4 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 121,034-step-back-edge.rst,base,"global route, SRAM clock buffers on the nearest leaf's parent net (stopped)",-68.74,-1773.24,-28.14,0,,,,e341227,"placement -28.76 ps; tree -6.83 ps, TNS -90.73 ps; bank 3 read clock 483.6 ps at SS, 316.0 ps at FF; hold at its raddr_in[5] from in_data[62] not repaired at FF; a scratch ECO-style repair reached setup +10.15 ps, hold still -28.2 ps"
 122,034-step-back-edge.rst,base,"clock tree, SRAM buffers on the nearest driver's net",-2.92,-6.78,+13.36,,,,,27fc6be,"flow-state SRAM read clocks at 396 to 415 ps at SS on placement parasitics"
 123,034-step-back-edge.rst,base,global route,-12.55,-522.05,+12.95,0,,,,27fc6be,"713,589 um; hold margin of 15 ps not reached everywhere (RSZ-0064), no hold violation"
-124,034-step-back-edge.rst,base,"detailed route (not finished at landing)",,,,,317 (router),,,27fc6be,"27,707, 9,656, 8,762, 2,185, 1,588, 1,217, 1,003, 779, 708, 624, 504, 383, 317 in 13 iterations (2 h 10 min, 30.1 GB peak at 12 threads); markers at iteration 10 all within x 60 to 80 um, y 12 to 24 um, between overflow banks 4 and 5, where cells fill 64% of the area"
+124,034-step-back-edge.rst,base,"detailed route (stopped, not converging)",,,,,155 (router),,,27fc6be,"27,707, 9,656, 8,762, 2,185, 1,588, 1,217, 1,003, 779, 708, 624, 504, 383, 317, 210, 170, 146, 137, 155 in 18 iterations (about 3 h 5 min, 30.1 GB peak at 12 threads); markers at iteration 10 all within x 60 to 80 um, y 12 to 24 um, between overflow banks 4 and 5, where cells fill 64% of the area"
