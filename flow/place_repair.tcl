@@ -20,3 +20,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup
 global_connect
+
+# Read-mux spacing
+# The overflow's one-hot read muxes are OA33x2 cells, seven pins on eight sites, four of them
+# select inputs from the fanout trees. Packed side by side they left the detailed router no
+# room for pin access on M2: run 034's 155 markers that would not clear were M2 shorts and
+# end-of-line faults on their select nets. One empty site on each side spreads the pins.
+# The padding holds for this stage's legalization; later stages' legalization does not see it.
+set_placement_padding -masters {OA33x2_ASAP7_75t_*} -left 1 -right 1
