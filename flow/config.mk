@@ -78,6 +78,13 @@ export PLACE_DENSITY          = 0.62
 export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Global placement counts every cell one site wider on each side. Small pin-dense cells, such
+# as the overflow's link-table read muxes, then spread further than flops do, and detailed
+# placement has room beside them for the fanout trees and repair buffers that only come after
+# global placement. Without the padding those buffers took the muxes' densest window from 43%
+# at global placement to 61% (run 034), and the detailed route stopped there at 155 markers.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+
 # The netlist with rank classes made the placer diverge (GPL-0305) at the stock step growth of
 # 1.05, with or without timing-driven mode and at a target of 0.66 as well: the top level's
 # wire length grew twentyfold once its overflow passed 0.2. At 1.03 it converged in 746

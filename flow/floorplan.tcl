@@ -271,21 +271,6 @@ set strip_density 75
 create_blockage -region [list $middle_x0 [expr {$core_y0 + $sram_height + $halo}] \
     $middle_x1 [expr {$core_y1 - $sram_height - $halo}]] -max_density $strip_density
 
-# The channels between facing banks carry both banks' pins and the overflow's wide one-hot
-# read muxes (OA33x2 cells with four select inputs each, fed by the fanout trees). They had no
-# limit, and filled to about 60% where the strip read about 53% after the tree. In run 034 the
-# muxes gathered in the south channel between banks 4 and 5 at 64% and the detailed route
-# stopped at 155 markers, all there, after 18 iterations. The channels outside the pin zones
-# take the strip's limit.
-foreach {west east} {0 1 2 3} {
-    set x0 [expr {[um [[[lindex $overflow_banks $west] getBBox] xMax]] + $::pin_zone}]
-    set x1 [expr {[um [[[lindex $overflow_banks $east] getBBox] xMin]] - $::pin_zone}]
-    create_blockage -region [list $x0 $core_y0 $x1 [expr {$core_y0 + $sram_height + $halo}]] \
-        -max_density $strip_density
-    create_blockage -region [list $x0 [expr {$core_y1 - $sram_height - $halo}] $x1 $core_y1] \
-        -max_density $strip_density
-}
-
 # Pins
 # Descriptors enter on the west edge, level with the flow-state banks, and dequeued words and
 # credits leave on the east edge. Clock and reset enter at the middle of the south edge, the
