@@ -165,8 +165,9 @@ The design is not signed off in full. Commit 8d9723d changed the RTL (per-flow o
 tags), derated the SRAM's setup and hold checks and timed ``scan_en`` in shift mode. A0's final
 database of those sources gave ``SIGNOFF PASS`` (run 033), and its layout check fails on the
 clock aims below. Commit 00d5878 then changed the overflow calendar's step back, and the layout
-of the current sources has no final database, since its detailed route did not converge (run 034), so the A0 figures below
-are run 033's. B0 has not been built on either, so B0's figures below are release 1.0's, whose
+of the current sources has no final database. Its detailed route stopped at 155 markers in run
+034 and reached none in run 035, whose ECO rounds have not finished, so the A0 figures below are
+run 033's. B0 has not been built on either, so B0's figures below are release 1.0's, whose
 A0 and B0 gave ``SIGNOFF PASS`` in its release run (run 031), with the SRAM inputs checked
 against 50 ps of setup and hold instead of the derated 55 ps and no path from ``scan_en``
 timed. The figures come from the run records, named in each row.

@@ -123,3 +123,7 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 122,034-step-back-edge.rst,base,"clock tree, SRAM buffers on the nearest driver's net",-2.92,-6.78,+13.36,,,,,27fc6be,"flow-state SRAM read clocks at 396 to 415 ps at SS on placement parasitics"
 123,034-step-back-edge.rst,base,global route,-12.55,-522.05,+12.95,0,,,,27fc6be,"713,589 um; hold margin of 15 ps not reached everywhere (RSZ-0064), no hold violation"
 124,034-step-back-edge.rst,base,"detailed route (stopped, not converging)",,,,,155 (router),,,27fc6be,"27,707, 9,656, 8,762, 2,185, 1,588, 1,217, 1,003, 779, 708, 624, 504, 383, 317, 210, 170, 146, 137, 155 in 18 iterations (about 3 h 5 min, 30.1 GB peak at 12 threads); markers at iteration 10 all within x 60 to 80 um, y 12 to 24 um, between overflow banks 4 and 5, where cells fill 64% of the area"
+125,035-link-table-route.rst,base,"global route, channel density limit and mux padding (first try)",-32.39,-2016.6,-12.49,0,,,,05bac63,"754,051 um; placement repair -17.16 ps; tree -24.12 ps, TNS -2,015.36 ps, hold +14.41 ps, 1,339 hold buffers; link table moved into the south of the west band, 64 to 77% cell density there"
+126,035-link-table-route.rst,base,"detailed route, first try (stopped)",,,,,709 (router),,,05bac63,"34,644, 10,263, 9,150, 2,122, 1,200, 961, 897, 709 in 8 iterations; 820 of the 961 markers of iteration 5 in x 30 to 50 um, y 10 to 20 um; repair before the route -11.22 ps, hold +15.0 ps"
+127,035-link-table-route.rst,base,"global route, one site of padding in global placement (third try)",-18.70,-535.5,-9.06,0,,,,fc1912e,"813,055 um; placement repair +0.65 ps; tree -13.24 ps, TNS -285.58 ps, hold +13.11 ps, 3,086 hold buffers; mux window 55% after detailed placement (run 034: 61%); floorplan check at global placement within its rows (41.9% against 34.0%, 83 cells)"
+128,035-link-table-route.rst,base,"detailed route and final report, third try",-32.11,-697.15,+1.22,,0 (router),,,fc1912e,"34,828, 9,251, 7,941, 1,234, 568, 347, 201, 117, 87, 53, 37, 32, 32, 1, 0 in 15 iterations (1 h 29 min with the repair before it, 32.1 GB at 12 threads); 664,055 um; repair before the route -10.13 ps, hold +14.92 ps; worst path u_overflow/fetch_chunk_q[0] to bucket[2].front_link_q[4]; flow's own extraction; design area 14,137 um2 with the SRAMs, 55% of the core"

@@ -25,9 +25,12 @@ times `scan_en` in shift mode. On A0's final database of those sources (run 033,
 28 checks passed, and the table gives its figures. The project's own layout check fails there on
 the two clock aims (insertion and skew), as in release 1.0, and `signoff/pending` lists them.
 The current sources differ from those of run 033 in the overflow calendar's step back (the
-lower edge of the last bucket), the placer's step growth and the clock taps of the SRAMs. Their
-detailed route did not converge (run 034, `runs/034-step-back-edge.rst`), so neither A0 nor B0
-of them has a final database, and `make signoff` has not run on them.
+lower edge of the last bucket), the placer's step growth and cell padding, and the clock taps of
+the SRAMs. Their detailed route stopped at 155 markers in run 034 (`runs/034-step-back-edge.rst`)
+and reached none in run 035 (`runs/035-link-table-route.rst`), where the routed database gives
+setup -32.11 ps and hold +1.22 ps on the flow's own extraction. Its ECO rounds have not finished,
+so neither A0 nor B0 of these sources has a final database, and `make signoff` has not run on
+them.
 
 Release 1.0 (the sources of commit 6ca8aab) gave `SIGNOFF PASS` for A0 and B0 in its release
 run (run 031), with each SRAM input checked against the library's 50 ps of setup and hold instead
