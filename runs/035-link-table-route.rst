@@ -91,14 +91,15 @@ database had -12.15 ps. The worst path is the link table's read again::
     Endpoint: u_overflow/bucket[2].front_link_q[4]$_DFFE_PP_
                                     -32.11   slack (VIOLATED)
 
-The first ECO round's repair on sign-off's extraction took run 032 from -12.15 ps to +10.47 ps.
-Whether it closes 32 ps here is not known yet.
+The first ECO round's edit (``7_1_eco_edit.log``) repairs on sign-off's extraction. It read the
+same -32.11 ps and ended at setup +10.01 ps and hold +5.40 ps, with 697 cells added, 19 removed
+and 91 of 86,899 moved (0.10%). In run 032 the same step went from -12.15 ps to +10.47 ps.
 
 Not done in this run
 --------------------
 
-``make eco`` went on into the ECO rounds after the final stage, but neither round had finished
-when this record was written, so A0 of the current sources still has no final database and no
+``make eco`` went on into the first ECO round's route after its edit, and neither round had
+finished when this record was written, so A0 of the current sources still has no final database and no
 sign-off. B0, ``make signoff`` and the views wait for it. The hold buffers of the tree (3,086
 against 537) were not looked into. The padding in detailed placement of commit 05bac63 stays in
 ``flow/place_repair.tcl``; its effect alone was not routed.
