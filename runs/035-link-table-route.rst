@@ -94,6 +94,8 @@ database had -12.15 ps. The worst path is the link table's read again::
 The first ECO round's edit (``7_1_eco_edit.log``) repairs on sign-off's extraction. It read the
 same -32.11 ps and ended at setup +10.01 ps and hold +5.40 ps, with 697 cells added, 19 removed
 and 91 of 86,899 moved (0.10%). In run 032 the same step went from -12.15 ps to +10.47 ps.
+The round's route of every signal net had 35,698 and then 9,542 markers after its first two
+iterations (run 032: 0 after 13) when this record was written.
 
 Not done in this run
 --------------------

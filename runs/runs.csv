@@ -127,4 +127,4 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 126,035-link-table-route.rst,base,"detailed route, first try (stopped)",,,,,709 (router),,,05bac63,"34,644, 10,263, 9,150, 2,122, 1,200, 961, 897, 709 in 8 iterations; 820 of the 961 markers of iteration 5 in x 30 to 50 um, y 10 to 20 um; repair before the route -11.22 ps, hold +15.0 ps"
 127,035-link-table-route.rst,base,"global route, one site of padding in global placement (third try)",-18.70,-535.5,-9.06,0,,,,fc1912e,"813,055 um; placement repair +0.65 ps; tree -13.24 ps, TNS -285.58 ps, hold +13.11 ps, 3,086 hold buffers; mux window 55% after detailed placement (run 034: 61%); floorplan check at global placement within its rows (41.9% against 34.0%, 83 cells)"
 128,035-link-table-route.rst,base,"detailed route and final report, third try",-32.11,-697.15,+1.22,,0 (router),,,fc1912e,"34,828, 9,251, 7,941, 1,234, 568, 347, 201, 117, 87, 53, 37, 32, 32, 1, 0 in 15 iterations (1 h 29 min with the repair before it, 32.1 GB at 12 threads); 664,055 um; repair before the route -10.13 ps, hold +14.92 ps; worst path u_overflow/fetch_chunk_q[0] to bucket[2].front_link_q[4]; flow's own extraction; design area 14,137 um2 with the SRAMs, 55% of the core"
-129,035-link-table-route.rst,base_eco,"first ECO round, edit on sign-off's extraction",+10.01,,+5.40,,,,,fc1912e,"from -32.11 ps; 697 cells added, 19 removed, 91 of 86,899 moved (0.10%); the round's route had not finished"
+129,035-link-table-route.rst,base_eco,"first ECO round, edit on sign-off's extraction",+10.01,,+5.40,,,,,fc1912e,"from -32.11 ps; 697 cells added, 19 removed, 91 of 86,899 moved (0.10%); the round's route had 35,698 and 9,542 markers after two iterations and had not finished"
