@@ -30,7 +30,8 @@ filled 64 to 77% after global routing, and the markers followed them: 434 and 38
 markers of iteration 5 lay in the two bins x 40 to 50 and x 30 to 40 um, y 10 to 20 um. The
 longer mux wiring cost timing too. The worst path after global routing, in a scratch STA on its
 parasitics, went from ``u_overflow/fetch_chunk_q[6]`` through a mux and a 91 ps wire buffer to
-``u_overflow/bucket[2].front_link_q[3]`` (-38.3 ps). The route was stopped in its 8th iteration, and commit fc1912e takes the channel limit out again.
+``u_overflow/bucket[2].front_link_q[3]`` (-38.3 ps). The route was stopped in its 8th
+iteration, and commit fc1912e takes the channel limit out again.
 
 Second try: the padding in detailed placement alone (not committed)
 -------------------------------------------------------------------
@@ -48,13 +49,13 @@ global placement (8,252.3 um2 of movable cells count as 10,003.5 um2). A small c
 gains more than a flop, so the muxes spread further, and detailed placement finds room for the
 buffers beside them. The window held 194.4 um2 after detailed placement (55%, run 034: 61%), and
 placement repair ended at +0.65 ps. Global placement gave the same result at 3 and 12 threads
-(362,602,463 at iteration 1,024). The floorplan check at global placement gives the array band at
+(362,602 um at iteration 1,024). The floorplan check at global placement gives the array band at
 41.9% against 34.0% and 83 cells of other units in it, within the row in ``signoff/pending``.
 
 The wider spread has a price. The tree took 3,086 hold buffers (run 034: 537), global routing
 813,055 um of wire (run 034: 713,589 um), and its repair 1,387 buffers for slew and load. After
-global routing the mux window was back at 60 to 65%. The detailed route nevertheless converged
-faster than in any try since run 032:
+global routing the mux window was back at 60 to 65%. The detailed route converged nevertheless,
+though more slowly than run 032's (901, 295 and 182 markers at iterations 3 to 5):
 
 .. table:: Stage results (setup at SS and hold at FF on the flow's parasitics)
 
