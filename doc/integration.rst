@@ -165,9 +165,10 @@ The design is not signed off in full. Commit 8d9723d changed the RTL (per-flow o
 tags), derated the SRAM's setup and hold checks and timed ``scan_en`` in shift mode. A0's final
 database of those sources gave ``SIGNOFF PASS`` (run 033), and its layout check fails on the
 clock aims below. Commit 00d5878 then changed the overflow calendar's step back, and the layout
-of the current sources has no final database. Its detailed route stopped at 155 markers in run
-034 and reached none in run 035, whose ECO rounds have not finished, so the A0 figures below are
-run 033's. B0 has not been built on either, so B0's figures below are release 1.0's, whose
+of the current sources has no signed-off final database. Its detailed route stopped at 155
+markers in run 034 and reached none in run 035. Both ECO rounds ran in run 036, and the second
+left hold at -41.93 ps after moving clock buffers of the link table's gated trees, so the A0
+figures below are run 033's. B0 has not been built on either, so B0's figures below are release 1.0's, whose
 A0 and B0 gave ``SIGNOFF PASS`` in its release run (run 031), with the SRAM inputs checked
 against 50 ps of setup and hold instead of the derated 55 ps and no path from ``scan_en``
 timed. The figures come from the run records, named in each row.
@@ -186,7 +187,7 @@ uncertainty), the worst data transition (87.1 ps at SS against 90 ps), routing, 
 equivalence with A0's netlist and the frozen ports, pins, outline and clock tree pass, and 240
 cells (0.299% of A0's) moved. ``make views-b0`` built B0's views from it (run 031).
 
-On A0's final database of the current sources, setup (+5.7 ps at SS), hold (+3.8 ps at FF),
+On A0's final database of run 033 (the sources before commit 00d5878), setup (+5.7 ps at SS), hold (+3.8 ps at FF),
 the worst data transition (116.6 ps at SS), the clock's transition (50.5 ps at TT) and port skew
 (27.7 ps), static IR drop (2.53% on the worse rail), routing, DRC and LVS pass, and ``scan_en``
 is timed in shift mode (setup +5.33 ns at SS) (run 033). ``make views-a0`` built A0's views

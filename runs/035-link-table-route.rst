@@ -104,5 +104,6 @@ Not done in this run
 ``make eco`` went on into the first ECO round's route after its edit, and neither round had
 finished when this record was written, so A0 of the current sources still has no final database and no
 sign-off. B0, ``make signoff`` and the views wait for it. The hold buffers of the tree (3,086
-against 537) were not looked into. The padding in detailed placement of commit 05bac63 stays in
+against 537) were not looked into here; run 036 counts them in the databases, where the three
+runs hold about the same number. The padding in detailed placement of commit 05bac63 stays in
 ``flow/place_repair.tcl``; its effect alone was not routed.

@@ -125,6 +125,9 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 124,034-step-back-edge.rst,base,"detailed route (stopped, not converging)",,,,,155 (router),,,27fc6be,"27,707, 9,656, 8,762, 2,185, 1,588, 1,217, 1,003, 779, 708, 624, 504, 383, 317, 210, 170, 146, 137, 155 in 18 iterations (about 3 h 5 min, 30.1 GB peak at 12 threads); markers at iteration 10 all within x 60 to 80 um, y 12 to 24 um, between overflow banks 4 and 5, where cells fill 64% of the area"
 125,035-link-table-route.rst,base,"global route, channel density limit and mux padding (first try)",-32.39,-2016.6,-12.49,0,,,,05bac63,"754,051 um; placement repair -17.16 ps; tree -24.12 ps, TNS -2,015.36 ps, hold +14.41 ps, 1,339 hold buffers; link table moved into the south of the west band, 64 to 77% cell density there"
 126,035-link-table-route.rst,base,"detailed route, first try (stopped)",,,,,709 (router),,,05bac63,"34,644, 10,263, 9,150, 2,122, 1,200, 961, 897, 709 in 8 iterations; 820 of the 961 markers of iteration 5 in x 30 to 50 um, y 10 to 20 um; repair before the route -11.22 ps, hold +15.0 ps"
-127,035-link-table-route.rst,base,"global route, one site of padding in global placement (third try)",-18.70,-535.5,-9.06,0,,,,fc1912e,"813,055 um; placement repair +0.65 ps; tree -13.24 ps, TNS -285.58 ps, hold +13.11 ps, 3,086 hold buffers; mux window 55% after detailed placement (run 034: 61%); floorplan check at global placement within its rows (41.9% against 34.0%, 83 cells)"
+127,035-link-table-route.rst,base,"global route, one site of padding in global placement (third try)",-18.70,-535.5,-9.06,0,,,,fc1912e,"813,055 um; placement repair +0.65 ps; tree -13.24 ps, TNS -285.58 ps, hold +13.11 ps, 3,086 hold buffers by the repair's count (3,110 hold-buffer instances in the tree's database, run 036); mux window 55% after detailed placement (run 034: 61%); floorplan check at global placement within its rows (41.9% against 34.0%, 83 cells)"
 128,035-link-table-route.rst,base,"detailed route and final report, third try",-32.11,-697.15,+1.22,,0 (router),,,fc1912e,"34,828, 9,251, 7,941, 1,234, 568, 347, 201, 117, 87, 53, 37, 32, 32, 1, 0 in 15 iterations (1 h 29 min with the repair before it, 32.1 GB at 12 threads); 664,055 um; repair before the route -10.13 ps, hold +14.92 ps; worst path u_overflow/fetch_chunk_q[0] to bucket[2].front_link_q[4]; flow's own extraction; design area 14,137 um2 with the SRAMs, 55% of the core"
 129,035-link-table-route.rst,base_eco,"first ECO round, edit on sign-off's extraction",+10.01,,+5.40,,,,,fc1912e,"from -32.11 ps; 697 cells added, 19 removed, 91 of 86,899 moved (0.10%); the round's route had 35,698 and 9,542 markers after two iterations and had not finished"
+130,036-a0-eco-rounds.rst,base_eco,"first ECO round, route of every signal net and swaps",+7.16,0.00,+1.79,,0 (router),,,c79a9a5,"sign-off's extraction; 35,698, 9,542, 8,188, 1,275, 675, 347, 216, 161, 87, 83, 49, 13, 8, 6, 6, 6, 0 in 17 iterations (1 h 36 min, 30.1 GB at 12 threads), 664,661 um; -25.18 ps after the route; 98 slew swaps, 25 upsized in place, 194 setup swaps; 14,189 um2 with the SRAMs"
+131,036-a0-eco-rounds.rst,base_eco2,"second ECO round, edit",+7.16,,+5.11,,,,,c79a9a5,"33 drivers upsized, 35 of 87,577 cells moved, 14 clock buffers moved towards their sinks (11 in the link groups); 443 nets over changed cells routed again; hold judged on estimated wires for the moved nets"
+132,036-a0-eco-rounds.rst,base_eco2,"second ECO round, route of every signal net and swaps",+5.37,0.00,-41.93,,0 (router),,,c79a9a5,"35,416 ... 4, 4, 4, 0 in 28 iterations (2 h 36 min, 30.2 GB at 12 threads), 662,575 um; hold -44.37 ps after the route; 36 hold violations in the flow's report, 35 endpoints and TNS -528.09 ps in a scratch STA, 33 of them in u_overflow/link_group[1] to [7]; not signed off"

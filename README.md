@@ -28,10 +28,12 @@ The current sources differ from those of run 033 in the overflow calendar's step
 lower edge of the last bucket), the placer's step growth and cell padding, and the clock taps of
 the SRAMs. Their detailed route stopped at 155 markers in run 034 (`runs/034-step-back-edge.rst`)
 and reached none in run 035 (`runs/035-link-table-route.rst`), where the routed database gives
-setup -32.11 ps and hold +1.22 ps on the flow's own extraction. The first ECO round's edit on
-sign-off's extraction reached setup +10.01 ps and hold +5.40 ps, but the ECO rounds have not
-finished, so neither A0 nor B0 of these sources has a final database, and `make signoff` has not
-run on them.
+setup -32.11 ps and hold +1.22 ps on the flow's own extraction. Both ECO rounds then ran
+(run 036, `runs/036-a0-eco-rounds.rst`). After the first, sign-off's extraction gives setup
++7.16 ps and hold +1.79 ps. The second round's edit moved 14 clock buffers of the gated trees
+towards their sinks, and after its route hold is -41.93 ps on 35 endpoints, nearly all in the
+overflow unit's link table. A0's final database of these sources therefore fails hold and was
+not signed off, B0 has not been built on it, and `make signoff` has not run on them.
 
 Release 1.0 (the sources of commit 6ca8aab) gave `SIGNOFF PASS` for A0 and B0 in its release
 run (run 031), with each SRAM input checked against the library's 50 ps of setup and hold instead
