@@ -61,15 +61,55 @@ found ``clkbuf_3_3__f_u_overflow/link_group[4].group_clk`` at 241.8 ps on its wo
 with no stronger cell, and the first round's swaps had left clock buffer inputs at 120 to 124 ps.
 They are the trees of the link table whose cells the padding of run 035 spread out.
 
+Sign-off's timing on the earlier databases
+------------------------------------------
+
+Since the final database fails hold, the timing group of the sign-off command ran on the two
+databases before it, each with its own output folder (``signoff run signoff/lanner_pifo.toml
+-D layout=base --only timing -j 6`` and the same with ``layout=base_eco``; not recorded). Both
+fail, on the same three items, which no ECO round has mended:
+
+.. table:: Sign-off's timing group (SS, TT, FF as marked)
+
+   =====================================  ==========================  ==========================
+   item                                   routed flow (``base``)      first round (``base_eco``)
+   =====================================  ==========================  ==========================
+   setup, SS                              -32.11 ps (63 endpoints)    +7.16 ps
+   hold, FF (functional mode)             -40.10 ps (117 endpoints)   -38.32 ps (118 endpoints)
+   worst hold path                        ``in_data[60]`` to ``u_flow_state/bank[1]`` SRAM ``raddr_in``
+   clock-pin slew, TT (limit 60 ps)       241.79 ps, 88 of 7,621      238.61 ps, 86 of 7,621
+   port-register skew, SS (55.6 ps)       74.29 ps, 91 of 307         69.52 ps, 95 of 307
+   pin slew over 120 ps, SS               660 pins                    114 pins
+   =====================================  ==========================  ==========================
+
+The clock pins over the limit are the gated trees of the link table (``u_overflow/link_group[2]``
+to ``[7]``; the worst, ``link_group[4].link[75]``, at 238.6 ps at TT), and the port registers
+farthest from the mean arrival are in the ingress unit (``u_ingress/reads_q[0]`` at 390.6 ps
+against a mean of 321.1 ps at SS). In run 033 sign-off found 50.46 ps on the clock pins and
+27.7 ps of port skew. So run 035's tree, on the spread-out link table, was already outside the
+clock limits after routing, and the ECO rounds cannot mend that: the first only repairs data
+paths, and the second's moves of those leaf buffers broke hold.
+
+The worst hold path starts at the input port. Sign-off counts its budget from the mean clock
+arrival at the registers on the routed database (at FF 177.6 ps, the clock of the
+reference register in ``u_overflow/link_group[3]``), while the flow's SDC, written after the
+tree, keeps the reference register chosen then, ``u_overflow/link_group[6].link[99].link_q[1]``. The
+gate of link group 6 takes its clock through a delay buffer that drives 33.4 fF of wire, and a
+flop of that group takes its clock at 250.6 ps at FF in the final database. Bank 1's read clock comes at 273.7 ps at FF
+through ``clkbuf_4_0_0_clk_regs`` (79.2 ps into 40.2 fF). So the ECO's repair judged this path
+from a later launch and saw hold at +1.79 ps where sign-off finds -38.32 ps. The size of each
+part of that gap was not measured.
+
 Not done in this run
 --------------------
 
-A0's final database of this run fails hold, so ``signoff run`` was not started on it, and
-neither were the project's own checks, B0, ``make signoff`` or the views. What is needed is a
-hold repair after the moved clock buffers are routed, or moves that are judged on routed wires;
-neither is written yet. The first round's database (``base_eco``, setup +7.16 ps, hold +1.79 ps
-on the flow's extraction) has clock pins over the aim that the second round was to mend; it
-was not signed off either.
+A0's final database of this run fails hold, so the whole ``signoff run`` was not started on
+it, and neither were the project's own checks, B0, ``make signoff`` or the views. The databases
+before it fail sign-off's clock-pin slew and port skew. A0 of these sources needs a new tree at
+least: the link table's gated trees within 60 ps at TT after routing, and the ports' registers
+within the port-skew limit. The ECO's repairs need the SDC read again on the routed database,
+so that the port budgets count from the same mean arrival as sign-off's. The second round's
+moves of clock buffers need hold judged on routed wires. None of this is written yet.
 
 The hold buffers of the tree
 ----------------------------

@@ -131,3 +131,5 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 130,036-a0-eco-rounds.rst,base_eco,"first ECO round, route of every signal net and swaps",+7.16,0.00,+1.79,,0 (router),,,c79a9a5,"sign-off's extraction; 35,698, 9,542, 8,188, 1,275, 675, 347, 216, 161, 87, 83, 49, 13, 8, 6, 6, 6, 0 in 17 iterations (1 h 36 min, 30.1 GB at 12 threads), 664,661 um; -25.18 ps after the route; 98 slew swaps, 25 upsized in place, 194 setup swaps; 14,189 um2 with the SRAMs"
 131,036-a0-eco-rounds.rst,base_eco2,"second ECO round, edit",+7.16,,+5.11,,,,,c79a9a5,"33 drivers upsized, 35 of 87,577 cells moved, 14 clock buffers moved towards their sinks (11 in the link groups); 443 nets over changed cells routed again; hold judged on estimated wires for the moved nets"
 132,036-a0-eco-rounds.rst,base_eco2,"second ECO round, route of every signal net and swaps",+5.37,0.00,-41.93,,0 (router),,,c79a9a5,"35,416 ... 4, 4, 4, 0 in 28 iterations (2 h 36 min, 30.2 GB at 12 threads), 662,575 um; hold -44.37 ps after the route; 36 hold violations in the flow's report, 35 endpoints and TNS -528.09 ps in a scratch STA, 33 of them in u_overflow/link_group[1] to [7]; not signed off"
+133,036-a0-eco-rounds.rst,base,"sign-off's timing group on run 035's routed database (--only timing, not recorded)",-32.11,,-40.10,,,,,c79a9a5,"hold at FF, in_data[60] to u_flow_state/bank[1] SRAM raddr_in, 117 endpoints; clock-pin slew at TT 241.79 ps, 88 of 7,621 over 60 ps (link-table gated trees); port-register skew at SS 74.29 ps, 91 of 307 over 55.6 ps; 660 pins over 120 ps at SS"
+134,036-a0-eco-rounds.rst,base_eco,"sign-off's timing group on the first ECO round's database (--only timing, not recorded)",+7.16,,-38.32,,,,,c79a9a5,"hold at FF, in_data[60] to u_flow_state/bank[1] SRAM raddr_in, 118 endpoints (the flow's reading +1.79 ps); clock-pin slew at TT 238.61 ps, 86 of 7,621 over; port-register skew at SS 69.52 ps, 95 of 307 over; 114 pins over 120 ps at SS"

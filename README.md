@@ -33,7 +33,10 @@ setup -32.11 ps and hold +1.22 ps on the flow's own extraction. Both ECO rounds 
 +7.16 ps and hold +1.79 ps. The second round's edit moved 14 clock buffers of the gated trees
 towards their sinks, and after its route hold is -41.93 ps on 35 endpoints, nearly all in the
 overflow unit's link table. A0's final database of these sources therefore fails hold and was
-not signed off, B0 has not been built on it, and `make signoff` has not run on them.
+not signed off, B0 has not been built on it, and `make signoff` has not run on them. Sign-off's
+timing group on the two databases before it fails too: clock pins of the link table's gated
+trees at 238.6 ps at TT against 60 ps, port-register skew of 69.5 ps against 55.6 ps, and hold
+at -38.3 ps from `in_data` to a flow-state SRAM, so the next layout needs a new clock tree.
 
 Release 1.0 (the sources of commit 6ca8aab) gave `SIGNOFF PASS` for A0 and B0 in its release
 run (run 031), with each SRAM input checked against the library's 50 ps of setup and hold instead
