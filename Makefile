@@ -25,6 +25,9 @@ ECO2_VARIANT := $(VARIANT)_eco2
 include flow/eco.mk
 include flow/eco_swap.mk
 ECO_RESULTS := $(WORK)/results/asap7/lanner_pifo/$(ECO_VARIANT)
+# A0's rounds read this SDC again on the routed database, so that their port budgets count from
+# the registers' mean clock arrival there, as sign-off's do (flow/eco_start.tcl).
+ECO_SDC := constraints/func.sdc
 ECO2_RESULTS := $(WORK)/results/asap7/lanner_pifo/$(ECO2_VARIANT)
 OWN_CHECKS := check-scan check-xcheck check-layout check-floorplan-final
 
@@ -170,7 +173,7 @@ eco-edit: $(if $(filter $(ECO_PARASITICS)/%,$(LANNER_ECO_SPEF_SLOW)),eco-parasit
 	@set -e; \
 	stamp=$$( { cat $(RESULTS)/final.stamp; \
 	            sha256sum flow/eco.tcl flow/eco_start.tcl flow/eco_constants.tcl flow/eco_place.tcl \
-	            flow/eco.mk flow/pre_global_route.tcl; \
+	            flow/eco.mk flow/pre_global_route.tcl constraints/func.sdc; echo "$(ECO_SDC)"; \
 	            $(call spef_hash,$(LANNER_ECO_SPEF_SLOW)); $(call spef_hash,$(LANNER_ECO_SPEF_FAST)); } \
 	          | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(ECO_RESULTS)/edit.stamp 2>/dev/null)" = "$$stamp" ]; then \
@@ -181,7 +184,7 @@ eco-edit: $(if $(filter $(ECO_PARASITICS)/%,$(LANNER_ECO_SPEF_SLOW)),eco-parasit
 	    for suffix in odb sdc spef; do \
 	        cp $(RESULTS)/6_final.$$suffix $(ECO_RESULTS)/6_0_routed.$$suffix; \
 	    done; \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_edit; \
+	    LANNER_ECO_SDC=$(ROOT)/$(ECO_SDC) $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_edit; \
 	    echo $$stamp > $(ECO_RESULTS)/edit.stamp; \
 	fi
 
@@ -338,7 +341,8 @@ eco-swap: eco-route
 # by wire type the route stayed at 34 markers around the moved buffers (run 033), so a net with a
 # wire over a changed cell is routed again too (flow/eco_wires_over.tcl). Its swap step is the
 # first round's.
-ECO2_SETTINGS = LANNER_ECO_SPEF_SLOW=$(ECO2_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(ECO2_RESULTS)/6_0_routed.spef
+ECO2_SETTINGS = LANNER_ECO_SPEF_SLOW=$(ECO2_RESULTS)/6_0_routed.spef LANNER_ECO_SPEF_FAST=$(ECO2_RESULTS)/6_0_routed.spef \
+	LANNER_ECO_SDC=$(ROOT)/$(ECO_SDC)
 # The edit of a second round: the previous round's final database is copied in and flow/eco2.tcl,
 # or the script named, runs on it.
 # $(1) previous round's results, $(2) results, $(3) ORFS command, $(4) settings, $(5) name of
@@ -350,7 +354,7 @@ define eco2_edit_step
 	stamp=$$( { cat $(1)/swap.stamp; \
 	            sha256sum $(or $(7),flow/eco2.tcl) flow/eco_upsize.tcl flow/eco_start.tcl flow/eco_constants.tcl \
 	            flow/eco_place.tcl flow/eco_wires_over.tcl flow/eco.mk flow/pre_global_route.tcl; \
-	            $(call spef_hash,$(1)/6_final.spef); echo "$(subst $(WORK)/,,$(4))"; } \
+	            $(call spef_hash,$(1)/6_final.spef); echo "$(subst $(ROOT)/,,$(subst $(WORK)/,,$(4)))"; } \
 	          | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(2)/edit.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	    echo "$(5): inputs unchanged, results kept"; \

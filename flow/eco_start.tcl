@@ -46,6 +46,24 @@ source $::env(LANNER_FLOW)/eco_constants.tcl
 estimate_parasitics -placement
 read_spef -corner slow $::env(LANNER_ECO_SPEF_SLOW)
 read_spef -corner fast $::env(LANNER_ECO_SPEF_FAST)
+
+# Port budgets
+# The flow's SDC was written after the tree, where at_mean_arrival chose a reference register
+# for the registers' mean clock arrival on placement parasitics. Routing moves the arrivals, and
+# sign-off chooses again on the routed database (run 036: the flow read hold at +1.79 ps where
+# sign-off found -38.32 ps on a port path). With LANNER_ECO_SDC the SDC named there is read again
+# here on the extracted wires, as flow/post_cts.tcl reads it after the tree, and written back as
+# the round's 6_0_routed.sdc, which its route and swaps then read.
+if {[info exists ::env(LANNER_ECO_SDC)] && $::env(LANNER_ECO_SDC) ne ""} {
+    set ::clock_tree_built 1
+    set ::env(LANNER_SCAN_FREE) 1
+    unset_case_analysis [get_ports scan_en]
+    source $::env(LANNER_ECO_SDC)
+    set_false_path -setup -from [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+    write_sdc $::env(RESULTS_DIR)/6_0_routed.sdc
+    puts "eco: constraints read again from $::env(LANNER_ECO_SDC)"
+}
 puts "eco: before the repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -123,3 +123,21 @@ overflow SRAM's ``wdata_in`` at -62.8 to -76.9 ps) and grew the cell area by 2.0
 the tree of run 035 needs no more hold buffers than the earlier ones; the count in the log is
 not the number of buffers left in the database, and the records of runs 034 and 035 that
 compare it are wrong in that figure.
+
+Changes after this run
+----------------------
+
+Two changes follow from the findings above; no layout with them has finished.
+
+- The clock tree clusters sinks within 20 um (``CTS_CLUSTER_DIAMETER`` in ``flow/cts.mk``),
+  instead of the tool's 50 um, for the long leaf nets of the link table.
+- A0's ECO rounds read ``constraints/func.sdc`` again on the routed database before their repair
+  (``LANNER_ECO_SDC``, ``flow/eco_start.tcl``) and write it back as the round's SDC. In a scratch
+  run of ``flow/eco_start.tcl`` on the first round's final database with its own SPEF (2
+  threads), the reading before the repair became hold -37.51 ps at FF, on
+  ``u_flow_state/bank[1]``'s ``raddr_in[5]``, the path on which sign-off found -38.32 ps, where
+  the flow's own SDC gave +1.79 ps. The new reference register is
+  ``u_egress/reply_entry[3][36]``.
+
+``make eco NUM_CORES=12`` with both started from the tree in a copy of this run's build folder.
+
