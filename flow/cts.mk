@@ -10,10 +10,6 @@ export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 # Buffers at most 30 um apart along the tree, so the long leaves of the gated overflow branches
 # are driven in steps rather than by one buffer across the middle band (run 014)
 export CTS_BUF_DISTANCE      = 30
-# Sinks clustered within 20 um instead of the tool's 50 um. The router keeps a leaf net on M2
-# and M3, not on the tree's layers, and run 036 found the link table's leaves, with up to 168 um
-# of wire for 17 flops, at 238.6 ps on their clock pins at TT against sign-off's 60 ps.
-export CTS_CLUSTER_DIAMETER  = 20
 
 # Timing repair waits for post_cts.tcl, which reads the SDC again once the tree is built,
 # so that the port budgets count from the registers' mean clock arrival.
