@@ -129,8 +129,9 @@ Changes after this run
 
 Two changes follow from the findings above; no layout with them has finished.
 
-- The clock tree clusters sinks within 20 um (``CTS_CLUSTER_DIAMETER`` in ``flow/cts.mk``),
-  instead of the tool's 50 um, for the long leaf nets of the link table.
+- The clock tree clustered sinks within 20 um (``CTS_CLUSTER_DIAMETER`` in ``flow/cts.mk``,
+  commit 07c8e77), instead of the tool's 50 um, for the long leaf nets of the link table. Run 037
+  found no gain at global routing, and the setting was taken out again.
 - A0's ECO rounds read ``constraints/func.sdc`` again on the routed database before their repair
   (``LANNER_ECO_SDC``, ``flow/eco_start.tcl``) and write it back as the round's SDC. In a scratch
   run of ``flow/eco_start.tcl`` on the first round's final database with its own SPEF (2
@@ -139,5 +140,6 @@ Two changes follow from the findings above; no layout with them has finished.
   the flow's own SDC gave +1.79 ps. The new reference register is
   ``u_egress/reply_entry[3][36]``.
 
-``make eco NUM_CORES=12`` with both started from the tree in a copy of this run's build folder.
+``make eco NUM_CORES=12`` with both started from the tree in a copy of this run's build folder
+(run 037).
 

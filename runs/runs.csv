@@ -133,3 +133,5 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 132,036-a0-eco-rounds.rst,base_eco2,"second ECO round, route of every signal net and swaps",+5.37,0.00,-41.93,,0 (router),,,c79a9a5,"35,416 ... 4, 4, 4, 0 in 28 iterations (2 h 36 min, 30.2 GB at 12 threads), 662,575 um; hold -44.37 ps after the route; 36 hold violations in the flow's report, 35 endpoints and TNS -528.09 ps in a scratch STA, 33 of them in u_overflow/link_group[1] to [7]; not signed off"
 133,036-a0-eco-rounds.rst,base,"sign-off's timing group on run 035's routed database (--only timing, not recorded)",-32.11,,-40.10,,,,,c79a9a5,"hold at FF, in_data[60] to u_flow_state/bank[1] SRAM raddr_in, 117 endpoints; clock-pin slew at TT 241.79 ps, 88 of 7,621 over 60 ps (link-table gated trees); port-register skew at SS 74.29 ps, 91 of 307 over 55.6 ps; 660 pins over 120 ps at SS"
 134,036-a0-eco-rounds.rst,base_eco,"sign-off's timing group on the first ECO round's database (--only timing, not recorded)",+7.16,,-38.32,,,,,c79a9a5,"hold at FF, in_data[60] to u_flow_state/bank[1] SRAM raddr_in, 118 endpoints (the flow's reading +1.79 ps); clock-pin slew at TT 238.61 ps, 86 of 7,621 over; port-register skew at SS 69.52 ps, 95 of 307 over; 114 pins over 120 ps at SS"
+135,037-cluster-diameter.rst,base,"clock tree, sinks clustered within 20 um",-8.53,-169.58,+13.89,,,,,2d302a7 (with 07c8e77),"placement parasitics; 623 clock buffers created (run 035: 881)"
+136,037-cluster-diameter.rst,base,"global route (stopped there)",-24.71,-856.93,,0,,,,2d302a7 (with 07c8e77),"804,731 um; no hold violation in the flow's report; scratch STA on global-route parasitics: 125 of 7,621 flop clock pins over 57 ps at SS, worst 199.9 ps (link_group[3]); run 035's global route: 123, worst 230.4 ps; setting reverted"
