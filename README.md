@@ -37,9 +37,7 @@ not signed off, B0 has not been built on it, and `make signoff` has not run on t
 timing group on the two databases before it fails too: clock pins of the link table's gated
 trees at 238.6 ps at TT against 60 ps, port-register skew of 69.5 ps against 55.6 ps, and hold
 at -38.3 ps from `in_data` to a flow-state SRAM, so the next layout needs a new clock tree.
-Since run 036, A0's ECO rounds read the functional SDC again on the routed database, so that
-their port budgets count from the same mean clock arrival as sign-off's; no layout with it has
-finished. A tree with sinks clustered within 20 um left the clock pins as they were at global
+No layout whose ECO rounds read the functional SDC again (below) has finished. A tree with sinks clustered within 20 um left the clock pins as they were at global
 routing (run 037, `runs/037-cluster-diameter.rst`), and that setting was taken out again.
 
 Release 1.0 (the sources of commit 6ca8aab) gave `SIGNOFF PASS` for A0 and B0 in its release
@@ -47,7 +45,9 @@ run (run 031), with each SRAM input checked against the library's 50 ps of setup
 of the derated 55 ps and no path from `scan_en` timed.
 
 A0's final database is the routed flow with a timing ECO in two rounds (`make eco`, runs 032 and
-033). Each round first reads the functional SDC again on the routed database. The first
+033). In runs 032 and 033 each round read the routed flow's SDC, written after the clock tree;
+`make eco` now reads the functional SDC again on the routed database first, so that the port
+budgets count from the same mean clock arrival as sign-off's. The first round
 repairs on sign-off's extraction, routes every signal net again on the kept
 guides, and then swaps threshold-voltage flavours for slew and setup and gives drivers stronger
 cells in place where every wire can stay (run 032: 775 cells added, 294 resized, 98 moved;
