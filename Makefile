@@ -47,7 +47,8 @@ INPUTS_globalplace = flow/post_global_place.tcl flow/scan_stitch.tcl \
                      $(FLOW_HOME)/scripts/global_place*.tcl $(FLOW_HOME)/scripts/io_placement.tcl
 INPUTS_place       = flow/fanout_trees.tcl flow/place_repair.tcl $(FLOW_HOME)/scripts/resize.tcl \
                      $(FLOW_HOME)/scripts/detail_place.tcl
-INPUTS_cts         = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc \
+INPUTS_cts         = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/gated_leaves.tcl \
+                     constraints/func.sdc \
                      $(FLOW_HOME)/scripts/cts.tcl
 INPUTS_grt         = flow/route.mk flow/pre_global_route.tcl $(FLOW_HOME)/scripts/global_route.tcl
 INPUTS_route       = flow/pre_detail_route.tcl $(FLOW_HOME)/scripts/detail_route.tcl \
@@ -77,7 +78,7 @@ INDEX_final       = 8
 from_stage = $(wordlist $(INDEX_$(1)),$(words $(STAGES)),$(STAGES))
 
 .NOTPARALLEL:
-.PHONY: all $(STAGES) eco-parasitics eco-edit eco-route eco-swap eco2-edit eco2-route eco2-mend eco2 eco signoff $(OWN_CHECKS) power-sources ci-flow ci-signoff ci-early ci-floorplan clean
+.PHONY: all $(STAGES) clock-report eco-parasitics eco-edit eco-route eco-swap eco2-edit eco2-route eco2-mend eco2 eco signoff $(OWN_CHECKS) power-sources ci-flow ci-signoff ci-early ci-floorplan clean
 
 all: place
 
@@ -453,6 +454,18 @@ check-layout:
 	LANNER_ODB=$(A0_FINAL)/6_final.odb LANNER_SPEF=$(A0_FINAL)/6_final.spef \
 	    $(A0_ORFS) run RUN_SCRIPT=$(ROOT)/flow/check_layout.tcl \
 	    RUN_LOG_NAME_STEM=check_layout
+
+# Clock report (flow/clock_report.tcl) on the global route, or on the tree with CLOCK_STAGE=cts
+CLOCK_STAGE ?= grt
+CLOCK_DB_grt  := 5_1_grt
+CLOCK_PARA_grt := global_routing
+CLOCK_DB_cts  := 4_cts
+CLOCK_PARA_cts := placement
+clock-report:
+	LANNER_ODB=$(CLOCK_DB_$(CLOCK_STAGE)).odb LANNER_SDC=$(CLOCK_DB_$(CLOCK_STAGE)).sdc \
+	    LANNER_PARASITICS=$(CLOCK_PARA_$(CLOCK_STAGE)) $(ORFS) run \
+	    RUN_SCRIPT=$(ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE) > /dev/null
+	@grep '^clock_report' $(LOGS)/clock_report_$(CLOCK_STAGE).log
 
 # Feed points for the IR-drop check, from the power grid
 power-sources: floorplan

@@ -2,6 +2,11 @@
 
 set block [ord::get_db_block]
 
+# Gated trees built again by place (gated_leaves.tcl), then legalised
+source $::env(LANNER_FLOW)/gated_leaves.tcl
+lanner_rebuild_gated_trees $block
+detailed_placement
+
 # Leaf nets
 # A leaf is the output net of a clock buffer that drives flop clock pins. Only leaves that reach
 # the clock port through buffers alone count, since the SRAMs are clocked without a gate.
