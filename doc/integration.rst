@@ -169,7 +169,9 @@ of the current sources has no signed-off final database. Its detailed route stop
 markers in run 034 and reached none in run 035. Both ECO rounds ran in run 036, and the second
 left hold at -41.93 ps after moving clock buffers of the link table's gated trees. Before that
 round, sign-off's timing group already failed on clock-pin slew (238.6 ps at TT), port-register
-skew (69.5 ps) and hold from ``in_data`` (-38.3 ps). So the A0 figures below are run 033's. B0 has not been built on either, so B0's figures below are release 1.0's, whose
+skew (69.5 ps) and hold from ``in_data`` (-38.3 ps). The gated clock trees are now wired again
+by place after the tree builder (run 038); no layout with them has been routed. So the A0 figures
+below are run 033's. B0 has not been built on either, so B0's figures below are release 1.0's, whose
 A0 and B0 gave ``SIGNOFF PASS`` in its release run (run 031), with the SRAM inputs checked
 against 50 ps of setup and hold instead of the derated 55 ps and no path from ``scan_en``
 timed. The figures come from the run records, named in each row.

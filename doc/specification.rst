@@ -397,10 +397,18 @@ The tree is built from LVT BUFx12 on M4 to M7, and estimated with M5's
 resistance until it is routed. The tree builder would give the SRAMs a
 macro tree of their own, clocked well apart from the flops, so their clock
 pins are left off the clock net while it runs. Each SRAM then gets a
-buffer of its own beside its pins, driven from the net that feeds the
-nearest ungated leaf buffer, so that it is clocked at the level of the
-flops and never through a clock gate. The clock gates are balanced against
-the ungated branches by the tree builder's delay buffers at the root.
+buffer of its own beside its pins, driven from the net above an ungated
+leaf buffer whose driver lies nearest to the SRAM's clock pins, so that it
+is clocked at the level of the flops and never through a clock gate. The
+clock gates are balanced against the ungated branches by the tree
+builder's delay buffers at the root.
+
+Behind a clock gate with at most 200 flops the tree builder lays a bare
+H-tree and hands its flops to the leaves without regard to place. Such a
+tree keeps the builder's buffers and levels but is wired again from the
+flops up: the flops are grouped by place into as many groups as the tree
+has leaves, each leaf buffer moves to the middle of its group, and each
+level above is grouped in the same way, up to the buffer beside the gate.
 
 Timing budgets
 --------------

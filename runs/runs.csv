@@ -135,3 +135,11 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 134,036-a0-eco-rounds.rst,base_eco,"sign-off's timing group on the first ECO round's database (--only timing, not recorded)",+7.16,,-38.32,,,,,c79a9a5,"hold at FF, in_data[60] to u_flow_state/bank[1] SRAM raddr_in, 118 endpoints (the flow's reading +1.79 ps); clock-pin slew at TT 238.61 ps, 86 of 7,621 over; port-register skew at SS 69.52 ps, 95 of 307 over; 114 pins over 120 ps at SS"
 135,037-cluster-diameter.rst,base,"clock tree, sinks clustered within 20 um",-8.53,-169.58,+13.89,,,,,2d302a7 (with 07c8e77),"placement parasitics; 623 clock buffers created (run 035: 881)"
 136,037-cluster-diameter.rst,base,"global route (stopped there)",-24.71,-856.93,,0,,,,2d302a7 (with 07c8e77),"804,731 um; no hold violation in the flow's report; scratch STA on global-route parasitics: 125 of 7,621 flop clock pins over 57 ps at SS, worst 199.9 ps (link_group[3]); run 035's global route: 123, worst 230.4 ps; setting reverted"
+137,038-gated-trees.rst,base,"global route, rebuilt from an empty folder (the tree of run 035)",-25.80,-647.38,,0,,,,fb9283a,"813,055 um as in run 035; synthesis to placement 17 min at 12 threads; make clock-report: 123 of 7,621 flop clock pins over 57 ps at SS (worst 230.4 ps, link_group[4].link[75]), 103 of 9,173 clock-net inputs over 90 ps (worst 234.9 ps, clkbuf_leaf_14_clk/A), port registers within 56.1 ps of their mean (state_word[7]); setup from 5_global_route.rpt"
+138,038-gated-trees.rst,scratch,"global route, try a: k-means leaves moved freely (3 threads)",,,,,,,,fb9283a (scratch),"28 flop clock pins over 57 ps (worst 72.1 ps), port registers within 57.1 ps; a leaf input of link group 4 at 363.1 ps, its parent net spanning x 8.8 to 126.5 um"
+139,038-gated-trees.rst,scratch,"global route, try b: gated trees built anew by halving (12 threads)",-53.62,-2834.98,,,,,,fb9283a (scratch),"799,445 um; 1 flop clock pin over 57 ps (57.3 ps); port registers within 81.9 ps; tree step -23.03 ps, TNS -1,737.38 ps, 3,416 hold buffers"
+140,038-gated-trees.rst,scratch,"global route, try d: nearest leaf, leaf buffers moved 15 um at most (12 threads)",-24.51,-1018.87,,,,,,fb9283a (scratch),"797,941 um; 53 flop clock pins over 57 ps (worst 159.7 ps); tree step -4.96 ps, TNS -36.33 ps, 3,035 hold buffers"
+141,038-gated-trees.rst,scratch,"global route, try e: d and one SRAM on each tap net (3 threads)",-27.19,-919.48,,,,,,fb9283a (scratch),"802,128 um; 67 flop clock pins over 57 ps (worst 95.3 ps); 23 clock-net inputs over 90 ps (244.0 ps); port registers within 58.7 ps"
+142,038-gated-trees.rst,scratch,"global route, try f: builder's buffers wired again level by level, e's SRAM change (12 threads)",-25.45,-4614.83,,,,,,fb9283a (scratch),"805,990 um; 1 flop clock pin over 57 ps (58.5 ps); 21 clock-net inputs over 90 ps (236.6 ps); port registers within 85.5 ps; tree step -21.32 ps, TNS -1,986.50 ps, 3,693 hold buffers"
+143,038-gated-trees.rst,scratch,"global route, try i: f without the SRAM change, top buffer beside the gate (11 threads)",-52.85,-2648.90,,,,,,e1d37d1 (scratch copy),"797,290 um; no flop clock pin over 57 ps; 21 clock-net inputs over 90 ps (198.9 ps, link group 5); port registers within 42.2 ps (state_word[7] 427.9 ps); tree step -10.62 ps, TNS -280.33 ps, hold +14.08 ps, 3,661 hold buffers"
+144,038-gated-trees.rst,scratch,"clock tree, try j: i with macro clustering 2 within 20 um (4 threads, stopped)",-22.70,-1039.53,+14.12,,,,,e1d37d1 (scratch copy),"3,844 hold buffers; the gates' tree got two levels (32 sinks after clustering); try c (size 1 within 10 um) stopped with signal 11 in writeClockNetsToDb"

@@ -39,6 +39,14 @@ trees at 238.6 ps at TT against 60 ps, port-register skew of 69.5 ps against 55.
 at -38.3 ps from `in_data` to a flow-state SRAM, so the next layout needs a new clock tree.
 No layout whose ECO rounds read the functional SDC again (below) has finished. A tree with sinks clustered within 20 um left the clock pins as they were at global
 routing (run 037, `runs/037-cluster-diameter.rst`), and that setting was taken out again.
+Run 038 (`runs/038-gated-trees.rst`) found the cause: the tree builder groups sinks by place
+only on clock nets with more than 200 sinks, so behind each smaller clock gate it handed flops
+to leaves without regard to place. The flow now wires those trees again by place on the
+builder's own buffers (`flow/gated_leaves.tcl`). In a scratch copy at global routing no flop
+clock pin was over 57 ps at SS and the port registers lay within 42.2 ps of their mean (the
+tree of run 035: 123 pins, up to 230.4 ps, and 56.1 ps), while setup fell from -25.80 ps to
+-52.85 ps (TNS -2,648.90 ps) and 21 clock-net inputs stayed over the SDC's 90 ps. No layout
+with this tree has been routed yet.
 
 Release 1.0 (the sources of commit 6ca8aab) gave `SIGNOFF PASS` for A0 and B0 in its release
 run (run 031), with each SRAM input checked against the library's 50 ps of setup and hold instead
@@ -221,6 +229,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make views` | hand-off views of A0 and B0 into `build/views/` (see `doc/integration.rst`) |
 | `make signoff` | every stage from a clean checkout to GDS and both rounds of A0's timing ECO, then `signoff run` with `--record` and the project's own checks on A0, then B0's build, `signoff run` and own checks; each log goes to `build/release/`, and one line for each result ends the output |
 | `make check-scan`, `make check-xcheck`, `make check-layout`, `make check-floorplan-final` | one of the own checks, on A0's final database where it needs one |
+| `make clock-report` | figures of the clock tree on the global route (`CLOCK_STAGE=cts`: on the tree's database) at the flow's slow corner: flop clock pins over 57 ps, clock-net input pins over the SDC's 90 ps, and the spread of the port registers' clock arrival around their mean (`flow/clock_report.tcl`; it judges nothing) |
 | `make power-sources` | writes the IR-drop feed points from the power grid into `signoff/power_sources.toml` |
 | `flow/routed_picture.tcl` | the routed-layout picture in `doc/layout.png` (`openroad -no_init -exit` with `LANNER_ODB` and `LANNER_PICTURE`, and `QT_QPA_PLATFORM=offscreen` without a display) |
 
