@@ -170,7 +170,8 @@ markers in run 034 and reached none in run 035. Both ECO rounds ran in run 036, 
 left hold at -41.93 ps after moving clock buffers of the link table's gated trees. Before that
 round, sign-off's timing group already failed on clock-pin slew (238.6 ps at TT), port-register
 skew (69.5 ps) and hold from ``in_data`` (-38.3 ps). The gated clock trees are now wired again
-by place after the tree builder (run 038); no layout with them has been routed. So the A0 figures
+by place after the tree builder (run 038); no layout with them has finished routing (run 039).
+So the A0 figures
 below are run 033's. B0 has not been built on either, so B0's figures below are release 1.0's, whose
 A0 and B0 gave ``SIGNOFF PASS`` in its release run (run 031), with the SRAM inputs checked
 against 50 ps of setup and hold instead of the derated 55 ps and no path from ``scan_en``

@@ -143,3 +143,5 @@ run,record,variant,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WN
 142,038-gated-trees.rst,scratch,"global route, try f: builder's buffers wired again level by level, e's SRAM change (12 threads)",-25.45,-4614.83,,,,,,fb9283a (scratch),"805,990 um; 1 flop clock pin over 57 ps (58.5 ps); 21 clock-net inputs over 90 ps (236.6 ps); port registers within 85.5 ps; tree step -21.32 ps, TNS -1,986.50 ps, 3,693 hold buffers"
 143,038-gated-trees.rst,scratch,"global route, try i: f without the SRAM change, top buffer beside the gate (11 threads)",-52.85,-2648.90,,,,,,e1d37d1 (scratch copy),"797,290 um; no flop clock pin over 57 ps; 21 clock-net inputs over 90 ps (198.9 ps, link group 5); port registers within 42.2 ps (state_word[7] 427.9 ps); tree step -10.62 ps, TNS -280.33 ps, hold +14.08 ps, 3,661 hold buffers"
 144,038-gated-trees.rst,scratch,"clock tree, try j: i with macro clustering 2 within 20 um (4 threads, stopped)",-22.70,-1039.53,+14.12,,,,,e1d37d1 (scratch copy),"3,844 hold buffers; the gates' tree got two levels (32 sinks after clustering); try c (size 1 within 10 um) stopped with signal 11 in writeClockNetsToDb"
+145,039-a0-gated-trees.rst,base,"clock tree, gated trees of at most 200 flops wired again by place",-10.62,-280.33,+14.08,,,,,e1d37d1,"51 trees, 174 dummy loads removed, widest leaf 79.7 um to 36.6 um; rebuilt trees' flops 2.2 ps later on average (placement parasitics); 3,661 hold buffers by the repair's count; as try i of run 038"
+146,039-a0-gated-trees.rst,base,global route,-52.85,-2648.90,-24.18,0,,,,e1d37d1,"797,290 um; worst hold path from 5_global_route.rpt (link_group[4] to link_group[5]), RSZ-0064 left; make clock-report: no flop clock pin over 57 ps, 21 clock-net inputs over 90 ps (198.9 ps), port registers within 42.2 ps of their mean; detailed route running at this record"

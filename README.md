@@ -45,8 +45,9 @@ to leaves without regard to place. The flow now wires those trees again by place
 builder's own buffers (`flow/gated_leaves.tcl`). In a scratch copy at global routing no flop
 clock pin was over 57 ps at SS and the port registers lay within 42.2 ps of their mean (the
 tree of run 035: 123 pins, up to 230.4 ps, and 56.1 ps), while setup fell from -25.80 ps to
--52.85 ps (TNS -2,648.90 ps) and 21 clock-net inputs stayed over the SDC's 90 ps. No layout
-with this tree has been routed yet.
+-52.85 ps (TNS -2,648.90 ps) and 21 clock-net inputs stayed over the SDC's 90 ps. The flow
+with this tree (run 039, `runs/039-a0-gated-trees.rst`) gave the same figures at global
+routing; its detailed route, ECO rounds and sign-off had not finished when this was written.
 
 Release 1.0 (the sources of commit 6ca8aab) gave `SIGNOFF PASS` for A0 and B0 in its release
 run (run 031), with each SRAM input checked against the library's 50 ps of setup and hold instead
