@@ -69,62 +69,46 @@ foreach item [lrange $clock_over 0 9] {
 }
 
 # Registers on port paths: reached from an input (clk and scan_en aside) or reaching an output
-# through combinational cells only
-set registers {}
-set seen {}
-set queue {}
+# through combinational cells only. A walk from the given nets, forwards through the loads or
+# backwards through the drivers, stops at sequential cells and keeps those with a CLK pin other
+# than the clock gates (the SRAMs have none).
+proc clock_report_walk {queue forward} {
+    set registers {}
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {$forward ? [$iterm getIoType] ne "INPUT" : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[clock_report_sequential $inst]} {
+                if {[llength [clock_report_pin $inst]] && ![string match ICG* [[$inst getMaster] getName]]} {
+                    dict set registers [$inst getName] $inst
+                }
+                continue
+            }
+            foreach next [$inst getITerms] {
+                if {$forward ? [$next isOutputSignal] : [$next getIoType] eq "INPUT"} {
+                    lappend queue [$next getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+set inputs {}
+set outputs {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk scan_en}} continue
-    lappend queue [$bterm getNet]
-}
-while {[llength $queue]} {
-    set net [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        if {[clock_report_sequential $inst]} {
-            if {[llength [clock_report_pin $inst]] && ![string match ICG* [[$inst getMaster] getName]]} {
-                dict set registers [$inst getName] $inst
-            }
-            continue
-        }
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal]} {
-                lappend queue [$out getNet]
-            }
-        }
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk scan_en}} {
+        lappend inputs [$bterm getNet]
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        lappend outputs [$bterm getNet]
     }
 }
-set seen {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend queue [$bterm getNet]
-    }
-}
-while {[llength $queue]} {
-    set net [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[clock_report_sequential $inst]} {
-            if {[llength [clock_report_pin $inst]] && ![[$inst getMaster] isBlock]} {
-                dict set registers [$inst getName] $inst
-            }
-            continue
-        }
-        foreach in [$inst getITerms] {
-            if {[$in getIoType] eq "INPUT"} {
-                lappend queue [$in getNet]
-            }
-        }
-    }
-}
+set registers [dict merge [clock_report_walk $inputs 1] [clock_report_walk $outputs 0]]
 set arrivals {}
 dict for {name inst} $registers {
     set arrival [get_property [clock_report_pin $inst] arrival_max_rise]
