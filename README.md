@@ -37,8 +37,9 @@ not signed off, B0 has not been built on it, and `make signoff` has not run on t
 timing group on the two databases before it fails too: clock pins of the link table's gated
 trees at 238.6 ps at TT against 60 ps, port-register skew of 69.5 ps against 55.6 ps, and hold
 at -38.3 ps from `in_data` to a flow-state SRAM, so the next layout needs a new clock tree.
-No layout whose ECO rounds read the functional SDC again (below) has finished. A tree with sinks clustered within 20 um left the clock pins as they were at global
-routing (run 037, `runs/037-cluster-diameter.rst`), and that setting was taken out again.
+No layout whose ECO rounds read the functional SDC again (below) has finished. A tree with
+sinks clustered within 20 um left the clock pins as they were at global routing (run 037,
+`runs/037-cluster-diameter.rst`), and that setting was taken out again.
 Run 038 (`runs/038-gated-trees.rst`) found the cause: the tree builder groups sinks by place
 only on clock nets with more than 200 sinks, so behind each smaller clock gate it handed flops
 to leaves without regard to place. The flow now wires those trees again by place on the
